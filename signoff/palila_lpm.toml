@@ -1,4 +1,4 @@
-include = "signoff/palila_lpm.limits.toml"
+include = ["signoff/palila_lpm.limits.toml", "signoff/palila_lpm.bumps.toml"]
 design = "design.json"
 patience = 4
 
