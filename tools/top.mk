@@ -67,6 +67,20 @@ $(TOP_ROUTED) &: $(STAMPS)/palila_lpm-route
 	$(TOP_LAYOUT) flow/palila_lpm/route.tcl > $(TOP_OUT)/route.log 2>&1 \
 		|| { grep -E 'ERROR|Error' $(TOP_OUT)/route.log; exit 1; }
 
+# GDS
+# The top's own cells come from the kit's libraries and each partition from its own GDS.
+TOP_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	build/lpm_bank/lpm_bank.lef
+
+$(STAMPS)/palila_lpm-gds: $(TOP_OUT)/final.def build/lpm_bank/lpm_bank.lef build/lpm_bank/final.gds \
+	flow/palila_lpm/gds.py
+
+$(TOP_OUT)/final.gds: $(STAMPS)/palila_lpm-gds
+	$(KLAYOUT_PYTHON) flow/palila_lpm/gds.py --def $(TOP_OUT)/final.def --top palila_lpm \
+		--tech $(PLATFORM)/KLayout/asap7.lyt --lef $(TOP_LEFS) --cell-gds $(BANK_CELL_GDS) \
+		--block-gds build/lpm_bank/final.gds --out $@ > $(TOP_OUT)/gds.log 2>&1 \
+		|| { tail -n 5 $(TOP_OUT)/gds.log; exit 1; }
+
 # PICTURES
 # The grid picture shows the supply nets over the floorplan, and the placement picture the cells alone.
 TOP_PICTURES = 2_pdn 4_place
@@ -82,11 +96,12 @@ $(TOP_OUT)/%.png: $(STAMPS)/palila_lpm-picture-%
 
 # TARGETS
 .PHONY: palila_lpm-floorplan palila_lpm-place palila_lpm-cts palila_lpm-global-route palila_lpm-route \
-	palila_lpm-pictures
+	palila_lpm-gds palila_lpm-pictures
 
 palila_lpm-floorplan: $(TOP_OUT)/2_pdn.odb
 palila_lpm-place: $(TOP_OUT)/4_place.def
 palila_lpm-cts: $(TOP_OUT)/5_cts.def
 palila_lpm-global-route: $(TOP_OUT)/strip_crossing.rpt
 palila_lpm-route: $(TOP_OUT)/final.def
+palila_lpm-gds: $(TOP_OUT)/final.gds
 palila_lpm-pictures: $(TOP_PICTURES:%=$(TOP_OUT)/%.png)
