@@ -41,3 +41,51 @@ reason = "scan flops are swapped and stitched by location after the first global
 # POWER
 [power]
 workload = "test=workload"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+reason = "rst_n is asserted asynchronously and released through the core's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb.u_hreset_sync.first_stage", "u_ahb.u_hreset_sync.second_stage"]
+reason = "hresetn is asserted asynchronously and released through the fabric side's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pm_sw_power_good"]
+to = ["u_power_good_sync.first_stage"]
+reason = "the power manager's power good is asynchronous to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_ahb.ack", "u_ahb.core_active"]
+reason = "the command crossing's four-phase request and acknowledge, and the core's busy flag"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.second_stage", "core_ready_q", "u_power_ctrl.state", "u_power_ctrl.banks_on",
+        "u_power_ctrl.map_four", "u_power_ctrl.off_req", "u_power_good_sync.second_stage", "u_update.down_blocked"]
+reason = "STATUS and POWER bits, each synchronized alone; software reads them as levels and polls until they settle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.payload_*"]
+to = ["u_ahb.cmd_*"]
+reason = "command payload, held from the request's rise until the acknowledge returns; loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.answer_*"]
+to = ["u_ahb.result", "u_ahb.rdata_*"]
+reason = "command answer, held from the acknowledge's rise until the request falls; loaded on the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite: only htrans[1] tells an active transfer (NONSEQ or SEQ) from IDLE or BUSY"
