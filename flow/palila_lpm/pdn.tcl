@@ -43,22 +43,25 @@ set_voltage_domain -name SWITCHED -region SWITCHED -power VDD_SW -ground VSS
 
 # STRIP AND CHANNELS
 # The rails join M7 through stacked vias, with no M5 or M6 straps, so that M2 to M6 stay free
-# for the wires along the strip.
+# for the wires along the strip. The stacks' V6 cuts are spread to 0.078 um, like those onto the
+# partitions' pins, because the default array breaks the deck's cut spacing. M8 and M9 carry
+# most of the drop from the bumps, so their straps are as wide as the deck allows (2 um), at
+# a 12.5 um pitch.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # NORTH ROW MESH
 define_pdn_grid -name switched -voltage_domains SWITCHED -pins {M9}
-add_pdn_stripe -grid switched -layer M8 -width 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid switched -layer M9 -width 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid switched -layer M8 -width 2.0 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid switched -layer M9 -width 2.0 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid switched -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
