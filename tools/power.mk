@@ -1,0 +1,78 @@
+# IDLE POWER
+# The routed netlists of the top and the partition run in poppy with the cell models of scan.mk. One bench run
+# dumps the idle window and another the window at full load, and laypnr reads both dumps on the flat design
+# with its extracted parasitics at the typical corner. laypnr stands in for sta, which took 23 minutes on the
+# flat design where laypnr takes about 3.
+POWER_DIR = build/power
+POWER_CYCLES ?= 1000
+POWER_THREADS ?= 3
+POWER_TOP_SIGNOFF ?= build/signoff/palila_lpm
+POWER_BANK_SIGNOFF ?= build/signoff/lpm_bank
+POWER_TOP_NETLIST ?= $(POWER_TOP_SIGNOFF)/layout/final.v
+POWER_TOP_SPEF ?= $(POWER_TOP_SIGNOFF)/parasitics/TT.spef
+POWER_BANK_NETLIST ?= $(POWER_BANK_SIGNOFF)/layout/final.v
+POWER_BANK_SPEF ?= $(POWER_BANK_SIGNOFF)/parasitics/TT.spef
+POWER_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(foreach group,INVBUF SIMPLE AO OA SEQ, \
+	$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))) $(MACRO_LIB)
+POWER_BENCH = tests/power/palila_power_tb.f tests/power/palila_power_tb.sv tb/lpm_tb_pkg.sv sim/fakeram_256x128.v
+POWER_SIM = $(SIMULATOR) -nospecify -f tests/power/palila_power_tb.f --top palila_power_tb +cycles=$(POWER_CYCLES)
+
+# The timer reads the sign-off layout's netlists, which are the simulated ones less their filler cells. Every
+# cell pin is a port of a simulated cell model, so the dumps name all of them. At least 99% of the pins must take
+# their activity from the dump, because a pin it misses gets the timer's default activity, which an idle design
+# does not have.
+POWER_ANALYSIS = POWER_LIBERTY="$(POWER_LIBS)" POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) \
+	POWER_BANK_NETLIST=$(POWER_BANK_NETLIST) POWER_TOP_SPEF=$(POWER_TOP_SPEF) POWER_BANK_SPEF=$(POWER_BANK_SPEF) \
+	POWER_SDC=constraints/palila_lpm_func.sdc POWER_SCOPE=palila_power_tb/dut POWER_LIMIT_PCT=15 \
+	POWER_ANNOTATED_PCT=99 laypnr -threads $(POWER_THREADS) -exit scripts/idle_power.tcl
+POWER_INPUTS = scripts/idle_power.tcl $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_BANK_NETLIST) \
+	$(POWER_BANK_SPEF) constraints/palila_lpm_func.sdc constraints/palila_lpm_common.sdc tools/power.mk
+
+# ACTIVITY
+$(foreach window,idle full,$(eval $(STAMPS)/power-sim-$(window): build/palila_lpm/final.v build/lpm_bank/final.v \
+	$(SCAN_MODELS) $(POWER_BENCH) tools/power.mk))
+
+$(POWER_DIR)/%.vcd: $(STAMPS)/power-sim-%
+	@mkdir -p $(@D)
+	$(POWER_SIM) +window=$* +vcd=$@ > $(POWER_DIR)/$*.log 2>&1 \
+		|| { grep -E 'FAIL|rror' $(POWER_DIR)/$*.log | head -n 5; rm -f $@; exit 1; }
+	@grep -q '^BENCH PASS' $(POWER_DIR)/$*.log || { tail -n 3 $(POWER_DIR)/$*.log; rm -f $@; exit 1; }
+
+# POWER
+$(STAMPS)/power-check: $(POWER_DIR)/idle.vcd $(POWER_DIR)/full.vcd $(POWER_INPUTS)
+
+$(POWER_DIR)/idle_power.log: $(STAMPS)/power-check
+	POWER_IDLE_VCD=$(POWER_DIR)/idle.vcd POWER_FULL_VCD=$(POWER_DIR)/full.vcd \
+		POWER_REPORT=$(POWER_DIR)/idle_power.rpt $(POWER_ANALYSIS) > $@.part 2>&1 \
+		|| { grep -E '^(FAIL|PASS|idle:|full:)|rror' $@.part; exit 1; }
+	mv $@.part $@
+
+# FAULTS
+# Lookups offered through the idle window must fail the ratio, and a missing dump must stop the check.
+$(STAMPS)/power-fault: $(POWER_DIR)/full.vcd build/palila_lpm/final.v build/lpm_bank/final.v $(SCAN_MODELS) \
+	$(POWER_BENCH) $(POWER_INPUTS)
+
+$(POWER_DIR)/idle_power_fault.log: $(STAMPS)/power-fault
+	@mkdir -p $(POWER_DIR)/fault
+	$(POWER_SIM) +window=idle +idle_lookups +vcd=$(POWER_DIR)/fault/idle.vcd > $(POWER_DIR)/fault/idle.log 2>&1
+	! POWER_IDLE_VCD=$(POWER_DIR)/fault/idle.vcd POWER_FULL_VCD=$(POWER_DIR)/full.vcd \
+		POWER_REPORT=$(POWER_DIR)/fault/lookups.rpt $(POWER_ANALYSIS) > $(POWER_DIR)/fault/lookups.log 2>&1
+	rm -f $(POWER_DIR)/fault/idle.vcd
+	! POWER_IDLE_VCD=$(POWER_DIR)/idle.vcd POWER_FULL_VCD=$(POWER_DIR)/fault/missing.vcd \
+		POWER_REPORT=$(POWER_DIR)/fault/missing.rpt $(POWER_ANALYSIS) > $(POWER_DIR)/fault/missing.log 2>&1
+	grep -E '^FAIL  idle power is .* of full load' $(POWER_DIR)/fault/lookups.log > $@.part
+	grep -E '^FAIL  idle power: no input .*missing.vcd' $(POWER_DIR)/fault/missing.log >> $@.part
+	mv $@.part $@
+
+# TARGETS
+.PHONY: idle-power idle-power-fault
+
+idle-power: $(POWER_DIR)/idle_power.log
+	@grep -E '^(idle|full):|^(PASS|FAIL)' $<
+
+idle-power-fault: $(POWER_DIR)/idle_power_fault.log
+	@cat $<
+	@echo "idle-power-fault: the check failed on lookups in the idle window and on a missing dump"
+
+# The including Makefile chooses the default goal.
+.DEFAULT_GOAL :=
