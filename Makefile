@@ -2,10 +2,14 @@ include tools/tools.mk
 include tools/backend.mk
 include tools/scan.mk
 include tools/top.mk
+include tools/flat.mk
+include tools/netsim.mk
+include tools/power.mk
 
 PYTHON ?= python3
 SIGNOFF = signoff run -j $(THREADS)
 
+.PHONY: ir-total ir-total-fault bumps-check bumps-check-fault
 .PHONY: all ci model-test function-bank function-top mutants-bank mutants-top vt-share vt-share-fault doc-pictures floorplan-check floorplan-check-top floorplan-check-fault signoff
 
 all: lpm_bank-place palila_lpm-synth
@@ -20,10 +24,10 @@ model-test:
 
 # FUNCTION
 function-bank:
-	$(SIGNOFF) signoff/lpm_bank.toml --only lock,design,bench --out build/signoff/lpm_bank.function
+	$(SIGNOFF) signoff/lpm_bank.toml --only lock,design,bench,coverage --out build/signoff/lpm_bank.function
 
 function-top:
-	$(SIGNOFF) signoff/palila_lpm.toml --only lock,design,bench --out build/signoff/palila_lpm.function
+	$(SIGNOFF) signoff/palila_lpm.toml --only lock,design,bench,coverage --out build/signoff/palila_lpm.function
 
 mutants-bank:
 	$(SIGNOFF) signoff/lpm_bank.toml --only mutants --out build/signoff/lpm_bank.mutants
@@ -64,8 +68,29 @@ floorplan-check-fault: build/lpm_bank/4_place.def
 		--flow-script flow/lpm_bank/floorplan.tcl > build/lpm_bank/fault_orientation.log
 	grep -q "FAIL  macro orientation" build/lpm_bank/fault_orientation.log
 
+# DROP OF BOTH LEVELS
+# The partition's and the top's whole sign-off runs give each rail's drop. A top rail over its share
+# must fail the sum.
+ir-total:
+	$(PYTHON) scripts/ir_total.py --top build/signoff/palila_lpm/report.json \
+		--partition build/signoff/lpm_bank/report.json
+
+ir-total-fault:
+	! $(PYTHON) scripts/ir_total.py --top tests/cases/ir_total_top_over.json \
+		--partition build/signoff/lpm_bank/report.json > build/signoff/ir_total_fault.log
+	grep -q "FAIL  VDD:" build/signoff/ir_total_fault.log
+
+# BUMPS
+# Sign-off's feed points are committed, so they must equal the bump list that the grid script writes.
+bumps-check: build/palila_lpm/2_pdn.odb
+	sed '/^#/d; /^\[power\]$$/d' signoff/palila_lpm.bumps.toml | cmp - build/palila_lpm/bump_sources.toml \
+		|| { echo "bumps-check: signoff/palila_lpm.bumps.toml differs from build/palila_lpm/bump_sources.toml"; exit 1; }
+
+bumps-check-fault: build/palila_lpm/2_pdn.odb
+	sed '/^#/d; /^\[power\]$$/d; s/18.580/18.590/' signoff/palila_lpm.bumps.toml > build/palila_lpm/fault_bumps.toml
+	! cmp -s build/palila_lpm/fault_bumps.toml build/palila_lpm/bump_sources.toml
+
 # SIGN-OFF
-# The partition goes to GDS and through the whole sign-off command, and the top through routing and the
-# command's timing group, since its GDS is not merged yet. The project's own checks run on both levels.
-signoff: lpm_bank-backend palila_lpm-route
+# Both levels go to GDS and through the whole sign-off command, and the project's own checks run on them.
+signoff: lpm_bank-backend palila_lpm-gds
 	sh scripts/signoff.sh $(THREADS)
