@@ -24,6 +24,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# CLOCK GATES
+# Enables of eight bits or more become the kit's clock gate where SYNTH_CLOCK_GATING is set, so that
+# the idle top stops the clocks of its wide registers. Their test enable is tied low here, and the
+# top's scan script joins it to scan_en.
+if {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING) ne ""} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+}
+
 # DESIGN
 foreach module $::env(SYNTH_BLACKBOXES) {
     read_rtl -blackbox $module

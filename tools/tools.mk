@@ -48,7 +48,7 @@ $(STAMPS)/palila_lpm-synth: $(TOP_RTL) rtl/lpm_bank.v tools/synth.tcl constraint
 
 build/palila_lpm/synth.v: $(STAMPS)/palila_lpm-synth
 	@mkdir -p $(@D)
-	SYNTH_THREADS=$(THREADS) SYNTH_RTL="$(TOP_RTL) rtl/lpm_bank.v" SYNTH_BLACKBOXES=lpm_bank \
+	SYNTH_THREADS=$(THREADS) SYNTH_CLOCK_GATING=1 SYNTH_RTL="$(TOP_RTL) rtl/lpm_bank.v" SYNTH_BLACKBOXES=lpm_bank \
 		SYNTH_SDC=constraints/palila_lpm_func.sdc $(SYNTHESIS) tools/synth.tcl palila_lpm $(@D) > $(@D)/synth.log 2>&1
 
 # PARTITION LAYOUT
