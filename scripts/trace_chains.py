@@ -75,8 +75,8 @@ def trace(design, pins, port, partitions=None):
             net = net_of.get((instance, "A"))
         elif re.match(r"(BUFx|HB\dx)", master):
             net = net_of.get((instance, "A"))
-        elif re.match(r"AND2x", master) and ".u_scan_clamp." in name:
-            # The clamp's data is on A and its enable on B.
+        elif re.match(r"AND2x", master) and (".u_scan_clamp." in name or re.fullmatch(r"scan_chain\d+_gate", name)):
+            # A clamp or the top's own output gate, with the data on A and the enable on B.
             clamps.append(name)
             net = net_of.get((instance, "A"))
         elif partitions is not None and master in partitions and bus:
@@ -143,15 +143,16 @@ def main():
         if chain < 2 * BANKS:
             bank = chain // 2
             wanted = [(f"u_bank{bank}", chain % 2)]
-            clamped = bank in SWITCHED_BANKS
+            gates = [name for name in clamps if ".u_scan_clamp." in name] if bank in SWITCHED_BANKS else []
         else:
             wanted = []
-            clamped = False
-        good = (start == f"scan_in[{chain}]" and flops > 0 and passed == wanted and
-                len(clamps) == (1 if clamped else 0))
+            gates = [f"scan_chain{chain}_gate"]
+        good = (start == f"scan_in[{chain}]" and flops > 0 and passed == wanted and clamps == gates and
+                len(clamps) == (1 if chain >= 2 * BANKS or bank in SWITCHED_BANKS else 0))
         failures += not good
         route = "".join(f", through {name} chain {index}" for name, index in passed)
-        route += f" and {len(clamps)} clamp" if clamps else ""
+        route += f" and {len(clamps)} clamp" if clamps and chain < 2 * BANKS else ""
+        route += f", gated by {clamps[0]}" if clamps and chain >= 2 * BANKS else ""
         print(f"{'PASS' if good else 'FAIL'}  chain {chain}: {flops} flops, {inversions} inversions{route}, "
               f"from {start}")
         lengths.append(flops)

@@ -69,8 +69,13 @@ proc next_scan_flop {net} {
       }
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      set inst [$iterm getInst]
+      set through [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+      if {[string match scan_chain*_gate [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set through 1
+      }
+      if {[$iterm isInputSignal] && $through} {
+        lappend queue [[$inst findITerm Y] getNet]
       }
     }
   }
@@ -85,8 +90,13 @@ proc reaches_port {net port} {
       return 1
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      set inst [$iterm getInst]
+      set through [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+      if {[string match scan_chain*_gate [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set through 1
+      }
+      if {[$iterm isInputSignal] && $through} {
+        lappend queue [[$inst findITerm Y] getNet]
       }
     }
   }

@@ -183,6 +183,7 @@ foreach inst $banks {
 # SCAN FLOPS
 source [file join $root flow palila_lpm scan.tcl]
 top_scan_swap
+top_scan_gates
 
 write_db [file join $results_dir 1_floorplan.odb]
 write_def [file join $results_dir 1_floorplan.def]

@@ -54,6 +54,41 @@ proc top_scan_swap {} {
   }
 }
 
+# TEST ENABLE OF THE CLOCK GATES
+# Synthesis ties the test enable of the gates that it adds to a tie-low cell. Each takes scan_en
+# instead, so that shift clocks every flop behind it, and the tie cells that are left unread go.
+proc top_scan_gates {} {
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm scan_en] getNet]
+  set count 0
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test [$inst findITerm SE]
+    set net [$test getNet]
+    if {$net eq "NULL"} {
+      error "scan: clock gate [$inst getName] has no test enable"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    $test disconnect
+    $test connect $enable
+    dict set ties [[$driver getInst] getName] $net
+    incr count
+  }
+  set removed 0
+  dict for {name net} $ties {
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy [$block findInst $name]
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "scan: $count clock gates take scan_en as test enable, $removed tie cells removed"
+}
+
 # CLOCK OF A FLOP
 # The clock pin is traced back through buffers, inverters and clock gates to its port.
 proc scan_clock_port {inst} {
@@ -166,10 +201,17 @@ proc scan_connect_chain {chain members} {
     set inst [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] "scan_chain${chain}_invert"]
     [$inst findITerm A] connect $previous
     [$inst findITerm Y] connect $out
-    $port connect $out
-  } else {
-    $port connect $previous
+    set previous $out
   }
+
+  # The RTL drives these outputs low, and a chain can end on a flop without reset. An AND with
+  # scan_mode keeps the output low outside test, as in the RTL.
+  set out [odb::dbNet_create $block "scan_chain${chain}_gated"]
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_chain${chain}_gate"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+  [$gate findITerm Y] connect $out
+  $port connect $out
   puts "scan: chain $chain holds [llength $members] flops"
 }
 
