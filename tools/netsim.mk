@@ -3,8 +3,9 @@
 # lose their state and drive unknowns while their rail is off, and every always-on flop and output is checked
 # for unknowns at each clock edge. The lists of flops and pins, and a copy of the partition whose sequential
 # cells take their notifier from a pin, are made from the netlists in build/netsim. The partitions' flops
-# start unknown. The top's flops start from seeded random values, as in silicon, because its own scan chains
-# end on payload flops without reset, which would otherwise show on scan_out at once.
+# start unknown. The top's flops start from seeded random values, as in silicon, because its payload registers
+# have no reset and feed the partitions' pipeline flops, which would otherwise hold unknowns that no rail
+# caused. A start with the top unknown too stops at the first check on u_bank0.key_s5.
 NETSIM_DIR = build/netsim
 NETSIM_TOP_NETLIST ?= build/palila_lpm/final.v
 NETSIM_BANK_NETLIST ?= build/lpm_bank/final.v
