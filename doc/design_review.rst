@@ -88,8 +88,9 @@ test that is not yet written.
        good is high.
      - unit: lpm_power_ctrl_tb.sv (scan shift, bank reset released, clamps follow power
        good). flow: scan shift simulation of the routed partition through both chains, no
-       unknown after the flush (make lpm_bank-scan-sim). The top's chains through the clamps
-       of banks 4 to 7 with ``pm_sw_off_req`` low (planned).
+       unknown after the flush (make lpm_bank-scan-sim). The top's 20 chains through the clamps
+       of banks 4 to 7, with ``pm_sw_off_req`` checked low on every change (make
+       palila_lpm-scan-sim).
    * - L4
      - ``rst_n`` alone in ``banks_off`` resets the sequencer. A reset state of all banks on
        opens the clamps onto the unpowered rail.
@@ -131,8 +132,8 @@ test that is not yet written.
      - minor
      - Not a fault. Port budgets count from the mean clock arrival, so only the port
        registers' skew to that mean is spent.
-     - sign-off: timing with port budgets and port skew of the routed partition. The same
-       at the top (planned).
+     - sign-off: timing with port budgets and port skew of the routed partition and of the routed
+       top.
    * - B3
      - S0 to S1 held a 330 um crossing plus the hash and conflict matrix, about 1,165 ps
        against 943 ps, and the stall loop reached the west skid buffer.
@@ -196,7 +197,8 @@ test that is not yet written.
        of power good returns the sequencer to OFF at once.
      - model: test_power_good_lost. unit: lpm_power_ctrl_tb.sv (loss of power good in ON and
        in the bank reset of a power-up). bench: power (loss of power good in ON). flow: scan
-       shift simulation with banks 4 to 7 off (planned).
+       shift simulation of the top with power good low, where chains 8 to 15 read the clamp
+       value (make palila_lpm-scan-sim).
    * - S6
      - With /21 to /24 hashed on 22 bits, the four /24s of every /22 share one bucket. A table
        of whole /22s overflows the victim table at about 2,000 routes.
