@@ -1,9 +1,9 @@
 # FLAT TIMING
 # The routed top and eight copies of the routed partition are linked flat and timed in every mode, setup at the
-# slow corner and hold at the fast one, with the parasitics that sign-off extracted for each level. Either
-# sign-off folder of the top can be named, as FLAT_TOP_SIGNOFF.
+# slow corner and hold at the fast one, with the parasitics that each level's whole sign-off run extracted.
+# Another sign-off folder of the top can be named, as FLAT_TOP_SIGNOFF.
 FLAT_DIR = build/flat
-FLAT_TOP_SIGNOFF ?= build/signoff/palila_lpm.timing2
+FLAT_TOP_SIGNOFF ?= build/signoff/palila_lpm
 FLAT_BANK_SIGNOFF ?= build/signoff/lpm_bank
 FLAT_MODES = func banks_off shift
 FLAT_CORNERS = SS FF
