@@ -9,7 +9,7 @@ include tools/power.mk
 PYTHON ?= python3
 SIGNOFF = signoff run -j $(THREADS)
 
-.PHONY: ir-total ir-total-fault bumps-check bumps-check-fault
+.PHONY: ir-total ir-total-fault bumps-check bumps-check-fault vt-share-top
 .PHONY: all ci model-test function-bank function-top mutants-bank mutants-top vt-share vt-share-fault doc-pictures floorplan-check floorplan-check-top floorplan-check-fault signoff
 
 all: lpm_bank-place palila_lpm-synth
@@ -39,6 +39,9 @@ mutants-top:
 vt-share: build/lpm_bank/4_place.def
 	$(PYTHON) scripts/vt_share.py build/lpm_bank/4_place.def
 
+vt-share-top: build/palila_lpm/final.def
+	$(PYTHON) scripts/vt_share.py build/palila_lpm/final.def
+
 # Every RVT cell turned SLVT must fail the check.
 vt-share-fault: build/lpm_bank/4_place.def
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' build/lpm_bank/4_place.def > build/lpm_bank/fault_slvt.def
@@ -47,9 +50,12 @@ vt-share-fault: build/lpm_bank/4_place.def
 
 # README PICTURE
 # The committed picture is drawn from the routed partition by this target.
-doc-pictures: build/lpm_bank/final.def flow/picture.tcl
+doc-pictures: build/lpm_bank/final.def flow/picture.tcl build/palila_lpm/final.def flow/palila_lpm/picture.tcl
 	PICTURE_DEF=build/lpm_bank/final.def PICTURE_PNG=doc/images/lpm_bank.png PICTURE_RESOLUTION=0.3 \
 		QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/picture.tcl > build/lpm_bank/doc_picture.log 2>&1
+	LAYOUT_THREADS=$(THREADS) PICTURE_DEF=build/palila_lpm/final.def PICTURE_PNG=doc/images/palila_lpm.png \
+		PICTURE_WIDTH=1400 PICTURE_NO_SUPPLY=1 QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit \
+		flow/palila_lpm/picture.tcl > build/palila_lpm/doc_picture.log 2>&1
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: build/lpm_bank/4_place.def

@@ -25,7 +25,7 @@ test that is not yet written.
      - model: test_delete_and_reuse, test_spill_count_twice. unit: lpm_bank_tb.sv (fill,
        spill, replace, delete with move-back). bench: updates, buckets. sign-off: the
        partition's netlist simulation from random and all-ones starts. flow: four-state
-       simulation of the top's netlist (planned).
+       power-down run on the routed netlists (make netlist-power-x).
    * - O2
      - A bucket fills, a ninth route spills, then a bucket route is deleted. The victim stays
        in the table, and under churn at full load the first insert is refused after 1,700 to
@@ -99,8 +99,8 @@ test that is not yet written.
        power good is high.
      - model: test_reset_comes_up_in_four_bank_map. unit: lpm_power_ctrl_tb.sv (cold start
        with power good late, ``rst_n`` during a power-down). bench: power (``rst_n`` with banks
-       4 to 7 off, cold start with power good late). flow: four-state run of the same
-       (planned).
+       4 to 7 off, cold start with power good late). flow: the four-state power-down run on the
+       routed netlists, whose three rail-off periods include both (make netlist-power-x).
    * - L5
      - ``rst_n`` falls mid-cycle while ``lkup_ready`` is high from a synchronously reset flop.
        The lookup is taken and lost.
@@ -147,8 +147,8 @@ test that is not yet written.
      - The macro's hold was taken as 50 ps without the 10% derate of its typical-only view.
      - minor
      - 240 ps clock to output and 55 ps setup and hold, marked as estimates.
-     - sign-off: hold at the fast corner of the routed partition. The flat timing of the
-       hierarchy (planned).
+     - sign-off: hold at the fast corner of the routed partition. flow: flat timing of the
+       hierarchy, where hold into the macros' write data reads +16.8 ps (make flat-timing).
    * - S1
      - After power-up, a four-bank delete that removes the ``banks_off`` copies also removes a
        live copy wherever the eight-bank target is in banks 0 to 3, because both maps give the

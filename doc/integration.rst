@@ -62,17 +62,35 @@ UPF are source files.
      - ``upf/palila_lpm.upf``
      -
      - source
-   * - top GDS, abstract, timing views, routed netlist, parasitics
+   * - top GDS
+     - ``build/palila_lpm/final.gds`` (the partitions' GDS merged in)
+     - ``palila_lpm-gds``
+     - built
+   * - top routed netlist and database
+     - ``build/palila_lpm/final.v``, ``final.def``, ``final.odb``
+     - ``palila_lpm-route``
+     - built
+   * - top parasitics
+     - ``build/signoff/palila_lpm/parasitics/SS.spef`` (and ``TT``, ``FF``), extracted by the
+       sign-off command
+     - ``signoff``
+     - built
+   * - bump list
+     - ``build/palila_lpm/bumps.txt``, and its copy ``signoff/palila_lpm.bumps.toml``
+     - ``palila_lpm-floorplan``
+     - built
+   * - top abstract and timing views
      -
-     - none yet
-     - not built
+     - none
+     - not built, no level above the block uses them yet
 
 ``make lpm_bank-backend`` builds every partition view. The GDS is merged by KLayout, and the
 SRAM macro stays an empty cell in it because the platform has no layout of the macro. The
 timing views come from the routed partition with its extracted parasitics, one corner a
 session, and keep the partition's 5% derates and the 10% on the macro's typical-only view,
-so every figure that rests on the macro is an estimate. The top's floorplan, grid, placement
-and global-route scripts are in ``flow/palila_lpm/``, and make has no rule for them yet.
+so every figure that rests on the macro is an estimate. ``make palila_lpm-gds`` takes the top
+from synthesis through its floorplan, grid, scan, placement, clock tree and routing
+(``flow/palila_lpm/``) to its merged GDS.
 
 The functional constraints take their port budgets from ``at_mean_arrival`` of the sign-off
 installation (``/opt/signoff/sdc.tcl``). A chip flow that reads these files needs the same
@@ -107,8 +125,9 @@ is 632.772 x 412.290 um (``build/palila_lpm/floorplan.def``).
      - south, within 90 um of the centre
      - M5
 
-The top routes on M1 to M7, and over a partition only on M7. M8 and M9 carry the grid. Bumps
-stand 50 um apart on the M9 straps of their own rail. ``VDD_SW`` bumps and straps cover only
+The top routes on M1 to M7, and over a partition only on M7. M8 and M9 carry the grid, with
+2 um straps at a 12.5 um pitch for each pair of rails. Bumps stand 50 um apart on the M9 straps
+of their own rail, and the drop analysis feeds each at five points along 14 um of its strap. ``VDD_SW`` bumps and straps cover only
 the north row, ``VDD`` the south row and the strip, and ``VSS`` the whole die.
 ``flow/palila_lpm/pdn.tcl`` writes the bump list to ``build/palila_lpm/bumps.txt``.
 
@@ -281,30 +300,28 @@ gate, releases the bank resets and holds ``pm_sw_off_req`` low. The ``scan_out``
 4 to 7 pass their clamps only in ``scan_mode`` and only while power good is high. The clamp
 enable flops, the power-good synchronizer and the reset synchronizers stay off the chains.
 
-The partitions' chains are swapped and stitched by ``flow/lpm_bank/scan.tcl`` after the first
-placement. The top's own chains are not in the flow yet, so ``scan_out[19:16]`` is tied to 0.
+The partitions' chains are swapped and stitched by ``flow/lpm_bank/scan.tcl``, and the top's
+own by ``flow/palila_lpm/scan.tcl``, after the first placement. The top's chains hold 1,199,
+1,199, 1,199 and 403 flops and each ends in an AND with ``scan_mode``, so ``scan_out[19:16]``
+read 0 outside test. The partitions' chains hold 1,564 and 1,563 flops. Chains 8 to 15 read 0
+while power good is low. ``make palila_lpm-scan-sim`` shifts through all 20 chains of the routed
+netlists.
 
 
 What is not signed off
 ----------------------
 
-The block is not signed off. The partition has been routed and run through the sign-off
-command. The top is placed only, with global routing, and has no clock tree, detailed
-routing, extraction or views. The figures below are read from the sign-off reports named.
+The block is not signed off. The README lists the open items with the runs that measured
+them, and ``signoff/pending`` holds each with its figure. Points for chip integration:
 
-* Partition, ``/var/cache/palila/build/signoff/lpm_bank/report.json``: verdict FAIL. The
-  mutants check caught 70% (21 of 30, at least 85), and the record check found no row for the
-  partition in ``runs/signoff.csv``. Every other check passed, among them setup at +109.4 ps
-  (func, SS), hold at +15.6 ps (FF), static IR drop of 0.077% on ``VSS`` (limit 0.6%), 0 DRC
-  violations, LVS, and 0 routing violations. A later mutants run,
-  ``/var/cache/palila/build/signoff/lpm_bank.mutants/report.json``, caught 73.3%.
-* Top, ``/var/cache/palila/build/signoff/palila_lpm.function/report.json``: the twelve bench
-  runs pass, and only the lock, design and bench checks were run.
-  ``/var/cache/palila/build/signoff/palila_lpm.mutants/report.json`` caught 63.3% (19 of 30,
-  at least 85).
-* Not run yet at the top: timing with parasitics in any mode, the flat timing of the
-  hierarchy, IR drop, DRC, LVS, the scan chains and their shift simulation, and the
-  four-state netlist simulation of a power cycle. No top-level timing or IR figure exists to
-  hand over.
+* Flat timing of the whole hierarchy (``make flat-timing``) meets every mode, but hold at the
+  fast corner on the ``lkup_dest`` inputs is only +0.2 ps there. Timed flat, the port budget's
+  reference is the mean clock arrival over every register, the partitions' included, which
+  lies about 53 ps earlier than over the port registers alone. The block's own sign-off reads
+  +11.8 ps on the same inputs.
+* Timing repair renames some clamp cells. In the routed top of run T8, 97 of the 376 return
+  clamps of banks 4 to 7 had lost their RTL names (for example ``remap10769``). A check or UPF step that finds the isolation cells by name must
+  take them from the RTL netlist, or trace them from the partitions' output pins.
 * ``upf/palila_lpm.upf`` has been read by OpenROAD's ``read_upf`` only in part, because that
-  reader lacks the supply commands. No power-aware simulation or check has used it.
+  reader lacks the supply commands. No power-aware simulation or check has used it. The
+  four-state power-down run (``make netlist-power-x``) models the rail in the testbench.

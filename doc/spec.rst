@@ -688,10 +688,11 @@ MAP_EIGHT is accepted only in ON. MAP_FOUR is accepted in any state.
 Each partition's clock gate at the top is enabled while a request to that bank is in flight
 for the depth of the pipeline, while its bank reset is asserted, until its sweep is done,
 while an update uses it, and in ``scan_mode``. The sequencer's clock stop overrides the enable
-for banks 4 to 7 except in ``scan_mode``. With these gates closed and the wide stage
-registers gated by their valid bits, an idle block toggles only the top's clock trunk, the
-AHB side and a few control flops. The idle standard-cell power limit of 15% of full load
-rests on these gates.
+for banks 4 to 7 except in ``scan_mode``. The top's synthesis turns every register enable of
+eight bits or more into a clock gate (416 gates for 3,048 of the top's 4,010 flops), so the
+wide stage registers, the queue and the victim table are clocked only when they load. An
+idle block then toggles only the top's clock trunk, the gates' enables and a few control
+flops. The idle standard-cell power limit of 15% of full load rests on these gates.
 
 
 Clocks
@@ -782,11 +783,14 @@ chains for its ``clk`` flops and one for its ``hclk`` flops, 20 in all. A chain 
 about 2,000 flops and never mixes clocks. Chain 2b+c is chain c of bank b. Chains 16 to 18
 hold the top's ``clk`` flops and chain 19 its ``hclk`` flops. In the RTL the top's own scan
 outputs (``scan_out[19:16]``) are tied to 0 and the partitions' outputs pass through, those
-of banks 4 to 7 through their clamps. The flops named under power domains stay off the
-chains.
+of banks 4 to 7 through their clamps. The scan insertion ends each of the top's chains in an
+AND with ``scan_mode``, because a chain can end on a payload flop without reset, and the
+output then stays 0 outside test as in the RTL. The flops named under power domains stay off
+the chains.
 
-In ``shift`` (``scan_mode`` high) every clock gate is enabled through its test pin, the bank
-resets are released and ``pm_sw_off_req`` is forced low after its flop, so a pattern can never
+In ``shift`` (``scan_mode`` and ``scan_en`` high) every clock gate is enabled through its
+test pin. The RTL's gates take ``scan_mode`` there, and those that synthesis adds take
+``scan_en``. The bank resets are released and ``pm_sw_off_req`` is forced low after its flop, so a pattern can never
 switch the rail. A clamp still opens only while power good is high, so a test started with
 banks 4 to 7 off never opens onto a floating output. The ``scan_out`` clamps of banks 4 to 7
 open only in ``scan_mode``. Shift runs at 100 MHz.

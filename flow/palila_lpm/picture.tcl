@@ -12,8 +12,17 @@ set options [list {{Misc/Scale bar} true}]
 if {[info exists ::env(PICTURE_CELLS_ONLY)] && $::env(PICTURE_CELLS_ONLY)} {
   lappend options {Nets/Power false} {Nets/Ground false} {Nets/Signal false}
 }
+
+# The routed picture leaves the supply nets out, whose M8 and M9 straps cover the die.
+if {[info exists ::env(PICTURE_NO_SUPPLY)] && $::env(PICTURE_NO_SUPPLY)} {
+  lappend options {Nets/Power false} {Nets/Ground false}
+}
 set arguments {}
 foreach option $options {
   lappend arguments -display_option $option
 }
-save_image -width 6000 {*}$arguments [file normalize $::env(PICTURE_PNG)]
+set width 6000
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$arguments [file normalize $::env(PICTURE_PNG)]
