@@ -47,6 +47,26 @@ repair_timing -hold -hold_margin 25
 # Hold repair shrinks the drivers of long scan nets. One such net met its slew limit on the
 # global route and read 20% over it after extraction, so limits are repaired again with a margin.
 repair_design -slew_margin 20
+
+# INPUT BUFFERS
+# Timing repair can rebuild a cone so that a gate reads the input port itself (lkup_valid in run T9),
+# and sign-off wants a buffer between every port and its logic. Each such input gets a buffer back.
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getName] in {clk hclk}} continue
+  set net [$port getNet]
+  if {$net eq "NULL"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set name [regsub -all {[^A-Za-z0-9]} [$port getName] _]
+  insert_buffer -net [sta::find_net [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name ${name}_buffer -net_name ${name}_drive
+  puts "input buffer added on [$port getName]"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
