@@ -314,11 +314,12 @@ What is not signed off
 The block is not signed off. The README lists the open items with the runs that measured
 them, and ``signoff/pending`` holds each with its figure. Points for chip integration:
 
-* Flat timing of the whole hierarchy (``make flat-timing``) meets every mode, but hold at the
-  fast corner on the ``lkup_dest`` inputs is only +0.2 ps there. Timed flat, the port budget's
-  reference is the mean clock arrival over every register, the partitions' included, which
-  lies about 53 ps earlier than over the port registers alone. The block's own sign-off reads
-  +11.8 ps on the same inputs.
+* Hold at the fast corner on the lookup inputs is thin: +6.8 ps at the block's sign-off and
+  +7.4 ps in flat timing of the whole hierarchy (``make flat-timing``), both on
+  ``lkup_handle[9]`` in run T10. Timed flat, the port budget's reference is the mean clock
+  arrival over every register, the partitions' included, which lay about 53 ps earlier than
+  over the port registers alone on the layout of run T6, where flat hold on ``lkup_dest`` read
+  +0.2 ps. A chip flow that times the block flat should expect such a shift.
 * Timing repair renames some clamp cells. In the routed top of run T8, 97 of the 376 return
   clamps of banks 4 to 7 had lost their RTL names (for example ``remap10769``). A check or UPF step that finds the isolation cells by name must
   take them from the RTL netlist, or trace them from the partitions' output pins.

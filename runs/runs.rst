@@ -139,6 +139,48 @@ the run was made from, or the working tree before the named commit.
      - 0
      - -
      - palila_lpm-route.rst
+   * - T7
+     - 31af09f
+     - whole sign-off, stopped in drc
+     - +73.4
+     - 0
+     - +11.8
+     - 0
+     - 15,973
+     - 16,672
+     - palila_lpm-signoff.rst
+   * - T8
+     - ed629a2
+     - whole sign-off, stopped in drc
+     - +91.1
+     - 0
+     - +11.4
+     - 0
+     - 154
+     - 16,672
+     - palila_lpm-signoff.rst
+   * - T9
+     - c5efb96
+     - whole sign-off, stopped in drc
+     - -
+     - -
+     - -
+     - 0
+     - 128
+     - 13,451
+     - palila_lpm-signoff.rst
+   * - T10
+     - 4375e98
+     - whole sign-off, all pass but a stale open item
+     - +104.8
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 13,451
+     - palila_lpm-signoff.rst
 
-Cells are the synthesized netlist's, buffers and ties included. Partition runs time the partition
+Cells are the synthesized netlist's, buffers and ties included. For runs stopped in drc, DRC counts
+the raw markers of rules beyond a stock block's in the windows checked so far; the finished check of
+T10 counted none of that kind. Partition runs time the partition
 alone. The top's runs time its own logic against the partition's slow view.
