@@ -9,48 +9,52 @@ AHB-Lite. The specification is [doc/spec.rst](doc/spec.rst), the ports and regis
 [doc/interface.rst](doc/interface.rst), and the notes for chip integration are in
 [doc/integration.rst](doc/integration.rst).
 
-![The routed bank partition](doc/images/lpm_bank.png)
+![The routed top](doc/images/palila_lpm.png)
 
-The picture is the routed `lpm_bank` partition of run P3 (commit 409d7ae): four columns of two
-SRAM macros, each sub-bank's logic between its two columns, and every pin on the south edge.
+The picture is the routed top of run T10 (commit 4375e98) without its supply straps: eight
+partitions in two rows, the top's logic in the strip along the south edge, and the M7 wires that
+cross the south row to the north row's pins in the channel between the rows. The routed
+partition alone is in [doc/images/lpm_bank.png](doc/images/lpm_bank.png).
 
-**The design is not signed off.** The partition `lpm_bank` gives SIGNOFF PASS (run P3). The top is
-routed with no router violation and passes every check of the sign-off command's timing group
-(run T6). Its GDS and whole sign-off run are not made yet. See the open items below.
+**The design is not signed off.** The partition `lpm_bank` gives SIGNOFF PASS (run P3). The top's
+whole sign-off run T10 (commit 4375e98) passed every check but drc, which failed only because its open item had
+nothing left to cover; run T11 repeats it on the same layout without that item. The project's own
+scripts pass on the same layout. See the open items below.
 
 ## Targets and results
 
 Figures name their run, recorded in [runs/runs.rst](runs/runs.rst). P3 is the partition routed
-from commit 409d7ae and judged by the whole sign-off command from commit 4188a42; T3, T4 and T6 are
-the top placed, given its clock tree and routed (commits 5b24d52, 8db7eb0, 8799ebb), T6 judged by
-the sign-off command's timing group; "bench" is the testbench of commit 4188a42, run by the
-sign-off command.
+from commit 409d7ae and judged by the whole sign-off command from commit 4188a42. T3 and T4 are
+the top placed and given its clock tree (commits 5b24d52, 8db7eb0). T10 is the top routed from
+commit 4375e98 and judged by the whole sign-off command from the same commit, with the project's
+own scripts run on the same layout ([runs/palila_lpm-signoff.rst](runs/palila_lpm-signoff.rst)).
+"bench" is the testbench run by the sign-off command in T10.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition, slow corner, 5% OCV | 943 ps | setup slack +98 ps, hold slack +12 ps (extracted, sign-off) | P3 |
 | core clock, top at placement | WNS no worse than -47 ps | +46.9 ps placed, -4.2 ps at global route | T3 |
-| core clock, top after its clock tree | 943 ps, hold at the fast corner | setup +19.8 ps, hold +25.0 ps (estimated wires) | T4 |
-| core clock, top routed, all three modes | 943 ps, hold at the fast corner | setup +73.4 ps, hold +11.8 ps (sign-off's timing groups; the partitions by their views) | T6 |
-| timing checks at the top | sign-off's timing group | parasitics, slack, clocks, electrical, sdc, constrained, exceptions and corners pass | T6 |
-| top routing | no violation | 0 router violations, 0 antenna markers | T6 |
+| core clock, top routed, all three modes | 943 ps, hold at the fast corner | setup +104.8 ps, hold +6.8 ps (sign-off; the partitions by their views) | T10 |
+| core clock, whole hierarchy flat | 943 ps, hold at the fast corner | setup +98.1 ps (inside the partitions), hold +7.4 ps (`lkup_handle[9]`, banks_off) and +9.2 ps (func); every mode passes | T10, make flat-timing |
 | latency without conflict | at most 12 cycles | 11 cycles, checked on every lookup | bench |
 | sustained rate, all banks on | 2.0 cycles a lookup | 1.744 | bench workload |
 | sustained rate, banks 4 to 7 off | 3.0 cycles a lookup | 2.196 | bench banks_off |
 | partition aspect | at most 1.6:1 | 1.22:1 (148.1 x 180.4 um) | P3 |
 | starting utilization | 53% | 53.8% of the partition's core | P3 |
 | channels | at most 12 um | 10.26 to 10.42 um | T3 |
-| die | about 670 x 410 um | 632.8 x 412.3 um | T3 |
-| SLVT share | at most 28% of cells | partition 0%, top 8.6% at placement | P3, T3 |
+| die | about 670 x 410 um | 635.9 x 412.3 um | T10 |
+| SLVT share | at most 28% of cells | partition 0%, top 14.7% of 24,986 routed cells | P3, T10 |
 | static IR, partition's share | 0.6% | 0.066% with ideal supplies at its M6 pins | P3 |
-| static IR, both levels at 1.25 times peak | 3% a rail | not computed, the top is not routed | |
-| idle standard-cell power | at most 15% of full load | not measured | |
-| instances | about 218,000 | about 226,800: 25,156 a partition (taps and macros included), 25,604 top at placement | P3, T3 |
+| static IR, top from its bumps | 1.8% | 1.17% `VDD`, 1.26% `VDD_SW`, 1.32% `VSS`, each rail from its own bumps 50 um apart | T10 |
+| static IR, both levels at 1.25 times peak | 3% a rail | 1.54% `VDD`, 1.66% `VDD_SW`, 1.74% `VSS` | T10, make ir-total |
+| idle standard-cell power | at most 15% of full load | 2.99 mW against 28.53 mW, 10.5% | T10, make idle-power |
+| instances | about 218,000 | 228,496: 25,156 a partition and 27,248 at the top (taps, macros and partitions included, fill left out) | P3, T10 |
 | capacity at 8 entries, 1% victim overflow | about 10,000 routes | 10,457 random /24, 8,969 clustered /24, 7,633 dense /32, 4,536 mixed | model/capacity.py |
-| mutants, partition | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | bench |
-| mutants, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | bench |
-| coverage, partition | 90% lines and branches | 99.0% lines, 98.6% branches | P3 |
-| partition DRC, LVS, routing | no marker | 0 router markers, DRC and LVS pass | P3 |
+| mutants, partition | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | P3 |
+| mutants, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | T10 |
+| coverage | 90% lines and branches | partition 99.0% and 98.6%; top passes the same bar | P3, T10 |
+| DRC | no class beyond a stock block's | partition: none; top: none beyond a stock block's on 538 of 2,688 windows | P3, T10 |
+| LVS, routing | no marker | both levels pass | P3, T10 |
 
 ## Status
 
@@ -58,32 +62,58 @@ Closed:
 
 - Specification, interface, integration notes, UPF and the review table in [doc/](doc/).
 - Reference model with 45 tests, and the capacity study.
-- Full RTL of both levels. The bench passes twelve runs in 27 s and catches enough mutants at both
-  levels. Three unit benches and a four-state reset check pass.
+- Full RTL of both levels, frozen (see below). The bench passes twelve runs and catches enough
+  mutants at both levels. Three unit benches and a four-state reset check pass.
 - The partition from RTL to GDS, abstract and three timing views, with SIGNOFF PASS on every check
-  (run P3, excerpt in [runs/lpm_bank-signoff.rst](runs/lpm_bank-signoff.rst)), and its scan shift
-  simulation through both chains.
-- The top synthesized, scanned (four own chains), placed within the placement target, given a
-  clock tree balanced to the partitions' insertion (run T4), routed clean, and passing the sign-off
-  command's timing group in all three modes (run T6).
-- CI (`make ci`, about 19 minutes) passes 17 steps on a clean checkout.
+  (run P3, excerpt in [runs/lpm_bank-signoff.rst](runs/lpm_bank-signoff.rst)).
+- The top from RTL to its merged GDS: clock gates inferred by synthesis, 20 scan chains, clock
+  tree balanced to the partitions' insertion, clean route, and a grid on M8 and M9 fed from its
+  bumps. Its whole sign-off run T10 passes every check; its drc failed only on an open item that
+  had nothing left to cover, which is removed for run T11.
+- The project's own scripts, each run on the layout of T10 and each seen to fail on its bad input
+  (`make signoff` runs them after the command): scan shift simulation through all 20 chains (and the
+  partition's two), flat timing of the hierarchy in every mode at both corners, the four-state
+  power-down run on the routed netlists (18,652 lookups checked, no unknown at 10,675 always-on
+  flops or 92 outputs), idle power, the summed IR drop, SLVT share, and the floorplan and scan
+  checks of both levels.
+- CI (`make ci`) passes 17 steps on a clean checkout in 22 minutes (commit 1e94c95, beside a
+  sign-off run of the top), with coverage at both levels since RTL freeze.
 
-Open, each listed with its figure in [signoff/pending](signoff/pending):
+Open:
 
-- The top's GDS and whole sign-off run, and so the design's sign-off. Hold at the fast corner of
-  the routed top is only +11.8 ps.
-- The top's placement timing depends on the placer's seed (-116 and -85 ps on two other seeds)
-  because the broadcast registers feed all eight partitions from one flop each.
-- Flat timing of the hierarchy, the top's scan shift simulation, the four-state power-down run on
-  the final netlist, idle power and the summed IR drop are not written yet. The partition's scan
-  shift simulation passes on its routed netlist (chains of 1,564 and 1,563 flops).
 - Capacity falls below 10,000 routes for clustered and mixed tables, because the XOR hashes
   map whole aligned blocks onto fixed sets of buckets and shorter lengths of a group are stored as
-  several copies.
+  several copies. It is the one item in [signoff/pending](signoff/pending).
+- `make signoff` has not been run end to end from a clean checkout in one go. Its parts were: the
+  partition's whole run P3, the top's flow and whole run T10 from commit 4375e98, and each of the
+  project's scripts on the layout of T10.
+
+Weaknesses that pass their checks:
+
+- Hold at the fast corner on the lookup inputs is thin: +6.8 ps at sign-off and +7.4 ps flat,
+  on `lkup_handle[9]` (run T10). Timed flat, the port budgets count from the mean clock arrival
+  over the partitions' registers too, and an earlier layout (T6) read only +0.2 ps flat on
+  `lkup_dest` (integration notes, what is not signed off).
+- The top's placement timing depends on the placer's seed (-116 and -85 ps on two other seeds in
+  run T3) because the broadcast registers feed all eight partitions from one flop each. The routed
+  top meets timing on the seed in use.
 - A rail that collapses without a power-down, while lookups to banks 4 to 7 are in flight, can
   put unknown returns on `res_` for the three cycles that power good takes to reach the clamps
   (specification, power sequencing).
-- RTL is not frozen yet.
+- The four-state power-down run starts the top's flops from seeded random values, because its
+  payload registers have no reset and feed the partitions' pipeline flops; with the top unknown
+  at start it stops at once on `u_bank0.key_s5`. It also leaves out the flops that load from the
+  macros' read data (1,534 a partition, 176 in the top), since the macro model reads unknown on
+  idle cycles.
+
+## RTL freeze
+
+The RTL is frozen at commit 162a078 (rtl/ has not changed since), declared with the layout of
+run T10. It leads to a die of 635.850 x 412.290 um and a partition outline of 148.122 x 180.360
+um, with the partitions placed unmirrored at x = 6.048, 164.592, 323.136 and 481.680 um and
+y = 35.100 (banks 0 to 3) and 225.720 um (banks 4 to 7). From here on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit. The top's clock gates and scan
+output gates come from synthesis and the scan script, not from the RTL.
 
 ## Building and testing
 
@@ -94,9 +124,9 @@ pictures and KLayout merges the GDS.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, the bench and mutants at both levels, the partition through placement with its checks and their faults, equivalence of the placed partition, early sign-off of both levels, and the floorplan and scan check |
+| `make ci` | the test command: model tests, unit benches, the bench, coverage and mutants at both levels, the partition through placement with its checks and their faults, equivalence of the placed partition, early sign-off of both levels, and the floorplan and scan check |
 | `make lpm_bank-backend` | the partition from RTL to GDS, abstract and timing views |
-| `make signoff` | the partition from a clean checkout to GDS and its whole sign-off run, the top through routing and the sign-off command's timing group, and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS and their whole sign-off runs, then the project's own scripts and their faults |
 
 `THREADS` (default 4) pins the thread count of every tool run. Results go to `build/`, which is
 never committed.
@@ -109,6 +139,8 @@ never committed.
 | sim/ | the plain-write simulation model of the SRAM macro |
 | tb/ | the self-checking top-level testbench |
 | tests/unit/ | unit benches of the partition, the command crossing and the power sequencer |
+| tests/scan/, tests/netlist/, tests/power/ | scan shift simulations, the four-state power-down run and the idle power bench, all on the routed netlists |
+| tests/cases/ | inputs that the project's checks must fail on |
 | model/ | the Python reference model, its tests and the capacity study |
 | constraints/ | SDC by level and mode |
 | flow/ | floorplan, grid, scan, placement, clock tree and routing scripts |
