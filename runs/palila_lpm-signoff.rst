@@ -2,7 +2,7 @@ Top sign-off
 ============
 
 The routed top was merged with the partition's GDS (flow/palila_lpm/gds.py) and judged by the whole
-sign-off command in runs T7 to T11. T7, T8 and T9 were stopped in drc once its first windows had
+sign-off command in runs T7 to T11, the last with SIGNOFF PASS. T7, T8 and T9 were stopped in drc once its first windows had
 shown the classes of marker, since drc alone takes about an hour at the top.
 
 T7: first whole run
@@ -160,3 +160,49 @@ scan_mode held low, forced-open clamps and crossed chains; one copy's parasitics
 -50.9 ps and 22,801 unannotated drivers); the clamps of ``u_bank4`` forced open; lookups in the idle
 window and a missing dump. The summed drop's fault reads a report in tests/cases, and the SLVT
 count's runs on the partition.
+
+T11: SIGNOFF PASS
+-----------------
+
+Run T11 judged the same layout from commit 10b1ab6, whose open items no longer hold the stale drc
+row, in 83 minutes (-j 8)::
+
+    signoff 1.6d: palila_lpm (block, asap7); logs in build/signoff/palila_lpm
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 68 s
+    PASS  structure    7 of 7 items passed, 71 s
+    PASS  design       14 of 14 items passed, 79 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    11 of 11 items passed, 177 s
+    PASS  equiv        6 of 6 items passed, 277 s
+    PASS  bench        16 of 16 items passed, 278 s
+    PASS  rtl          6 of 6 items passed, 436 s
+    PASS  parasitics   3 of 3 items passed, 722 s
+    PASS  electrical   19 of 19 items passed, 725 s
+    PASS  slack        63 of 63 items passed, 728 s
+    PASS  placement    4 of 4 items passed, 729 s
+    PASS  corners      14 of 14 items passed, 729 s
+    PASS  coverage     3 of 3 items passed, 733 s
+    PASS  grid         9 of 9 items passed, 914 s
+    PASS  power        4 of 4 items passed, 954 s
+    PASS  macros       7 of 7 items passed, 1097 s
+    PASS  gatesim      24 of 24 items passed, 1154 s
+    PASS  exceptions   3 of 3 items passed, 1232 s
+    PASS  constrained  26 of 26 items passed, 1233 s
+    PASS  clocks       24 of 24 items passed, 1233 s
+    PASS  sdc          30 of 30 items passed, 1236 s
+    PASS  lvs          7 of 7 items passed, 1254 s
+    PASS  routing      6 of 6 items passed, 1326 s
+    PASS  ir           3 of 3 items passed, 1554 s
+    PASS  mutants      2 of 2 items passed, 2472 s
+    PASS  drc          3 of 3 items passed, 4983 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS palila_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Coverage of the top's bench over the whole RTL is 98.5% of lines and 98.2% of branches. The record
+check found every figure of T10 again.

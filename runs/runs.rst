@@ -179,6 +179,16 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 13,451
      - palila_lpm-signoff.rst
+   * - T11
+     - 10b1ab6
+     - whole sign-off, PASS
+     - +104.8
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 13,451
+     - palila_lpm-signoff.rst
 
 Cells are the synthesized netlist's, buffers and ties included. For runs stopped in drc, DRC counts
 the raw markers of rules beyond a stock block's in the windows checked so far; the finished check of

@@ -16,10 +16,10 @@ partitions in two rows, the top's logic in the strip along the south edge, and t
 cross the south row to the north row's pins in the channel between the rows. The routed
 partition alone is in [doc/images/lpm_bank.png](doc/images/lpm_bank.png).
 
-**The design is not signed off.** The partition `lpm_bank` gives SIGNOFF PASS (run P3). The top's
-whole sign-off run T10 (commit 4375e98) passed every check but drc, which failed only because its open item had
-nothing left to cover; run T11 repeats it on the same layout without that item. The project's own
-scripts pass on the same layout. See the open items below.
+**The design is not signed off.** Both levels give SIGNOFF PASS: the partition `lpm_bank` in run
+P3 and the top `palila_lpm` in run T11 (commit 10b1ab6, on the layout routed from commit 4375e98),
+and the project's own scripts pass on that layout. Capacity stays below its target, and
+`make signoff` has not yet been run end to end from a clean checkout. See the open items below.
 
 ## Targets and results
 
@@ -27,8 +27,9 @@ Figures name their run, recorded in [runs/runs.rst](runs/runs.rst). P3 is the pa
 from commit 409d7ae and judged by the whole sign-off command from commit 4188a42. T3 and T4 are
 the top placed and given its clock tree (commits 5b24d52, 8db7eb0). T10 is the top routed from
 commit 4375e98 and judged by the whole sign-off command from the same commit, with the project's
-own scripts run on the same layout ([runs/palila_lpm-signoff.rst](runs/palila_lpm-signoff.rst)).
-"bench" is the testbench run by the sign-off command in T10.
+own scripts run on the same layout, and T11 the same layout judged again from commit 10b1ab6 with
+SIGNOFF PASS ([runs/palila_lpm-signoff.rst](runs/palila_lpm-signoff.rst)). "bench" is the testbench
+run by the sign-off command in T11.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -52,7 +53,7 @@ own scripts run on the same layout ([runs/palila_lpm-signoff.rst](runs/palila_lp
 | capacity at 8 entries, 1% victim overflow | about 10,000 routes | 10,457 random /24, 8,969 clustered /24, 7,633 dense /32, 4,536 mixed | model/capacity.py |
 | mutants, partition | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | P3 |
 | mutants, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | T10 |
-| coverage | 90% lines and branches | partition 99.0% and 98.6%; top passes the same bar | P3, T10 |
+| coverage | 90% lines and branches | partition 99.0% and 98.6%; top 98.5% lines, 98.2% branches | P3, T11 |
 | DRC | no class beyond a stock block's | partition: none; top: none beyond a stock block's on 538 of 2,688 windows | P3, T10 |
 | LVS, routing | no marker | both levels pass | P3, T10 |
 
@@ -68,8 +69,8 @@ Closed:
   (run P3, excerpt in [runs/lpm_bank-signoff.rst](runs/lpm_bank-signoff.rst)).
 - The top from RTL to its merged GDS: clock gates inferred by synthesis, 20 scan chains, clock
   tree balanced to the partitions' insertion, clean route, and a grid on M8 and M9 fed from its
-  bumps. Its whole sign-off run T10 passes every check; its drc failed only on an open item that
-  had nothing left to cover, which is removed for run T11.
+  bumps. Its whole sign-off run T11 gives SIGNOFF PASS (excerpt in
+  [runs/palila_lpm-signoff.rst](runs/palila_lpm-signoff.rst)).
 - The project's own scripts, each run on the layout of T10 and each seen to fail on its bad input
   (`make signoff` runs them after the command): scan shift simulation through all 20 chains (and the
   partition's two), flat timing of the hierarchy in every mode at both corners, the four-state
