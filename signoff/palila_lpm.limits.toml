@@ -90,3 +90,8 @@ max = 2.0
 [[goal]]
 figure = "bench_cycles_per_lookup_banks_off"
 max = 3.0
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 262156
