@@ -16,7 +16,7 @@ all: lpm_bank-place palila_lpm-synth
 
 # CONTINUOUS INTEGRATION
 ci:
-	sh scripts/ci.sh
+	sh scripts/ci.sh $(THREADS)
 
 # REFERENCE MODEL
 model-test:

@@ -1,25 +1,55 @@
 #!/bin/sh
 set -u
+threads=${1:-8}
+mkdir -p build/ci
+rm -f build/ci/*.result
+
+# STEPS
+# The mutant runs take most of the time and share no build folder with the rest, so they run in a lane of
+# their own beside the function, layout and early sign-off steps. The two lanes split the thread count.
+mutant_steps="mutants-top mutants-bank"
+other_steps="model-test unit-sim unit-sim-fault function-bank function-top lpm_bank-place lpm_bank-flow-faults \
+lpm_bank-equiv floorplan-check floorplan-check-fault vt-share vt-share-fault palila_lpm-synth lpm_bank-early \
+palila_lpm-early"
+
+run_lane() {
+    lane_threads=$1
+    shift
+    for step in "$@"; do
+        start=$(date +%s)
+        if make --no-print-directory THREADS="$lane_threads" "$step" > "build/ci/$step.log" 2>&1; then
+            result=PASS
+        else
+            result=FAIL
+        fi
+        echo "$result  $step ($(( $(date +%s) - start )) s)" > "build/ci/$step.result"
+        cat "build/ci/$step.result"
+    done
+}
+
+mutant_threads=$(( threads / 2 ))
+other_threads=$(( threads - mutant_threads ))
+[ "$mutant_threads" -lt 1 ] && mutant_threads=1
+[ "$other_threads" -lt 1 ] && other_threads=1
+
+run_lane "$mutant_threads" $mutant_steps &
+mutant_lane=$!
+run_lane "$other_threads" $other_steps
+wait "$mutant_lane"
+
+# SUMMARY
+# A step without a result line crashed its lane and counts as failed.
 passed=0
 failed=0
 failures=""
-mkdir -p build/ci
-
-# Each step runs on its own, so that one failure does not hide the rest.
-for step in model-test unit-sim unit-sim-fault function-bank function-top mutants-bank mutants-top lpm_bank-place lpm_bank-flow-faults lpm_bank-equiv \
-        floorplan-check floorplan-check-fault vt-share vt-share-fault palila_lpm-synth lpm_bank-early palila_lpm-early; do
-    start=$(date +%s)
-    if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
+for step in $other_steps $mutant_steps; do
+    if grep -q "^PASS" "build/ci/$step.result" 2>/dev/null; then
         passed=$((passed + 1))
-        result=PASS
     else
         failed=$((failed + 1))
         failures="$failures $step"
-        result=FAIL
-    fi
-    echo "$result  $step ($(( $(date +%s) - start )) s)"
-    if [ "$result" = FAIL ]; then
-        tail -n 40 "build/ci/$step.log"
+        echo "--- $step"
+        tail -n 40 "build/ci/$step.log" 2>/dev/null || echo "no log"
     fi
 done
 
