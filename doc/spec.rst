@@ -169,21 +169,79 @@ are split into six groups, and each group is hashed on its longest length.
      - 32
      - 8
 
-The hash of group g is a fixed XOR matrix on the leading H bits of the destination. It is
-written here as a fold of three 12-bit chunks, each rotated left within 12 bits:
+The hash of group g takes the leading H bits of the destination through three substitution
+layers, with a bit permutation between them, and folds the result into 12 bits:
 
 .. code-block:: text
 
-   x    = dest >> (32 - H)                 zero-extended to 36 bits
-   c0   = x[11:0]    c1 = x[23:12]    c2 = x[35:24]
+   x    = dest >> (32 - H)                 H bits, N = H / 4 nibbles, nibble i = x[4i+3:4i]
+   y    = S(P(S(P(S(x)))))                 H bits
+   c0   = y[11:0]    c1 = y[23:12]    c2 = y[35:24]    with y zero-extended to 36 bits
    h    = rotl12(c0, g) ^ rotl12(c1, (g + 5) % 12) ^ rotl12(c2, (g + 9) % 12)
    bank = h[11:9]    sub_bank = h[8]    bucket = h[7:0]
 
+S replaces every nibble of its input with the 4-bit S-box of PRESENT (ISO/IEC 29192-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - in
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - A
+     - B
+     - C
+     - D
+     - E
+     - F
+   * - out
+     - C
+     - 5
+     - 6
+     - B
+     - 9
+     - 0
+     - A
+     - D
+     - 3
+     - E
+     - F
+     - 8
+     - 4
+     - 7
+     - 1
+     - 2
+
+P moves bit j (0 to 3) of nibble i to bit j of nibble (i + j) mod N, so bit 0 of every
+nibble stays and bit 3 moves three nibbles up, wrapping within the H bits. The layers are
+one-to-one on the H bits, so group 0 spreads the 4,096 /12 prefixes over the 4,096 buckets.
+In hardware the S-box is a 4-input table and P is wiring. The six hashes keep their place
+between the S1 hop registers and the S2 registers, so the latency does not change.
+
+The layers are there because an XOR hash is linear. Under a linear hash the routes of an
+aligned block (the four /24s of a /22, the 64 hosts of a /26, the copies of a short route)
+always fill the same set of buckets, two blocks share that set whole or not at all, and
+spills come in blocks (see Capacity). After the layers an aligned block lands on buckets
+that behave as if drawn at random. Two layers are not enough. When one nibble of x runs
+through all its values, every S-box of the second layer sees a single changing bit, and the
+16 hosts of a /28 fill an affine set again.
+
+For example, 10.1.2.3 in group 3 gives x = 0x0A0102. S gives 0xCFC5C6 and P 0x6D4DEC, the
+second S gives 0xA79714 and P 0x253D1E, and the third S gives y = 0x60B751. Then
+h = rotl12(0x751, 3) ^ rotl12(0x60B, 8) = 0xA8B ^ 0xB60 = 0x1EB, which is bank 0, sub-bank 1,
+bucket 0xEB. Fixed vectors for all six groups are kept in the model's tests.
+
 The sub-bank number used by the arbiter is ``bank * 2 + sub_bank`` (0 to 15). In the
 four-bank map ``bank[2]`` is forced to 0, so a bucket of bank k+4 folds onto the same
-sub-bank and bucket of bank k. For group 0 the hash is the identity, so 192.168.1.100
-probes bank 6, sub-bank 0, bucket 0x0A in that group. Fixed vectors for all six groups are
-kept in the model's tests.
+sub-bank and bucket of bank k.
 
 An entry with prefix P and length L matches destination d when L is at most 32 and the
 leading L bits of d and P agree. A stored length above 32 never matches. A lookup probes one
@@ -200,13 +258,21 @@ copies are numbered by the free bits between L and H in increasing order. Every 
 route's own prefix and length, so every destination that the route covers probes a bucket
 that holds it. A /21 route becomes 8 copies and a /8 route 16.
 
-The free bits enter the hash through c0 only and land within bits g to g+3 of h, which are
-bucket bits in every group. All copies of one route therefore share a bank and a sub-bank,
-and no two copies share a bucket in either map.
+The copies of a route are hashed like any other destinations, so they spread over the banks
+and sub-banks, and a /21 route usually has copies in both rows of partitions. Two copies of
+one route can also land in the same bucket. The second copy then finds the route already in
+the row, or in the victim table with the same owner, so the route takes one entry there. The
+four-bank map can bring a copy of bank k+4 and a copy of bank k into one bucket in the same
+way.
 
-Insert and delete expand the route themselves and handle the copies in increasing order.
-At most four routes of one group cover a given H-bit prefix (five in group 0), one of each
-length, so routes nested in one prefix never overfill a bucket.
+Because the copies spread, a route is whole in the four-bank map only when it was also
+written with ``four_bank``. Otherwise its copies in banks 0 to 3 still answer there and
+those of banks 4 to 7 do not, so part of its range misses it. Under the XOR hash such a
+route was present or absent as a whole.
+
+Insert and delete expand the route themselves and handle the copies in the order given in
+the update engine section. At most four routes of one group cover a given H-bit prefix (five
+in group 0), one of each length, so routes nested in one prefix never overfill a bucket.
 
 
 Buckets and code words
@@ -383,11 +449,11 @@ The issue cycles of a lookup are the most probes that land on one sub-bank.
      - target
    * - all banks on (``func``)
      - 16
-     - 1.734
+     - 1.727
      - 2.0
    * - ``banks_off``
      - 8
-     - 2.185
+     - 2.184
      - 3.0
 
 These figures come from the cycle model of the front end (credits, queue, S2 and grants) in
@@ -418,46 +484,71 @@ insert refused, inserting routes one at a time into an empty table.
      - off, 8
    * - random /24
      - 1.00
-     - 6,621
-     - 8,549
-     - 10,457
-     - 3,747
-     - 4,732
-     - 5,704
+     - 6,702
+     - 8,614
+     - 10,430
+     - 3,717
+     - 4,655
+     - 5,797
    * - clustered /24 (whole /22s)
      - 1.00
-     - 5,877
-     - 7,589
-     - 8,969
-     - 3,205
-     - 4,021
-     - 4,793
+     - 6,669
+     - 8,621
+     - 10,527
+     - 3,739
+     - 4,739
+     - 5,765
    * - dense /32 host pools
      - 1.00
-     - 4,113
-     - 5,841
-     - 7,633
-     - 2,705
-     - 3,281
-     - 4,177
+     - 6,589
+     - 8,540
+     - 10,516
+     - 3,713
+     - 4,730
+     - 5,805
    * - mixed
-     - 2.26
-     - 2,888
-     - 3,678
-     - 4,536
-     - 1,598
-     - 2,014
-     - 2,438
-   * - clustered /24, hashed on 22 bits
+     - 2.25
+     - 2,956
+     - 3,718
+     - 4,658
+     - 1,640
+     - 2,076
+     - 2,568
+   * - mixed, counted in entries
+     -
+     - 6,726
+     - 8,432
+     - 10,503
+     - 3,762
+     - 4,755
+     - 5,841
+   * - random /24, buckets drawn at random
      - 1.00
-     - 703
-     - 987
-     - 1,981
-     - 459
-     - 692
-     - 1,221
+     - 6,696
+     - 8,551
+     - 10,353
+     - 3,787
+     - 4,741
+     - 5,696
+   * - clustered /24, XOR hash
+     - 1.00
+     - 6,033
+     - 7,341
+     - 9,101
+     - 3,277
+     - 4,161
+     - 5,065
+   * - dense /32 host pools, XOR hash
+     - 1.00
+     - 4,817
+     - 6,353
+     - 7,569
+     - 2,769
+     - 3,601
+     - 4,369
 
-The column headings give the mode and ``ENTRIES``. The tables are built as follows.
+The column headings give the mode and ``ENTRIES``. Each trial fills one table and counts it
+under both maps. The tables are built as follows.
 
 * The random table has distinct random /24 routes in random order.
 * The clustered table has whole /22s at random places, each inserted as its four /24
@@ -466,18 +557,21 @@ The column headings give the mode and ``ENTRIES``. The tables are built as follo
   routes in a row.
 * The mixed table has distinct random prefixes with lengths drawn from /24 50%, /22 and /23
   10% each, /20 and /21 5% each, /16 4%, /19 3%, /17 and /18 2% each, /15 and /29 to /32 1%
-  each, /13, /14 and /25 to /28 0.5% each, and /8 to /12 0.2% each. Shorter routes take
-  their copies, which is why this table holds fewer routes for the same entries.
+  each, /13, /14 and /25 to /28 0.5% each, and /8 to /12 0.2% each.
+* The reference row gives each route a bucket drawn at random, which is the best a hash can
+  do.
+* The last two rows load the clustered and host-pool tables through the XOR hash that the
+  present hash replaced, which is the fold above applied to x itself.
 
-At ``ENTRIES`` = 8 a random table holds about 10,000 routes with all banks on and about
-5,700 in ``banks_off``. Aligned clusters hold fewer, because the hash is linear. The routes
-of one /22 (or one /26 pool) land on a fixed set of 4 (or 64) buckets, two clusters either
-share the whole set or none of it, and spills then come in blocks. The last row is hashing
-/21 to /24 on 22 bits. There the four /24s of a /22 share one bucket, and the victim table
-overflows at about 2,000 routes, which is why every group is hashed on its longest length.
+At ``ENTRIES`` = 8 every table of one entry per route holds about 10,500 routes with all
+banks on and about 5,800 in ``banks_off``, as many as with buckets drawn at random. The mixed
+table holds 4,658 routes, because its routes take 2.25 entries each. A /21 route is stored as
+8 copies and a /22 as 4, and the copies fill the buckets like routes of their own. Counted in
+entries the mixed table holds 10,503, as much as the others. Under the XOR hash the clustered
+and host-pool tables spill in blocks and hold only 9,101 and 7,569 routes.
 
 Run ``python3 model/capacity.py`` to reproduce the throughput and capacity tables. It takes
-about 50 s on one core, and the 22-bit row uses 200 trials.
+about 110 s on one core.
 
 
 Update engine
@@ -487,12 +581,29 @@ The update engine runs one command at a time. It computes every bucket with its 
 the hashes, and each change to a row is one read-modify-write (RMW) of that row in its
 partition. The partition operations are listed in the interface document.
 
-Before any row is touched, the engine computes the target (bank, sub-bank, bucket) of every
-copy under the command's map. That is the four-bank map when the command's ``four_bank``
-flag is set and the eight-bank map otherwise. Banks 0 to 3 are always on. Banks 4 to 7 are
-on only in the sequencer state ON, where their clamps are open and their sweep is done.
-When any target is in a bank that is off, the command ends with BANK_OFF and nothing is
-written. ENTRY_READ, ENTRY_WRITE and FLIP name one bank and are checked the same way.
+The engine computes the target (bank, sub-bank, bucket) of each copy under the command's
+map. That is the four-bank map when the command's ``four_bank`` flag is set and the
+eight-bank map otherwise. Its hashes take a registered copy of the hashed address, so a
+target takes two cycles. Banks 0 to 3 are always on. Banks 4 to 7 are on only in the
+sequencer state ON, where their clamps are open and their sweep is done. When banks 4 to 7
+are off as the command starts, every copy's target is checked before any row is touched,
+and a command with a target among them ends with BANK_OFF and nothing is written.
+ENTRY_READ, ENTRY_WRITE and FLIP name one bank and are checked the same way.
+
+Under the eight-bank map the engine handles a route's copies in two passes, first those
+whose target is in banks 4 to 7, then those in banks 0 to 3, each pass in increasing copy
+number. Power good can fall while a command runs. The command then stops with BANK_OFF at
+the first copy in banks 4 to 7 that is not done, and the rows that it changed go down with
+those banks. Because those copies come first, no row of banks 0 to 3, and no victim entry
+that they own, has changed at that point. Every destination of the route therefore answers
+in the four-bank map as it did before the command (the old next hop, or no hit for a new
+route). The four-bank map and copy removal only reach banks 0 to 3, and their copies are
+handled in one pass in increasing copy number.
+
+Power good that falls after the last copy in banks 4 to 7 lets the command finish in banks
+0 to 3. Where software keeps a ``banks_off`` table, its four-bank copies of the route then
+stay as they were until software repeats the command with ``four_bank``, as it must after
+any change in the eight-bank map.
 
 The update engine reserves the target sub-bank from at least one cycle before it sends the
 RMW until the partition answers. Lookups to that sub-bank lose arbitration meanwhile, so no
@@ -509,7 +620,7 @@ This relies on two rules that the reservation guarantees.
 * No other request reaches the sub-bank between the RMW's request and its ``rsp_done``, so
   S6 still holds the RMW's row when the write is built.
 
-Insert of route P/L with next hop N handles each copy in order, with target T:
+Insert of route P/L with next hop N handles each copy in the order above, with target T:
 
 #. When the victim table holds P/L with owner T, its next hop is replaced (REPLACED) and the
    row is not touched.
@@ -519,7 +630,7 @@ Insert of route P/L with next hop N handles each copy in order, with target T:
    in the same write and the engine writes the first free victim entry with P/L, N and
    owner T (SPILLED). Otherwise the command stops with FULL and the row is not written.
 
-Delete of route P/L handles each copy in order, with target T:
+Delete of route P/L handles each copy in the order above, with target T:
 
 #. When the victim table holds P/L with owner T, the partition lowers the spill count of T
    (SPILL_DEC). When that succeeds the victim entry is cleared (DELETED).

@@ -16,7 +16,7 @@ SEED = 1
 TRIALS = 1000
 LOOKUPS = 20000
 ENTRY_CHOICES = (6, 7, 8)
-OLD_HASH_BITS = (10, 14, 18, 22, 26, 30)
+MAPS = (False, True)
 
 # mixed table: share of routes per length
 MIXED = {8: 0.002, 9: 0.002, 10: 0.002, 11: 0.002, 12: 0.002,
@@ -28,19 +28,69 @@ MIXED = {8: 0.002, 9: 0.002, 10: 0.002, 11: 0.002, 12: 0.002,
 
 
 # VECTOR HASH
+# Four nibbles are substituted at a time through a 65,536-entry table.
+SBOX_FOUR = np.zeros(1 << 16, dtype=np.uint64)
+for place in range(4):
+    SBOX_FOUR |= (np.array(m.SBOX, dtype=np.uint64)[(np.arange(1 << 16) >> (4 * place)) & 0xF]
+                  << np.uint64(4 * place))
+
+
+def rotl(values, amount, width):
+    mask = np.uint64((1 << width) - 1)
+    if amount == 0:
+        return values
+    return ((values << np.uint64(amount)) | (values >> np.uint64(width - amount))) & mask
+
+
 def rotl12(values, amount):
-    return ((values << amount) | (values >> (12 - amount))) & 0xFFF
+    return rotl(values, amount, 12)
 
 
-def hash_codes(group, dests, bits=m.HASH_BITS, map_four=False):
-    hashed = dests.astype(np.uint64) >> np.uint64(32 - bits[group])
-    c0 = hashed & 0xFFF
-    c1 = (hashed >> np.uint64(12)) & 0xFFF
-    c2 = (hashed >> np.uint64(24)) & 0xFFF
-    codes = rotl12(c0, group) ^ rotl12(c1, (group + 5) % 12) ^ rotl12(c2, (group + 9) % 12)
+def substitute(values, width):
+    result = np.zeros_like(values)
+    for low in range(0, width, 16):
+        result |= SBOX_FOUR[(values >> np.uint64(low)) & np.uint64(0xFFFF)] << np.uint64(low)
+    return result & np.uint64((1 << width) - 1)
+
+
+def permute(values, width):
+    # bit j of every nibble moves j nibbles up within the hashed bits
+    bit_j = sum(1 << (4 * i) for i in range(width // 4))
+    return sum((rotl(values & np.uint64(bit_j << j), 4 * j, width) for j in range(4)),
+               np.zeros_like(values))
+
+
+def fold(group, mixed):
+    c0 = mixed & np.uint64(0xFFF)
+    c1 = (mixed >> np.uint64(12)) & np.uint64(0xFFF)
+    c2 = (mixed >> np.uint64(24)) & np.uint64(0xFFF)
+    return rotl12(c0, group) ^ rotl12(c1, (group + 5) % 12) ^ rotl12(c2, (group + 9) % 12)
+
+
+def hash_codes(group, dests, map_four=False):
+    width = m.HASH_BITS[group]
+    mixed = dests.astype(np.uint64) >> np.uint64(32 - width)
+    for layer in range(m.ROUNDS):
+        if layer:
+            mixed = permute(mixed, width)
+        mixed = substitute(mixed, width)
+    codes = fold(group, mixed)
     if map_four:
-        codes &= 0x7FF
+        codes &= np.uint64(0x7FF)
     return codes.astype(np.int64)
+
+
+def xor_codes(group, dests):
+    # the linear hash that this one replaced, for comparison
+    return fold(group, dests.astype(np.uint64) >> np.uint64(32 - m.HASH_BITS[group])).astype(np.int64)
+
+
+DRAWN = np.random.default_rng(SEED + 1)
+
+
+def drawn_codes(group, dests):
+    # buckets drawn at random, the reference for a hash
+    return DRAWN.integers(0, 4096, size=len(dests))
 
 
 def check_vector_hash(generator):
@@ -96,8 +146,8 @@ SHAPES = (("random /24", random_24), ("clustered /24 (full /22s)", clustered_24)
 GROUP_OF_LENGTH = np.array([0] * 8 + [m.group_of(length) for length in range(8, 33)])
 
 
-def expand(prefixes, lengths, bits):
-    widths = np.array(bits)[GROUP_OF_LENGTH[lengths]]
+def expand(prefixes, lengths):
+    widths = np.array(m.HASH_BITS)[GROUP_OF_LENGTH[lengths]]
     counts = np.where(widths > lengths, 1 << np.maximum(widths - lengths, 0), 1)
     route = np.repeat(np.arange(len(prefixes)), counts)
     starts = np.cumsum(counts) - counts
@@ -107,13 +157,21 @@ def expand(prefixes, lengths, bits):
     return route, dests, lengths[route]
 
 
-def targets(dests, lengths, bits, map_four):
+def targets(dests, lengths, codes_of):
     codes = np.empty(len(dests), dtype=np.int64)
     groups = GROUP_OF_LENGTH[lengths]
     for group in range(m.PROBES):
         chosen = groups == group
-        codes[chosen] = hash_codes(group, dests[chosen], bits, map_four)
+        if chosen.any():
+            codes[chosen] = codes_of(group, dests[chosen])
     return codes
+
+
+def one_per_bucket(route, codes):
+    # two copies of one route in one bucket share its entry
+    _, first = np.unique(route * 4096 + codes, return_index=True)
+    keep = np.sort(first)
+    return route[keep], codes[keep]
 
 
 def rank_in_bucket(codes):
@@ -131,29 +189,50 @@ def first_refusal(route, ranks, entries):
     over = np.flatnonzero(spilled > m.VICTIMS)
     if len(over) == 0:
         return None
-    return int(route[over[0]]) + 1
+    refused = int(route[over[0]])
+    return refused + 1, int(np.searchsorted(route, refused, side="right"))
 
 
-def capacity(shape, bits, map_four, rng, trials):
-    buckets = 2048 if map_four else 4096
-    results = {entries: [] for entries in ENTRY_CHOICES}
+def refusals(route, codes, map_four):
+    if map_four:
+        codes = codes & 0x7FF
+    if route[-1] + 1 < len(route):
+        route, codes = one_per_bucket(route, codes)
+    ranks = rank_in_bucket(codes)
+    return [first_refusal(route, ranks, entries) for entries in ENTRY_CHOICES], len(route)
+
+
+def capacity(shape, codes_of, rng, trials):
+    # each trial's table is loaded under both maps
+    routes = {(map_four, entries): [] for map_four in MAPS for entries in ENTRY_CHOICES}
+    stored = {key: [] for key in routes}
     copies_per_route = []
     for _ in range(trials):
-        pool = buckets * 3
+        pool = 4096 * 3
         while True:
             prefixes, lengths = shape(rng, pool)
-            route, dests, copy_lengths = expand(prefixes, lengths, bits)
-            ranks = rank_in_bucket(targets(dests, copy_lengths, bits, map_four))
-            refusals = [first_refusal(route, ranks, entries) for entries in ENTRY_CHOICES]
-            if None not in refusals:
+            route, dests, copy_lengths = expand(prefixes, lengths)
+            codes = targets(dests, copy_lengths, codes_of)
+            points = {}
+            for map_four in MAPS:
+                points[map_four], stored_copies = refusals(route, codes, map_four)
+                if not map_four:
+                    copies_per_route.append(stored_copies / len(prefixes))
+            if all(None not in values for values in points.values()):
                 break
+            copies_per_route.pop()
             pool *= 2
-        copies_per_route.append(len(route) / len(prefixes))
-        for entries, routes in zip(ENTRY_CHOICES, refusals):
-            results[entries].append(routes)
-    points = {entries: int(np.quantile(values, 0.01, method="inverted_cdf"))
-              for entries, values in results.items()}
-    return points, float(np.mean(copies_per_route))
+        for map_four in MAPS:
+            for entries, (route_count, entry_count) in zip(ENTRY_CHOICES, points[map_four]):
+                routes[map_four, entries].append(route_count)
+                stored[map_four, entries].append(entry_count)
+
+    def quantile(values):
+        return int(np.quantile(values, 0.01, method="inverted_cdf"))
+
+    return ({key: quantile(values) for key, values in routes.items()},
+            {key: quantile(values) for key, values in stored.items()},
+            float(np.mean(copies_per_route)))
 
 
 # THROUGHPUT
@@ -179,24 +258,28 @@ def main():
 
     print("Routes at which 1%% of %d trials have refused an insert (16 victim entries), seed %d"
           % (TRIALS, SEED))
-    header = "%-28s %7s" % ("table", "copies")
+    header = "%-30s %7s" % ("table", "copies")
     for mode in ("on", "off"):
         for entries in ENTRY_CHOICES:
             header += " %8s" % ("%s E=%d" % (mode, entries))
     print(header)
-    cases = [(name, shape, m.HASH_BITS) for name, shape in SHAPES]
-    cases.append(("clustered /24, 22-bit hash", clustered_24, OLD_HASH_BITS))
-    for name, shape, bits in cases:
-        trials = TRIALS if bits is m.HASH_BITS else TRIALS // 5
-        line_on, copies_on = capacity(shape, bits, False, rng, trials)
-        line_off, _ = capacity(shape, bits, True, rng, trials)
-        line = "%-28s %7.2f" % (name, copies_on)
-        for points in (line_on, line_off):
-            for entries in ENTRY_CHOICES:
-                line += " %8d" % points[entries]
-        print(line)
+    cases = [(name, shape, hash_codes) for name, shape in SHAPES]
+    cases.append(("random /24, buckets drawn", random_24, drawn_codes))
+    cases.append(("clustered /24, XOR hash", clustered_24, xor_codes))
+    cases.append(("dense /32 host pools, XOR hash", host_pools, xor_codes))
+    for name, shape, codes_of in cases:
+        routes, entries, copies = capacity(shape, codes_of, rng, TRIALS)
+        rows = [(name, "%.2f" % copies, routes)]
+        if copies > 1.0:
+            rows.append(("  the same, in entries", "", entries))
+        for label, copies_text, points in rows:
+            line = "%-30s %7s" % (label, copies_text)
+            for map_four in MAPS:
+                for count in ENTRY_CHOICES:
+                    line += " %8d" % points[map_four, count]
+            print(line)
     print()
-    print("The 22-bit row uses %d trials. Run time %.0f s." % (TRIALS // 5, time.time() - start))
+    print("Run time %.0f s." % (time.time() - start))
 
 
 if __name__ == "__main__":

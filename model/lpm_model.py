@@ -44,29 +44,59 @@ class Target(collections.namedtuple("Target", "bank sub_bank bucket")):
         return (self.bank << 9) | (self.sub_bank << 8) | self.bucket
 
 
+# PRESENT's S-box, applied to every nibble of the hashed bits
+SBOX = (0xC, 0x5, 0x6, 0xB, 0x9, 0x0, 0xA, 0xD, 0x3, 0xE, 0xF, 0x8, 0x4, 0x7, 0x1, 0x2)
+ROUNDS = 3
+
+
 def rotl12(value, amount):
     value &= 0xFFF
     return ((value << amount) | (value >> (12 - amount))) & 0xFFF
 
 
-def fold(group, hashed):
-    c0 = hashed & 0xFFF
-    c1 = (hashed >> 12) & 0xFFF
-    c2 = (hashed >> 24) & 0xFFF
+def substitute(value, nibbles):
+    return sum(SBOX[(value >> (4 * i)) & 0xF] << (4 * i) for i in range(nibbles))
+
+
+def permute(value, nibbles):
+    # bit j of nibble i moves to bit j of nibble (i + j) mod nibbles
+    moved = 0
+    for i in range(nibbles):
+        for j in range(4):
+            moved |= ((value >> (4 * i + j)) & 1) << (4 * ((i + j) % nibbles) + j)
+    return moved
+
+
+def mix(hashed, nibbles):
+    for layer in range(ROUNDS):
+        if layer:
+            hashed = permute(hashed, nibbles)
+        hashed = substitute(hashed, nibbles)
+    return hashed
+
+
+def fold(group, mixed):
+    c0 = mixed & 0xFFF
+    c1 = (mixed >> 12) & 0xFFF
+    c2 = (mixed >> 24) & 0xFFF
     return rotl12(c0, group) ^ rotl12(c1, (group + 5) % 12) ^ rotl12(c2, (group + 9) % 12)
 
 
-def hash_group(group, dest, map_four=False, bits=HASH_BITS):
-    width = bits[group]
-    code = fold(group, (dest & 0xFFFFFFFF) >> (32 - width))
+def hash_code(group, dest):
+    width = HASH_BITS[group]
+    return fold(group, mix((dest & 0xFFFFFFFF) >> (32 - width), width // 4))
+
+
+def hash_group(group, dest, map_four=False):
+    code = hash_code(group, dest)
     bank = code >> 9
     if map_four:
         bank &= 3
     return Target(bank, (code >> 8) & 1, code & 0xFF)
 
 
-def copies(prefix, length, bits=HASH_BITS):
-    width = bits[group_of(length)]
+def copies(prefix, length):
+    width = HASH_BITS[group_of(length)]
     if length >= width:
         return [prefix]
     return [prefix | (index << (32 - width)) for index in range(1 << (width - length))]
@@ -400,6 +430,7 @@ class LpmModel:
     def __init__(self, entries=ENTRIES, power_good=True, hash_function=hash_group):
         self.entries = entries
         self.hash_function = hash_function
+        self.before_copy = None
         self.banks = [Bank(number, entries) for number in range(BANKS)]
         self.victims = VictimTable()
         self.reset(power_good)
@@ -461,6 +492,12 @@ class LpmModel:
         group = group_of(length)
         return [self.target(group, copy, map_four) for copy in copies(prefix, length)]
 
+    def command_targets(self, prefix, length, map_four):
+        # Copies in banks 4 to 7 go first, so a loss of power good ends the command before
+        # any always-on row has changed.
+        targets = self.route_targets(prefix, length, map_four)
+        return [t for t in targets if t.bank >= 4] + [t for t in targets if t.bank < 4]
+
     def removal_targets(self, prefix, length):
         group = group_of(length)
         eight = [self.target(group, copy, False) for copy in copies(prefix, length)]
@@ -470,6 +507,12 @@ class LpmModel:
 
     def sub_bank(self, target):
         return self.banks[target.bank].sub_banks[target.sub_bank]
+
+    def _copy_allowed(self, target):
+        # A test can drop power good here, between two copies of one command.
+        if self.before_copy is not None:
+            self.before_copy(self, target)
+        return self.bank_on(target.bank)
 
     # LOOKUP
     def probe_targets(self, dest, map_four=None):
@@ -582,12 +625,14 @@ class LpmModel:
         error = self._route_error(prefix, length)
         if error is not None:
             return error
-        targets = self.route_targets(prefix, length, four_bank)
+        targets = self.command_targets(prefix, length, four_bank)
         if not all(self.bank_on(t.bank) for t in targets):
             return BANK_OFF
 
         outcomes = []
         for target in targets:
+            if not self._copy_allowed(target):
+                return BANK_OFF
             index = self.victims.find(prefix, length, target.owner)
             if index is not None:
                 self.victims.entries[index] = self.victims.entries[index]._replace(next_hop=next_hop)
@@ -620,12 +665,14 @@ class LpmModel:
         if copy_removal:
             targets = self.removal_targets(prefix, length)
         else:
-            targets = self.route_targets(prefix, length, four_bank)
+            targets = self.command_targets(prefix, length, four_bank)
         if not all(self.bank_on(t.bank) for t in targets):
             return BANK_OFF
 
         outcomes = []
         for target in targets:
+            if not self._copy_allowed(target):
+                return BANK_OFF
             sub_bank = self.sub_bank(target)
             index = self.victims.find(prefix, length, target.owner)
             if index is not None:

@@ -60,16 +60,6 @@ def brute_force(routes, dest):
     return m.LookupResult(1, best[1], best[0])
 
 
-def spread_hash(group, dest, map_four=False):
-    # lowest hashed bit moves a copy from bank 1 to bank 6
-    target = m.hash_group(group, dest)
-    hashed = (dest & 0xFFFFFFFF) >> (32 - m.HASH_BITS[group])
-    bank = target.bank ^ (7 * (hashed & 1))
-    if map_four:
-        bank &= 3
-    return m.Target(bank, target.sub_bank, target.bucket)
-
-
 def paired_hash(group, dest, map_four=False):
     # copies 2j and 2j+1 share a bucket, the odd one four banks higher
     shift = 32 - m.HASH_BITS[group]
@@ -83,6 +73,55 @@ def paired_hash(group, dest, map_four=False):
 def narrow_hash(group, dest, map_four=False):
     target = m.hash_group(group, dest, map_four)
     return m.Target(target.bank & 1, target.sub_bank, target.bucket & 7)
+
+
+# ROUTES WITH SPREAD COPIES
+def copy_banks(model, prefix, length):
+    return [t.bank for t in model.route_targets(prefix, length, False)]
+
+
+def mixed_route(model, length=21, seed=1):
+    # copies in both halves, none folding onto another copy's eight-bank target
+    def mixed(prefix):
+        banks = copy_banks(model, prefix, length)
+        high = sum(bank >= 4 for bank in banks)
+        return 0 < high < len(banks) and len(model.removal_targets(prefix, length)) == high
+    return find_prefix(length, mixed, seed)
+
+
+def spread_route(model, length=21, seed=1):
+    # a copy in banks 0 to 3 comes before the second copy in banks 4 to 7
+    def spread(prefix):
+        banks = copy_banks(model, prefix, length)
+        high = [index for index, bank in enumerate(banks) if bank >= 4]
+        low = [index for index, bank in enumerate(banks) if bank < 4]
+        return len(high) >= 2 and len(low) >= 1 and low[0] < high[1]
+    return find_prefix(length, spread, seed)
+
+
+def shared_bucket_route(model, length=21, seed=1):
+    def shared(prefix):
+        targets = model.route_targets(prefix, length, False)
+        return len(set(targets)) < len(targets)
+    return find_prefix(length, shared, seed)
+
+
+def always_on_state(model):
+    rows = [[list(row) for row in sub_bank.rows] for bank in model.banks[:4] for sub_bank in bank.sub_banks]
+    victims = [entry for entry in model.victims.entries if entry.valid and entry.owner >> 9 < 4]
+    return rows, victims
+
+
+def drop_power_good_at_copy(model, count):
+    handled = []
+
+    def before_copy(model, target):
+        handled.append(target)
+        if len(handled) == count:
+            model.set_power_good(False)
+
+    model.before_copy = before_copy
+    return handled
 
 
 # CODE WORDS
@@ -129,23 +168,59 @@ class CodeWordTest(unittest.TestCase):
 
 # HASHES AND LAYOUT
 class HashTest(unittest.TestCase):
-    def test_group_zero_takes_leading_bits(self):
-        # 192.168/12 gives 0xC0A, so bank 6, sub-bank 0, bucket 0x0A
-        self.assertEqual(m.hash_group(0, ip("192.168.1.100")), (6, 0, 0x0A))
+    def test_layers_by_hand(self):
+        # 10.1.2.3 in group 3 hashes x = 0x0A0102
+        self.assertEqual(m.substitute(0x0A0102, 6), 0xCFC5C6)
+        self.assertEqual(m.permute(0xCFC5C6, 6), 0x6D4DEC)
+        self.assertEqual(m.substitute(0x6D4DEC, 6), 0xA79714)
+        self.assertEqual(m.permute(0xA79714, 6), 0x253D1E)
+        self.assertEqual(m.mix(0x0A0102, 6), 0x60B751)
+        # 0x60B751 folds to rotl(0x751, 3) ^ rotl(0x60B, 8) = 0xA8B ^ 0xB60
+        self.assertEqual(m.hash_code(3, ip("10.1.2.3")), 0x1EB)
+        self.assertEqual(m.hash_group(3, ip("10.1.2.3")), (0, 1, 0xEB))
 
-    def test_group_three_by_hand(self):
-        # x = 0x0A0102: rotl(0x102, 3) ^ rotl(0x0A0, 8) = 0x810 ^ 0x00A
-        self.assertEqual(m.hash_group(3, ip("10.1.2.3")), (4, 0, 0x1A))
+    def test_permutation(self):
+        self.assertEqual(m.permute(0xCFC, 3), 0xEDC)
+        for nibbles in range(3, 9):
+            for i in range(nibbles):
+                for j in range(4):
+                    moved = 1 << (4 * ((i + j) % nibbles) + j)
+                    self.assertEqual(m.permute(1 << (4 * i + j), nibbles), moved)
+
+    def test_group_zero_is_one_to_one(self):
+        self.assertEqual(len({m.hash_code(0, x << 20) for x in range(4096)}), 4096)
 
     def test_known_values(self):
         vectors = {
-            0x0A010203: [(0, 0, 160), (2, 0, 3), (2, 1, 64), (4, 0, 26), (0, 1, 64), (0, 0, 72)],
-            0xC0A80164: [(6, 0, 10), (1, 0, 80), (5, 0, 4), (5, 0, 204), (0, 1, 109), (6, 1, 34)],
-            0xFFFFFFFF: [(7, 1, 255), (6, 0, 63), (0, 0, 120), (0, 0, 0), (0, 0, 30), (1, 1, 252)],
-            0x80000001: [(4, 0, 0), (1, 0, 0), (0, 0, 4), (0, 0, 128), (0, 0, 16), (1, 0, 32)],
+            0x0A010203: [(6, 1, 89), (6, 0, 90), (2, 1, 109), (0, 1, 235), (6, 0, 13), (4, 1, 25)],
+            0xC0A80164: [(3, 1, 181), (0, 0, 0), (1, 1, 150), (3, 1, 111), (4, 1, 161), (5, 1, 128)],
+            0xFFFFFFFF: [(5, 0, 170), (3, 1, 213), (7, 1, 175), (7, 1, 255), (7, 1, 235), (6, 1, 87)],
+            0x80000001: [(3, 0, 85), (3, 1, 183), (1, 0, 8), (2, 0, 17), (4, 0, 66), (7, 1, 182)],
+            0x00000000: [(4, 1, 153), (0, 1, 115), (5, 0, 226), (2, 1, 85), (5, 0, 184), (3, 1, 49)],
         }
         for dest, expected in vectors.items():
             self.assertEqual([tuple(m.hash_group(g, dest)) for g in range(6)], expected)
+
+    def test_not_linear(self):
+        # A linear hash gives h(a) ^ h(a^b) ^ h(a^c) ^ h(a^b^c) = 0 for every a, b and c.
+        generator = random.Random(14)
+        for group in range(6):
+            width = m.HASH_BITS[group]
+            zeros = 0
+            for _ in range(400):
+                a, b, c = (generator.getrandbits(width) << (32 - width) for _ in range(3))
+                codes = [m.hash_code(group, d) for d in (a, a ^ b, a ^ c, a ^ b ^ c)]
+                zeros += codes[0] ^ codes[1] ^ codes[2] ^ codes[3] == 0
+            self.assertLess(zeros, 4)
+
+    def test_aligned_blocks_spread(self):
+        # the 64 hosts of a /26 and the four /24s of a /22 take nearly as many buckets
+        generator = random.Random(15)
+        for _ in range(20):
+            pool = generator.getrandbits(26) << 6
+            self.assertGreater(len({m.hash_code(5, pool | host) for host in range(64)}), 56)
+            block = generator.getrandbits(22) << 10
+            self.assertGreater(len({m.hash_code(3, block | (i << 8)) for i in range(4)}), 2)
 
     def test_four_bank_map(self):
         generator = random.Random(13)
@@ -455,11 +530,9 @@ class PowerTest(unittest.TestCase):
             self.assertEqual(model.lookup(prefix | 1), (0, 0, 0))
 
     def test_copy_removal_mixed_banks(self):
-        # a /21 route with copies in bank 1 and bank 6
-        model = m.LpmModel(power_good=False, hash_function=spread_hash)
-        prefix = self.route_in_bank(model, 1, 21)
-        for index, copy in enumerate(m.copies(prefix, 21)):
-            self.assertEqual(model.target(3, copy, False).bank, 1 if index % 2 == 0 else 6)
+        model = m.LpmModel(power_good=False)
+        prefix = mixed_route(model)
+        eight = model.route_targets(prefix, 21, False)
         dests = covered(prefix, 21)
 
         self.assertEqual(model.insert(prefix, 21, 7, four_bank=True), m.INSERTED)
@@ -468,7 +541,7 @@ class PowerTest(unittest.TestCase):
         self.assertEqual(model.insert(prefix, 21, 7), m.INSERTED)
         self.assertEqual(model.simple(m.CMD_MAP_EIGHT), m.OK)
 
-        plain = m.LpmModel(power_good=False, hash_function=spread_hash)
+        plain = m.LpmModel(power_good=False)
         plain.insert(prefix, 21, 7, four_bank=True)
         plain.simple(m.CMD_POWER_UP)
         plain.insert(prefix, 21, 7)
@@ -479,9 +552,10 @@ class PowerTest(unittest.TestCase):
         self.assertEqual(model.delete(prefix, 21, four_bank=True, copy_removal=True), m.DELETED)
         for dest in dests:
             self.assertEqual(model.lookup(dest), (1, 7, 21))
-        for target in model.route_targets(prefix, 21, True):
-            if target.bank == 2:
-                self.assertNotIn(prefix, [e.prefix for e in model.bucket_entries(target) if e.valid])
+        for target in eight:
+            folded = target._replace(bank=target.bank & 3)
+            held = (prefix, 21) in [(e.prefix, e.length) for e in model.bucket_entries(folded) if e.valid]
+            self.assertEqual(held, target.bank < 4)
 
     def test_copy_removal_skips_live_target(self):
         model = m.LpmModel(power_good=False, hash_function=paired_hash)
@@ -496,22 +570,22 @@ class PowerTest(unittest.TestCase):
         for dest in dests:
             self.assertEqual(model.lookup(dest), (1, 7, 21))
 
-    def test_copy_removal_section_hash(self):
+    def test_copy_removal_single_copy(self):
         model = m.LpmModel(power_good=False)
-        high = self.route_in_bank(model, 6, 21)
-        low = self.route_in_bank(model, 1, 21, seed=4)
+        high = self.route_in_bank(model, 6, 24)
+        low = self.route_in_bank(model, 1, 24, seed=4)
         for prefix in (high, low):
-            model.insert(prefix, 21, 7, four_bank=True)
+            model.insert(prefix, 24, 7, four_bank=True)
         model.simple(m.CMD_POWER_UP)
         for prefix in (high, low):
-            model.insert(prefix, 21, 7)
+            model.insert(prefix, 24, 7)
         model.simple(m.CMD_MAP_EIGHT)
-        self.assertEqual(model.delete(high, 21, four_bank=True, copy_removal=True), m.DELETED)
-        self.assertEqual(model.delete(low, 21, four_bank=True, copy_removal=True), m.NOT_FOUND)
-        for dest in covered(high, 21) + covered(low, 21):
-            self.assertEqual(model.lookup(dest), (1, 7, 21))
-        for target in model.route_targets(high, 21, True):
-            self.assertEqual(sum(e.valid for e in model.bucket_entries(target)), 0)
+        self.assertEqual(model.delete(high, 24, four_bank=True, copy_removal=True), m.DELETED)
+        self.assertEqual(model.delete(low, 24, four_bank=True, copy_removal=True), m.NOT_FOUND)
+        for dest in covered(high, 24) + covered(low, 24):
+            self.assertEqual(model.lookup(dest), (1, 7, 24))
+        folded = model.target(3, high, True)
+        self.assertEqual(sum(e.valid for e in model.bucket_entries(folded)), 0)
 
     def test_stale_four_bank_copy(self):
         for removal in (False, True):
@@ -527,6 +601,147 @@ class PowerTest(unittest.TestCase):
             model.simple(m.CMD_MAP_FOUR)
             expected = (0, 0, 0) if removal else (1, 7, 24)
             self.assertEqual(model.lookup(prefix | 9), expected)
+
+
+# SPREAD COPIES
+class SpreadCopyTest(unittest.TestCase):
+    def setUp(self):
+        self.model = m.LpmModel()
+        self.model.simple(m.CMD_MAP_EIGHT)
+
+    def test_copies_spread_over_banks(self):
+        banks = copy_banks(self.model, ip("10.8.0.0"), 21)
+        self.assertEqual(banks, [2, 2, 4, 7, 5, 5, 6, 1])
+
+    def test_two_copies_in_one_bucket(self):
+        model = self.model
+        prefix = shared_bucket_route(model)
+        targets = model.route_targets(prefix, 21, False)
+        shared = [t for t in targets if targets.count(t) > 1][0]
+        dests = covered(prefix, 21)
+        self.assertEqual(model.insert(prefix, 21, 4), m.INSERTED)
+        held = [e for e in model.bucket_entries(shared) if e.valid and e.prefix == prefix]
+        self.assertEqual(len(held), 1)
+        self.assertEqual({model.lookup(d) for d in dests}, {(1, 4, 21)})
+        self.assertEqual(model.insert(prefix, 21, 6), m.REPLACED)
+        self.assertEqual({model.lookup(d) for d in dests}, {(1, 6, 21)})
+        self.assertEqual(model.delete(prefix, 21), m.DELETED)
+        self.assertEqual({model.lookup(d) for d in dests}, {(0, 0, 0)})
+        self.assertEqual(sum(e.valid for e in model.bucket_entries(shared)), 0)
+
+    def test_two_copies_spill_from_one_bucket(self):
+        model = self.model
+        prefix = shared_bucket_route(model)
+        targets = model.route_targets(prefix, 21, False)
+        shared = [t for t in targets if targets.count(t) > 1][0]
+        fillers = same_bucket_routes(model, shared, 24, model.entries)
+        for number, filler in enumerate(fillers):
+            self.assertEqual(model.insert(filler, 24, number), m.INSERTED)
+        self.assertEqual(model.insert(prefix, 21, 4), m.SPILLED)
+        self.assertEqual(model.victims.used(), 1)
+        self.assertEqual(model.bucket_spill(shared), 1)
+        self.assertEqual({model.lookup(d) for d in covered(prefix, 21)}, {(1, 4, 21)})
+        self.assertEqual(model.delete(prefix, 21), m.DELETED)
+        self.assertEqual(model.victims.used(), 0)
+        self.assertEqual(model.bucket_spill(shared), 0)
+        self.assertEqual({model.lookup(d) for d in covered(prefix, 21)}, {(0, 0, 0)})
+        self.assertEqual(model.lookup(fillers[0] | 1), (1, 0, 24))
+
+    def test_victims_owned_by_both_halves(self):
+        # two copies of one route spill, one from each half, and power-down keeps the low one
+        model = self.model
+        prefix = mixed_route(model)
+        targets = model.route_targets(prefix, 21, False)
+        high = [t for t in targets if t.bank >= 4][0]
+        low = [t for t in targets if t.bank < 4][0]
+        for target, seed in ((high, 2), (low, 3)):
+            for filler in same_bucket_routes(model, target, 24, model.entries, seed):
+                self.assertEqual(model.insert(filler, 24, 1), m.INSERTED)
+        self.assertEqual(model.insert(prefix, 21, 4), m.SPILLED)
+        owners = sorted(e.owner for e in model.victims.entries if e.valid)
+        self.assertEqual(owners, sorted([high.owner, low.owner]))
+
+        self.assertEqual(model.simple(m.CMD_POWER_DOWN), m.OK)
+        self.assertEqual([e.owner for e in model.victims.entries if e.valid], [low.owner])
+        self.assertEqual(model.bucket_spill(low), 1)
+        model.simple(m.CMD_POWER_UP)
+        model.simple(m.CMD_MAP_EIGHT)
+        self.assertEqual(model.bucket_spill(high), 0)
+        self.assertEqual(model.delete(prefix, 21), m.DELETED)
+        self.assertEqual(model.victims.used(), 0)
+        self.assertEqual(model.bucket_spill(low), 0)
+        self.assertEqual({model.lookup(d) for d in covered(prefix, 21)}, {(0, 0, 0)})
+
+
+# POWER GOOD LOST DURING A COMMAND
+class PowerGoodLostTest(unittest.TestCase):
+    def setUp(self):
+        self.model = m.LpmModel()
+        self.model.simple(m.CMD_MAP_EIGHT)
+        self.prefix = spread_route(self.model)
+        self.dests = covered(self.prefix, 21)
+
+    def load_both_maps(self, next_hop):
+        # the banks_off table is ready, as before a planned power-down
+        self.assertEqual(self.model.insert(self.prefix, 21, next_hop, four_bank=True), m.INSERTED)
+        self.assertEqual(self.model.insert(self.prefix, 21, next_hop), m.INSERTED)
+
+    def answers(self):
+        return {self.model.lookup(dest) for dest in self.dests}
+
+    def test_copy_order(self):
+        handled = drop_power_good_at_copy(self.model, 0)
+        self.assertEqual(self.model.insert(self.prefix, 21, 3), m.INSERTED)
+        halves = [target.bank >= 4 for target in handled]
+        self.assertEqual(halves, sorted(halves, reverse=True))
+        eight = self.model.route_targets(self.prefix, 21, False)
+        self.assertEqual(handled, [t for t in eight if t.bank >= 4] + [t for t in eight if t.bank < 4])
+
+    def test_insert(self):
+        before = always_on_state(self.model)
+        handled = drop_power_good_at_copy(self.model, 2)
+        self.assertEqual(self.model.insert(self.prefix, 21, 9), m.BANK_OFF)
+        self.assertTrue(all(target.bank >= 4 for target in handled))
+        self.assertEqual(always_on_state(self.model), before)
+        self.assertEqual(self.answers(), {(0, 0, 0)})
+        self.model.set_power_good(True)
+        self.assertEqual(self.answers(), {(0, 0, 0)})
+
+    def test_next_hop_change(self):
+        self.load_both_maps(5)
+        before = always_on_state(self.model)
+        drop_power_good_at_copy(self.model, 2)
+        self.assertEqual(self.model.insert(self.prefix, 21, 9), m.BANK_OFF)
+        self.assertEqual(always_on_state(self.model), before)
+        self.assertEqual(self.answers(), {(1, 5, 21)})
+
+    def test_delete(self):
+        self.load_both_maps(5)
+        before = always_on_state(self.model)
+        drop_power_good_at_copy(self.model, 2)
+        self.assertEqual(self.model.delete(self.prefix, 21), m.BANK_OFF)
+        self.assertEqual(always_on_state(self.model), before)
+        self.assertEqual(self.answers(), {(1, 5, 21)})
+
+    def test_loss_after_the_last_high_copy(self):
+        # the command then finishes on banks 0 to 3 alone
+        self.load_both_maps(5)
+        high = sum(bank >= 4 for bank in copy_banks(self.model, self.prefix, 21))
+        drop_power_good_at_copy(self.model, high + 1)
+        self.assertEqual(self.model.insert(self.prefix, 21, 9), m.REPLACED)
+        self.assertEqual(self.answers(), {(1, 5, 21), (1, 9, 21)})
+
+    def test_bank_off_before_any_copy(self):
+        model = self.model
+        self.assertEqual(model.simple(m.CMD_POWER_DOWN), m.OK)
+        prefix = find_prefix(21, lambda p: sum(b >= 4 for b in copy_banks(model, p, 21)) == 1)
+        before = always_on_state(model)
+        handled = drop_power_good_at_copy(model, 0)
+        self.assertEqual(model.insert(prefix, 21, 1), m.BANK_OFF)
+        self.assertEqual(model.delete(prefix, 21), m.BANK_OFF)
+        self.assertEqual(handled, [])
+        self.assertEqual(always_on_state(model), before)
+        self.assertEqual(model.insert(prefix, 21, 1, four_bank=True), m.INSERTED)
 
 
 # LONGEST MATCH AGAINST BRUTE FORCE

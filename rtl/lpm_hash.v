@@ -1,4 +1,4 @@
-// Fixed XOR hash that picks the bank, sub-bank and bucket of one length group.
+// Substitution-permutation hash that picks the bank, sub-bank and bucket of one length group.
 module lpm_hash #(
     parameter GROUP = 0
 ) (
@@ -10,15 +10,68 @@ module lpm_hash #(
 );
 
 localparam HASHED_BITS = 12 + 4 * GROUP;
+localparam NIBBLES = 3 + GROUP;
 localparam ROTATE_LOW = GROUP;
 localparam ROTATE_MIDDLE = (GROUP + 5) % 12;
 localparam ROTATE_HIGH = (GROUP + 9) % 12;
 
-// LEADING BITS IN THREE CHUNKS
-wire [35:0] hashed = {4'b0000, dest} >> (32 - HASHED_BITS);
-wire [11:0] low = hashed[11:0];
-wire [11:0] middle = hashed[23:12];
-wire [11:0] high = hashed[35:24];
+genvar i;
+genvar j;
+
+// S-BOX OF PRESENT
+function [3:0] substitute;
+    input [3:0] value;
+    begin
+        case (value)
+            4'h0: substitute = 4'hC;
+            4'h1: substitute = 4'h5;
+            4'h2: substitute = 4'h6;
+            4'h3: substitute = 4'hB;
+            4'h4: substitute = 4'h9;
+            4'h5: substitute = 4'h0;
+            4'h6: substitute = 4'hA;
+            4'h7: substitute = 4'hD;
+            4'h8: substitute = 4'h3;
+            4'h9: substitute = 4'hE;
+            4'hA: substitute = 4'hF;
+            4'hB: substitute = 4'h8;
+            4'hC: substitute = 4'h4;
+            4'hD: substitute = 4'h7;
+            4'hE: substitute = 4'h1;
+            default: substitute = 4'h2;
+        endcase
+    end
+endfunction
+
+// LEADING BITS
+wire [HASHED_BITS-1:0] hashed = dest[31:32-HASHED_BITS];
+
+// THREE LAYERS
+// Bit j of nibble i moves to bit j of nibble (i + j) mod NIBBLES between two layers.
+wire [HASHED_BITS-1:0] layer_one;
+wire [HASHED_BITS-1:0] moved_one;
+wire [HASHED_BITS-1:0] layer_two;
+wire [HASHED_BITS-1:0] moved_two;
+wire [HASHED_BITS-1:0] layer_three;
+
+generate
+    for (i = 0; i < NIBBLES; i = i + 1) begin : g_nibble
+        assign layer_one[4*i +: 4] = substitute(hashed[4*i +: 4]);
+        assign layer_two[4*i +: 4] = substitute(moved_one[4*i +: 4]);
+        assign layer_three[4*i +: 4] = substitute(moved_two[4*i +: 4]);
+
+        for (j = 0; j < 4; j = j + 1) begin : g_bit
+            assign moved_one[4*((i+j)%NIBBLES) + j] = layer_one[4*i + j];
+            assign moved_two[4*((i+j)%NIBBLES) + j] = layer_two[4*i + j];
+        end
+    end
+endgenerate
+
+// THREE CHUNKS
+wire [35:0] mixed = {{(36 - HASHED_BITS){1'b0}}, layer_three};
+wire [11:0] low = mixed[11:0];
+wire [11:0] middle = mixed[23:12];
+wire [11:0] high = mixed[35:24];
 
 // ROTATE AND FOLD
 wire [11:0] low_rotated = (low << ROTATE_LOW) | (low >> (12 - ROTATE_LOW));

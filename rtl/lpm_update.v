@@ -164,6 +164,8 @@ reg   [3:0] last_copy;
 reg   [3:0] copy_index;
 reg   [3:0] inner_index;
 reg         removal;
+reg         high_pass;                  // copies in banks 4 to 7 still to do
+reg         hash_settled;
 reg  [11:0] target;                     // {bank, sub_bank, bucket}
 reg  [11:0] probe;
 reg         any_inserted;
@@ -207,7 +209,17 @@ always @* begin
     endcase
 end
 
-wire [31:0] hash_dest = cmd_prefix | hash_offset;
+// The hash fills most of a cycle, so its input is registered and each hash state lasts two
+// cycles: the first loads copy_dest and the second takes the hash of it.
+wire        hashing = state == ST_CHECK_HASH || state == ST_COPY_HASH || state == ST_INNER_HASH;
+reg  [31:0] copy_dest;
+
+always @(posedge clk) begin
+    if (hashing) begin
+        copy_dest <= cmd_prefix | hash_offset;
+    end
+end
+
 wire        hash_map_four = four_bank & ~removal;
 wire [71:0] group_target;
 
@@ -217,7 +229,7 @@ generate
         lpm_hash #(
             .GROUP(g)
         ) u_hash (
-            .dest(hash_dest),
+            .dest(copy_dest),
             .map_four(hash_map_four),
             .bank(group_target[g*12+9 +: 3]),
             .sub_bank(group_target[g*12+8]),
@@ -367,6 +379,8 @@ always @(posedge clk) begin
         inner_index <= 4'd0;
         scan_index <= 4'd0;
         removal <= 1'b0;
+        high_pass <= 1'b0;
+        hash_settled <= 1'b0;
         target <= 12'b0;
         probe <= 12'b0;
         any_inserted <= 1'b0;
@@ -405,6 +419,7 @@ always @(posedge clk) begin
                 last_copy <= copies_last;
                 copy_index <= 4'd0;
                 removal <= is_delete & copy_removal;
+                high_pass <= ~four_bank;
                 any_inserted <= 1'b0;
                 any_spilled <= 1'b0;
                 any_deleted <= 1'b0;
@@ -491,8 +506,11 @@ always @(posedge clk) begin
 
             // Every target bank is checked before the first row is touched.
             ST_CHECK_HASH: begin
-                target <= hash_target;
-                state <= ST_CHECK_TEST;
+                hash_settled <= ~hash_settled;
+                if (hash_settled) begin
+                    target <= hash_target;
+                    state <= ST_CHECK_TEST;
+                end
             end
 
             ST_CHECK_TEST: begin
@@ -510,14 +528,22 @@ always @(posedge clk) begin
             end
 
             ST_COPY_HASH: begin
-                target <= hash_target;
-                state <= ST_COPY_TEST;
+                hash_settled <= ~hash_settled;
+                if (hash_settled) begin
+                    target <= hash_target;
+                    state <= ST_COPY_TEST;
+                end
             end
 
-            // Copy removal takes only copies that lived in banks 4 to 7 under the eight-bank
-            // map, at their folded target, and skips a fold that some copy still owns.
+            // Under the eight-bank map the copies in banks 4 to 7 are handled in a first pass and
+            // those in banks 0 to 3 in a second, so a loss of power good stops a command before
+            // any always-on row has changed. Copy removal takes only copies that lived in banks
+            // 4 to 7 under the eight-bank map, at their folded target, and skips a fold that some
+            // copy still owns.
             ST_COPY_TEST: begin
-                if (!removal) begin
+                if (!removal && target[11] != high_pass) begin
+                    state <= ST_NEXT;
+                end else if (!removal) begin
                     scan_index <= 4'd0;
                     found_route <= 1'b0;
                     found_free <= 1'b0;
@@ -533,8 +559,11 @@ always @(posedge clk) begin
             end
 
             ST_INNER_HASH: begin
-                probe <= hash_target;
-                state <= ST_INNER_TEST;
+                hash_settled <= ~hash_settled;
+                if (hash_settled) begin
+                    probe <= hash_target;
+                    state <= ST_INNER_TEST;
+                end
             end
 
             ST_INNER_TEST: begin
@@ -665,7 +694,14 @@ always @(posedge clk) begin
             end
 
             ST_NEXT: begin
-                if (last) begin
+                if (!last) begin
+                    copy_index <= copy_index + 4'd1;
+                    state <= ST_COPY_HASH;
+                end else if (high_pass) begin
+                    high_pass <= 1'b0;
+                    copy_index <= 4'd0;
+                    state <= ST_COPY_HASH;
+                end else begin
                     if (is_insert) begin
                         cmd_result <= any_spilled ? RESULT_SPILLED : any_inserted ? RESULT_INSERTED : RESULT_REPLACED;
                     end else begin
@@ -673,9 +709,6 @@ always @(posedge clk) begin
                     end
                     cmd_done <= 1'b1;
                     state <= ST_IDLE;
-                end else begin
-                    copy_index <= copy_index + 4'd1;
-                    state <= ST_COPY_HASH;
                 end
             end
 
