@@ -1,0 +1,308 @@
+# HAND-OFF
+# What goes to chip integration, in build/handoff: both levels' GDS, LEF abstracts, timing views, netlists,
+# parasitics and constraints, the UPF and the static drop. Everything is taken or written from the databases
+# that the two sign-off runs judged, read back by the kind of tool that consumes it, and listed with its source
+# in MANIFEST.csv. Another pair of sign-off runs can be named as HANDOFF_TOP_SIGNOFF and HANDOFF_BANK_SIGNOFF.
+HANDOFF = build/handoff
+HANDOFF_WORK = build/handoff_work
+HANDOFF_TOP_SIGNOFF ?= build/signoff/palila_lpm
+HANDOFF_BANK_SIGNOFF ?= build/signoff/lpm_bank
+HANDOFF_LEVELS = palila_lpm lpm_bank
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_PROCESS_slow = SS
+HANDOFF_PROCESS_typical = TT
+HANDOFF_PROCESS_fast = FF
+HANDOFF_SIGNOFF_palila_lpm = $(HANDOFF_TOP_SIGNOFF)
+HANDOFF_SIGNOFF_lpm_bank = $(HANDOFF_BANK_SIGNOFF)
+HANDOFF_COPY = @mkdir -p $(@D) && cp $< $@
+
+# COPIES
+# The GDS, the partition's abstract and views, and sign-off's parasitics and drop are handed over as they are.
+$(HANDOFF)/gds/palila_lpm.gds: build/palila_lpm/final.gds
+	$(HANDOFF_COPY)
+
+$(HANDOFF)/gds/lpm_bank.gds: build/lpm_bank/final.gds
+	$(HANDOFF_COPY)
+
+$(HANDOFF)/lef/lpm_bank.lef: build/lpm_bank/lpm_bank.lef
+	$(HANDOFF_COPY)
+
+$(HANDOFF)/lib/lpm_bank_%.lib: build/lpm_bank/lpm_bank_%.lib
+	$(HANDOFF_COPY)
+
+$(HANDOFF)/sdc/%.sdc: constraints/%.sdc
+	$(HANDOFF_COPY)
+
+$(HANDOFF)/upf/%.upf: upf/%.upf
+	$(HANDOFF_COPY)
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF)/spef/$(level)_$(corner).spef: \
+	$(HANDOFF_SIGNOFF_$(level))/parasitics/$(HANDOFF_PROCESS_$(corner)).spef ; $$(HANDOFF_COPY))))
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(HANDOFF)/ir/$(level)_%: $(HANDOFF_SIGNOFF_$(level))/ir/% ; $$(HANDOFF_COPY)))
+
+HANDOFF_RAILS_palila_lpm = $(basename $(notdir $(wildcard $(HANDOFF_TOP_SIGNOFF)/ir/*.log)))
+HANDOFF_RAILS_lpm_bank = $(basename $(notdir $(wildcard $(HANDOFF_BANK_SIGNOFF)/ir/*.log)))
+HANDOFF_COPIES = $(HANDOFF)/gds/palila_lpm.gds $(HANDOFF)/gds/lpm_bank.gds $(HANDOFF)/lef/lpm_bank.lef \
+	$(HANDOFF_CORNERS:%=$(HANDOFF)/lib/lpm_bank_%.lib) $(HANDOFF)/upf/palila_lpm.upf \
+	$(patsubst constraints/%,$(HANDOFF)/sdc/%,$(wildcard constraints/palila_lpm_*.sdc constraints/lpm_bank_*.sdc)) \
+	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CORNERS:%=$(HANDOFF)/spef/$(level)_%.spef) \
+	$(foreach rail,$(HANDOFF_RAILS_$(level)),$(addprefix $(HANDOFF)/ir/$(level)_$(rail),.log .voltage.csv)))
+
+# NETLISTS AND THE TOP'S ABSTRACT
+HANDOFF_EXPORT = HANDOFF_OUT=$(HANDOFF) LAYOUT_THREADS=$(THREADS) $(LAYOUT) flow/handoff.tcl
+HANDOFF_TOP_WRITTEN = $(HANDOFF)/netlist/palila_lpm.v $(HANDOFF)/netlist/palila_lpm.pg.v $(HANDOFF)/lef/palila_lpm.lef
+HANDOFF_BANK_WRITTEN = $(HANDOFF)/netlist/lpm_bank.v $(HANDOFF)/netlist/lpm_bank.pg.v
+
+$(STAMPS)/handoff-palila_lpm: build/palila_lpm/final.def build/lpm_bank/lpm_bank.lef flow/handoff.tcl
+
+$(HANDOFF_TOP_WRITTEN) &: $(STAMPS)/handoff-palila_lpm
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_DESIGN=palila_lpm HANDOFF_DEF=build/palila_lpm/final.def HANDOFF_BLOCK_LEFS=build/lpm_bank/lpm_bank.lef \
+		HANDOFF_ABSTRACT=1 $(HANDOFF_EXPORT) > $(HANDOFF_WORK)/palila_lpm.log 2>&1 \
+		|| { grep -E 'ERROR|Error' $(HANDOFF_WORK)/palila_lpm.log; exit 1; }
+
+$(STAMPS)/handoff-lpm_bank: build/lpm_bank/final.def flow/handoff.tcl
+
+$(HANDOFF_BANK_WRITTEN) &: $(STAMPS)/handoff-lpm_bank
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_DESIGN=lpm_bank HANDOFF_DEF=build/lpm_bank/final.def HANDOFF_BLOCK_LEFS=$(PLATFORM)/lef/fakeram_256x128.lef \
+		HANDOFF_ABSTRACT=0 $(HANDOFF_EXPORT) > $(HANDOFF_WORK)/lpm_bank.log 2>&1 \
+		|| { grep -E 'ERROR|Error' $(HANDOFF_WORK)/lpm_bank.log; exit 1; }
+
+# THE TOP'S TIMING VIEWS
+# One corner a session, from the constraints without driving cells, on the parasitics that sign-off extracted.
+HANDOFF_VIEW = LAYOUT_THREADS=$(THREADS) $(LAYOUT) flow/palila_lpm/views.tcl
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(STAMPS)/handoff-view-$(corner): build/palila_lpm/final.def \
+	build/lpm_bank/lpm_bank.lef build/lpm_bank/lpm_bank_$(corner).lib \
+	$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_PROCESS_$(corner)).spef flow/palila_lpm/views.tcl \
+	constraints/palila_lpm_views.sdc))
+
+$(HANDOFF)/lib/palila_lpm_%.lib: $(STAMPS)/handoff-view-%
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	VIEW_CORNER=$* VIEW_SDC=constraints/palila_lpm_views.sdc VIEW_LIB=$@ \
+		VIEW_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_PROCESS_$*).spef $(HANDOFF_VIEW) \
+		> $(HANDOFF_WORK)/views_$*.log 2>&1 || { grep -E 'ERROR|Error' $(HANDOFF_WORK)/views_$*.log; exit 1; }
+
+HANDOFF_WRITTEN = $(HANDOFF_TOP_WRITTEN) $(HANDOFF_BANK_WRITTEN) $(HANDOFF_CORNERS:%=$(HANDOFF)/lib/palila_lpm_%.lib)
+
+# WRAPPERS
+# Each level as one cell of its abstract or its view, port for port.
+$(HANDOFF_WORK)/%_wrapper.v: $(HANDOFF)/netlist/%.v scripts/handoff_wrapper.py
+	$(PYTHON) scripts/handoff_wrapper.py --netlist $< --top $* --out $@
+
+# PLACER READ-BACK
+# The placer links each netlist on the abstracts, and each abstract in its wrapper. The netlist with supplies
+# must give every cell its supplies, and the switched rail to exactly the UPF's switched partitions.
+HANDOFF_READBACK = openroad -no_init -no_splash -threads 1 -exit scripts/placer_readback.tcl
+HANDOFF_CELL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+HANDOFF_SWITCHED = VDD_SW $(shell sed -n 's/^create_power_domain PD_SWITCHED -elements {\([^}]*\)}.*/\1/p' \
+	upf/palila_lpm.upf)
+HANDOFF_PLACER_RUNS = palila_lpm palila_lpm.pg lpm_bank lpm_bank.pg palila_lpm_wrapper lpm_bank_wrapper
+HANDOFF_PLACER_palila_lpm = READBACK_TOP=palila_lpm READBACK_NETLIST=$(HANDOFF)/netlist/palila_lpm.v \
+	READBACK_LEFS="$(HANDOFF_CELL_LEFS) $(HANDOFF)/lef/lpm_bank.lef" READBACK_SUPPLIES=0
+HANDOFF_PLACER_palila_lpm.pg = READBACK_TOP=palila_lpm READBACK_NETLIST=$(HANDOFF)/netlist/palila_lpm.pg.v \
+	READBACK_LEFS="$(HANDOFF_CELL_LEFS) $(HANDOFF)/lef/lpm_bank.lef" READBACK_SUPPLIES=1 \
+	READBACK_SWITCHED="$(HANDOFF_SWITCHED)"
+HANDOFF_PLACER_lpm_bank = READBACK_TOP=lpm_bank READBACK_NETLIST=$(HANDOFF)/netlist/lpm_bank.v \
+	READBACK_LEFS="$(HANDOFF_CELL_LEFS) $(PLATFORM)/lef/fakeram_256x128.lef" READBACK_SUPPLIES=0
+HANDOFF_PLACER_lpm_bank.pg = READBACK_TOP=lpm_bank READBACK_NETLIST=$(HANDOFF)/netlist/lpm_bank.pg.v \
+	READBACK_LEFS="$(HANDOFF_CELL_LEFS) $(PLATFORM)/lef/fakeram_256x128.lef" READBACK_SUPPLIES=1
+HANDOFF_PLACER_palila_lpm_wrapper = READBACK_TOP=palila_lpm_wrapper \
+	READBACK_NETLIST=$(HANDOFF_WORK)/palila_lpm_wrapper.v READBACK_ABSTRACT=palila_lpm \
+	READBACK_LEFS="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(HANDOFF)/lef/palila_lpm.lef" READBACK_SUPPLIES=0
+HANDOFF_PLACER_lpm_bank_wrapper = READBACK_TOP=lpm_bank_wrapper \
+	READBACK_NETLIST=$(HANDOFF_WORK)/lpm_bank_wrapper.v READBACK_ABSTRACT=lpm_bank \
+	READBACK_LEFS="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(HANDOFF)/lef/lpm_bank.lef" READBACK_SUPPLIES=0
+HANDOFF_PLACER_DEFAULTS = READBACK_ABSTRACT= READBACK_SWITCHED=
+
+$(STAMPS)/handoff-placer: $(HANDOFF)/netlist/palila_lpm.v $(HANDOFF)/netlist/palila_lpm.pg.v \
+	$(HANDOFF)/netlist/lpm_bank.v $(HANDOFF)/netlist/lpm_bank.pg.v $(HANDOFF)/lef/palila_lpm.lef \
+	$(HANDOFF)/lef/lpm_bank.lef $(HANDOFF_WORK)/palila_lpm_wrapper.v $(HANDOFF_WORK)/lpm_bank_wrapper.v \
+	upf/palila_lpm.upf scripts/placer_readback.tcl tools/handoff.mk
+
+$(HANDOFF)/checks/placer.txt: $(STAMPS)/handoff-placer
+	@mkdir -p $(@D) $(HANDOFF_WORK)/placer
+	rm -f $@.part
+	$(foreach run,$(HANDOFF_PLACER_RUNS),$(HANDOFF_PLACER_DEFAULTS) $(HANDOFF_PLACER_$(run)) $(HANDOFF_READBACK) \
+		> $(HANDOFF_WORK)/placer/$(run).log 2>&1; grep -E '^(FAIL|link|supply|switched|abstract|placer)' \
+		$(HANDOFF_WORK)/placer/$(run).log | sed 's/^/$(run): /' >> $@.part;)
+	@cat $@.part
+	! grep -q 'FAIL' $@.part
+	[ $$(grep -c 'placer read-back: PASS' $@.part) -eq $(words $(HANDOFF_PLACER_RUNS)) ]
+	mv $@.part $@
+
+# GDS READ-BACK
+# KLayout reads each GDS, which must hold one top cell of its abstract's size placing exactly the cells of its
+# netlist. Only the macro may be an empty cell, since the platform has no layout of it.
+HANDOFF_GDS_CHECK = $(KLAYOUT_PYTHON) scripts/gds_readback.py --allow-empty 'fakeram.*'
+
+$(STAMPS)/handoff-gds: $(HANDOFF)/gds/palila_lpm.gds $(HANDOFF)/gds/lpm_bank.gds $(HANDOFF)/lef/palila_lpm.lef \
+	$(HANDOFF)/lef/lpm_bank.lef $(HANDOFF)/netlist/palila_lpm.v $(HANDOFF)/netlist/lpm_bank.v scripts/gds_readback.py
+
+$(HANDOFF)/checks/gds.txt: $(STAMPS)/handoff-gds
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	rm -f $@.part
+	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_GDS_CHECK) --gds $(HANDOFF)/gds/$(level).gds --top $(level) \
+		--lef $(HANDOFF)/lef/$(level).lef --netlist $(HANDOFF)/netlist/$(level).v > $(HANDOFF_WORK)/gds_$(level).log \
+		2>&1; grep -E '^(FAIL|gds)' $(HANDOFF_WORK)/gds_$(level).log | sed 's/^/$(level): /' >> $@.part;)
+	@cat $@.part
+	! grep -q 'FAIL' $@.part
+	[ $$(grep -c 'gds read-back: PASS' $@.part) -eq $(words $(HANDOFF_LEVELS)) ]
+	mv $@.part $@
+
+# TIMING READ-BACK
+# The timer links each level's netlist with its parasitics, and each level's view in its wrapper, at every
+# corner, and times every port against every clock on both. Sessions are single-threaded and run THREADS at a
+# time.
+HANDOFF_PORTS = $(HANDOFF_WORK)/ports
+HANDOFF_TIMER = sta -no_splash -threads 1 -exit scripts/port_timing.tcl
+handoff_libraries = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_, \
+	AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
+
+# The macro's view is loaded beside the partition's view too, since the partition's constraints name it.
+define handoff_sessions
+HANDOFF_SESSION_palila_lpm-layout-$(1) = PORT_TOP=palila_lpm PORT_NETLIST=$(HANDOFF)/netlist/palila_lpm.v \
+	PORT_LIBERTY="$(call handoff_libraries,$(HANDOFF_PROCESS_$(1))) $(HANDOFF)/lib/lpm_bank_$(1).lib" \
+	PORT_SPEF=$(HANDOFF)/spef/palila_lpm_$(1).spef PORT_SDC=$(HANDOFF)/sdc/palila_lpm_views.sdc
+HANDOFF_SESSION_palila_lpm-view-$(1) = PORT_TOP=palila_lpm_wrapper PORT_NETLIST=$(HANDOFF_WORK)/palila_lpm_wrapper.v \
+	PORT_LIBERTY="$(HANDOFF)/lib/palila_lpm_$(1).lib" PORT_SPEF= PORT_SDC=$(HANDOFF)/sdc/palila_lpm_views.sdc
+HANDOFF_SESSION_lpm_bank-layout-$(1) = PORT_TOP=lpm_bank PORT_NETLIST=$(HANDOFF)/netlist/lpm_bank.v \
+	PORT_LIBERTY="$(call handoff_libraries,$(HANDOFF_PROCESS_$(1))) $(MACRO_LIB)" \
+	PORT_SPEF=$(HANDOFF)/spef/lpm_bank_$(1).spef PORT_SDC=$(HANDOFF)/sdc/lpm_bank_views.sdc
+HANDOFF_SESSION_lpm_bank-view-$(1) = PORT_TOP=lpm_bank_wrapper PORT_NETLIST=$(HANDOFF_WORK)/lpm_bank_wrapper.v \
+	PORT_LIBERTY="$(HANDOFF)/lib/lpm_bank_$(1).lib $(MACRO_LIB)" PORT_SPEF= \
+	PORT_SDC=$(HANDOFF)/sdc/lpm_bank_views.sdc
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sessions,$(corner))))
+handoff_session = '$(HANDOFF_SESSION_$(1)) PORT_OUT=$(HANDOFF_PORTS)/$(1).tsv $(HANDOFF_TIMER) \
+	> $(HANDOFF_PORTS)/$(1).log 2>&1'
+HANDOFF_SESSIONS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach level,$(HANDOFF_LEVELS), \
+	$(level)-layout-$(corner) $(level)-view-$(corner)))
+
+$(STAMPS)/handoff-timing: $(HANDOFF_WRITTEN) $(HANDOFF_CORNERS:%=$(HANDOFF)/lib/lpm_bank_%.lib) \
+	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CORNERS:%=$(HANDOFF)/spef/$(level)_%.spef)) \
+	$(HANDOFF)/sdc/palila_lpm_views.sdc $(HANDOFF)/sdc/lpm_bank_views.sdc $(HANDOFF_WORK)/palila_lpm_wrapper.v \
+	$(HANDOFF_WORK)/lpm_bank_wrapper.v scripts/port_timing.tcl tools/handoff.mk
+
+$(HANDOFF)/checks/timing.txt: $(STAMPS)/handoff-timing
+	@mkdir -p $(@D)
+	rm -rf $(HANDOFF_PORTS) $@.part && mkdir -p $(HANDOFF_PORTS)
+	@printf '%s\n' $(foreach session,$(HANDOFF_SESSIONS),$(call handoff_session,$(session))) \
+		> $(HANDOFF_PORTS)/sessions.sh
+	tr '\n' '\0' < $(HANDOFF_PORTS)/sessions.sh | xargs -0 -n 1 -P $(THREADS) sh -c || true
+	for session in $(HANDOFF_SESSIONS); do grep -E '^(FAIL|link|annotation|ports|port timing)' \
+		$(HANDOFF_PORTS)/$$session.log | sed "s/^/$$session: /"; done > $@.part
+	@cat $@.part
+	! grep -q 'FAIL' $@.part
+	[ $$(grep -c 'port timing: PASS' $@.part) -eq $(words $(HANDOFF_SESSIONS)) ]
+	mv $@.part $@
+
+# VIEWS AGAINST LAYOUTS
+# A view may be optimistic by 10 ps at a port, or differ by 30 ps either way. The largest gaps seen on a good
+# view were 9 ps of optimism and 15 ps either way, and a view written without the derates was up to 38 ps
+# optimistic.
+HANDOFF_OPTIMISM = 10
+HANDOFF_DIFFERENCE = 30
+HANDOFF_PAIRS = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),--pair $(level) $(corner) \
+	$(HANDOFF_PORTS)/$(level)-layout-$(corner).tsv $(HANDOFF_PORTS)/$(level)-view-$(corner).tsv))
+
+$(HANDOFF)/checks/liberty_vs_layout.txt $(HANDOFF)/checks/liberty_vs_layout.csv &: $(HANDOFF)/checks/timing.txt \
+		scripts/handoff_compare.py
+	$(PYTHON) scripts/handoff_compare.py $(HANDOFF_PAIRS) --optimism $(HANDOFF_OPTIMISM) \
+		--difference $(HANDOFF_DIFFERENCE) --csv $(HANDOFF)/checks/liberty_vs_layout.csv \
+		--table $(HANDOFF)/checks/liberty_vs_layout.txt
+
+# DROP OF BOTH LEVELS
+# A sum over the limit is handed over as it stands. Only a sum that could not be made fails here.
+$(HANDOFF)/ir/ir_total.txt: $(HANDOFF_TOP_SIGNOFF)/report.json $(HANDOFF_BANK_SIGNOFF)/report.json scripts/ir_total.py
+	@mkdir -p $(@D)
+	-$(PYTHON) scripts/ir_total.py --top $(HANDOFF_TOP_SIGNOFF)/report.json \
+		--partition $(HANDOFF_BANK_SIGNOFF)/report.json > $@.part 2>&1
+	@grep -q '^ir_total: \(PASS\|FAIL\),' $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+
+# MANIFEST
+# Rewritten on every call, because it records the checkout's commit and state.
+HANDOFF_FILES = $(HANDOFF_COPIES) $(HANDOFF_WRITTEN) $(HANDOFF)/ir/ir_total.txt \
+	$(addprefix $(HANDOFF)/checks/,gds.txt placer.txt timing.txt liberty_vs_layout.txt liberty_vs_layout.csv)
+HANDOFF_MANIFEST = $(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF)
+
+$(HANDOFF)/MANIFEST.csv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
+	$(HANDOFF_MANIFEST) --top-signoff $(HANDOFF_TOP_SIGNOFF) --partition-signoff $(HANDOFF_BANK_SIGNOFF) \
+		--out $@.part
+	mv $@.part $@
+
+# FAULTS
+# Each fault is planted in a copy, and its check must fail on it:
+#   gds          the partition's GDS loses one of its macros
+#   abstract     the partition's abstract loses the pin rsp_hit, so it no longer fits its netlist
+#   supplies     the top's netlist with supplies puts u_bank5 on VDD
+#   parasitics   the top's slow parasitics lose their first net
+#   view         the top's slow view is written from constraints without the derates
+#   signed-off   the top's sign-off report holds another hash for the top's GDS
+HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
+
+$(STAMPS)/handoff-faults: $(HANDOFF)/MANIFEST.csv $(STAMPS)/handoff-timing $(STAMPS)/handoff-placer \
+	$(STAMPS)/handoff-gds scripts/handoff_compare.py scripts/handoff_manifest.py
+
+$(HANDOFF_FAULTS)/faults.log: $(STAMPS)/handoff-faults
+	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/signoff
+	$(KLAYOUT_PYTHON) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+		next(one for one in layout.cell('lpm_bank').each_inst() if one.cell.name == 'fakeram_256x128').delete(); \
+		layout.write(sys.argv[2])" $(HANDOFF)/gds/lpm_bank.gds $(HANDOFF_FAULTS)/lpm_bank.gds
+	! $(HANDOFF_GDS_CHECK) --gds $(HANDOFF_FAULTS)/lpm_bank.gds --top lpm_bank --lef $(HANDOFF)/lef/lpm_bank.lef \
+		--netlist $(HANDOFF)/netlist/lpm_bank.v > $(HANDOFF_FAULTS)/gds.log 2>&1
+	grep -m 1 'FAIL  fakeram_256x128: 7 placed' $(HANDOFF_FAULTS)/gds.log | sed 's/^/gds: /' > $@.part
+	awk '/^ *PIN rsp_hit$$/ { skip = 1 } !skip { print } skip && /^ *END rsp_hit$$/ { skip = 0 }' \
+		$(HANDOFF)/lef/lpm_bank.lef > $(HANDOFF_FAULTS)/lpm_bank.lef
+	! $(HANDOFF_PLACER_DEFAULTS) $(HANDOFF_PLACER_lpm_bank_wrapper) \
+		READBACK_LEFS="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(HANDOFF_FAULTS)/lpm_bank.lef" \
+		$(HANDOFF_READBACK) > $(HANDOFF_FAULTS)/abstract.log 2>&1
+	grep -m 1 'FAIL  abstract: pins differ' $(HANDOFF_FAULTS)/abstract.log | sed 's/^/abstract: /' >> $@.part
+	awk '/ u_bank5 / { bank = 1 } bank && sub(/\.VDD\(VDD_SW\)/, ".VDD(VDD)") { bank = 0 } { print }' \
+		$(HANDOFF)/netlist/palila_lpm.pg.v > $(HANDOFF_FAULTS)/palila_lpm.pg.v
+	! $(HANDOFF_PLACER_DEFAULTS) $(HANDOFF_PLACER_palila_lpm.pg) READBACK_NETLIST=$(HANDOFF_FAULTS)/palila_lpm.pg.v \
+		$(HANDOFF_READBACK) > $(HANDOFF_FAULTS)/supplies.log 2>&1
+	grep -m 1 'FAIL  supply domains' $(HANDOFF_FAULTS)/supplies.log | sed 's/^/supplies: /' >> $@.part
+	awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
+		$(HANDOFF)/spef/palila_lpm_slow.spef > $(HANDOFF_FAULTS)/palila_lpm_slow.spef
+	! $(HANDOFF_SESSION_palila_lpm-layout-slow) PORT_SPEF=$(HANDOFF_FAULTS)/palila_lpm_slow.spef \
+		PORT_OUT=$(HANDOFF_FAULTS)/parasitics.tsv $(HANDOFF_TIMER) > $(HANDOFF_FAULTS)/parasitics.log 2>&1
+	grep -m 1 'FAIL  annotation:' $(HANDOFF_FAULTS)/parasitics.log | sed 's/^/parasitics: /' >> $@.part
+	sed '/set_timing_derate/d' constraints/palila_lpm_views.sdc > $(HANDOFF_FAULTS)/views.sdc
+	VIEW_CORNER=slow VIEW_SDC=$(HANDOFF_FAULTS)/views.sdc VIEW_LIB=$(HANDOFF_FAULTS)/palila_lpm_slow.lib \
+		VIEW_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF_VIEW) > $(HANDOFF_FAULTS)/view_lib.log 2>&1
+	$(HANDOFF_SESSION_palila_lpm-view-slow) PORT_LIBERTY=$(HANDOFF_FAULTS)/palila_lpm_slow.lib \
+		PORT_OUT=$(HANDOFF_FAULTS)/view.tsv $(HANDOFF_TIMER) > $(HANDOFF_FAULTS)/view_timing.log 2>&1
+	! $(PYTHON) scripts/handoff_compare.py --pair palila_lpm slow $(HANDOFF_PORTS)/palila_lpm-layout-slow.tsv \
+		$(HANDOFF_FAULTS)/view.tsv --optimism $(HANDOFF_OPTIMISM) --difference $(HANDOFF_DIFFERENCE) \
+		--csv $(HANDOFF_FAULTS)/view.csv --table $(HANDOFF_FAULTS)/view.txt > $(HANDOFF_FAULTS)/view.log
+	grep -m 1 'ps optimistic' $(HANDOFF_FAULTS)/view.log | sed 's/^/view: /' >> $@.part
+	sed 's/"build\/palila_lpm\/final.gds": "[0-9a-f]*"/"build\/palila_lpm\/final.gds": "0"/' \
+		$(HANDOFF_TOP_SIGNOFF)/report.json > $(HANDOFF_FAULTS)/signoff/report.json
+	ln -s $(abspath $(HANDOFF_TOP_SIGNOFF))/parasitics $(abspath $(HANDOFF_TOP_SIGNOFF))/ir $(HANDOFF_FAULTS)/signoff/
+	! $(HANDOFF_MANIFEST) --top-signoff $(HANDOFF_FAULTS)/signoff --partition-signoff $(HANDOFF_BANK_SIGNOFF) \
+		--out $(HANDOFF_FAULTS)/MANIFEST.csv > $(HANDOFF_FAULTS)/signed_off.log
+	grep -m 1 'FAIL  build/palila_lpm/final.gds is not the content' $(HANDOFF_FAULTS)/signed_off.log \
+		| sed 's/^/signed-off: /' >> $@.part
+	[ $$(wc -l < $@.part) -eq 6 ]
+	mv $@.part $@
+
+# TARGETS
+.PHONY: handoff handoff-fault
+
+handoff: $(HANDOFF)/MANIFEST.csv
+	@cat $(HANDOFF)/checks/liberty_vs_layout.txt
+	@tail -n 1 $(HANDOFF)/ir/ir_total.txt
+	@echo "handoff: $$(($$(wc -l < $<) - 1)) files in $(HANDOFF), listed in $<"
+
+handoff-fault: $(HANDOFF_FAULTS)/faults.log
+	@cat $<
+	@echo "handoff-fault: each of the six planted faults failed its check"
+
+# The including Makefile chooses the default goal.
+.DEFAULT_GOAL :=
