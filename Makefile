@@ -5,6 +5,7 @@ include tools/top.mk
 include tools/flat.mk
 include tools/netsim.mk
 include tools/power.mk
+include tools/handoff.mk
 
 PYTHON ?= python3
 SIGNOFF = signoff run -j $(THREADS)

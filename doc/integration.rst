@@ -13,84 +13,65 @@ Palila-LPM specification.
 Hand-off
 --------
 
-Every view is built by make under ``build/`` from a clean checkout. The constraints and the
-UPF are source files.
+``make handoff`` puts every view for chip integration in ``build/handoff``. All of them come
+from the databases that the two sign-off runs judged (``build/signoff/palila_lpm`` and
+``build/signoff/lpm_bank``), and each is read back by the kind of tool that uses it.
+``build/handoff/MANIFEST.csv`` lists every file with its level, corner or mode, source, sign-off
+run, the commit of the checkout and whether that checkout was clean. The target fails if a
+source differs from the content that its sign-off run judged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 20 20
+   :widths: 12 44 44
 
-   * - view
-     - file
-     - make target
-     - state
-   * - partition GDS
-     - ``build/lpm_bank/final.gds``
-     - ``lpm_bank-gds``
-     - built
-   * - partition abstract
-     - ``build/lpm_bank/lpm_bank.lef``
-     - ``lpm_bank-finish``
-     - built
-   * - partition timing views
-     - ``build/lpm_bank/lpm_bank_slow.lib``, ``lpm_bank_typical.lib``, ``lpm_bank_fast.lib``
-     - ``lpm_bank-views``
-     - built
-   * - partition netlist
-     - ``build/lpm_bank/final.v``
-     - ``lpm_bank-finish``
-     - built
-   * - partition parasitics
-     - ``build/lpm_bank/final.spef``
-     - ``lpm_bank-finish``
-     - built
-   * - partition constraints
-     - ``constraints/lpm_bank_func.sdc``, ``lpm_bank_shift.sdc`` (both read
-       ``lpm_bank_common.sdc``), ``lpm_bank_views.sdc`` for the timing views
-     -
+   * - folder
+     - files
      - source
-   * - top netlist
-     - ``build/palila_lpm/synth.v`` (synthesized, ``lpm_bank`` a black box)
-     - ``palila_lpm-synth``
-     - synthesized only
-   * - top constraints
-     - ``constraints/palila_lpm_func.sdc``, ``palila_lpm_banks_off.sdc``,
-       ``palila_lpm_shift.sdc`` (all read ``palila_lpm_common.sdc``)
-     -
-     - source
-   * - power intent
-     - ``upf/palila_lpm.upf``
-     -
-     - source
-   * - top GDS
-     - ``build/palila_lpm/final.gds`` (the partitions' GDS merged in)
-     - ``palila_lpm-gds``
-     - built
-   * - top routed netlist and database
-     - ``build/palila_lpm/final.v``, ``final.def``, ``final.odb``
-     - ``palila_lpm-route``
-     - built
-   * - top parasitics
-     - ``build/signoff/palila_lpm/parasitics/SS.spef`` (and ``TT``, ``FF``), extracted by the
-       sign-off command
-     - ``signoff``
-     - built
-   * - bump list
-     - ``build/palila_lpm/bumps.txt``, and its copy ``signoff/palila_lpm.bumps.toml``
-     - ``palila_lpm-floorplan``
-     - built
-   * - top abstract and timing views
-     -
-     - none
-     - not built, no level above the block uses them yet
+   * - ``gds/``
+     - ``palila_lpm.gds`` (the partitions merged in), ``lpm_bank.gds``
+     - the GDS that sign-off judged
+   * - ``lef/``
+     - ``palila_lpm.lef``, ``lpm_bank.lef``
+     - the top's written from its routed DEF, the partition's as the top was built on it
+   * - ``lib/``
+     - ``palila_lpm_slow.lib``, ``_typical``, ``_fast``, and the same for ``lpm_bank``
+     - the top's written one corner a session on sign-off's parasitics, the partition's as the top
+       was built on them
+   * - ``netlist/``
+     - ``palila_lpm.v``, ``palila_lpm.pg.v`` (with supplies), ``lpm_bank.v``, ``lpm_bank.pg.v``
+     - written from each level's routed DEF, fillers and taps left out
+   * - ``spef/``
+     - ``palila_lpm_slow.spef``, ``_typical``, ``_fast``, and the same for ``lpm_bank``
+     - sign-off's extraction. The platform has one set of RC rules, so the three corners are the
+       same file.
+   * - ``sdc/``
+     - every file of every mode as the sign-off configurations name it, and the views' constraints
+     - ``constraints/``
+   * - ``upf/``
+     - ``palila_lpm.upf``
+     - ``upf/``
+   * - ``ir/``
+     - each rail's summary and voltage map at both levels, and ``ir_total.txt``
+     - sign-off's static drop, and its sum at 1.25 times peak by ``scripts/ir_total.py``
+   * - ``checks/``
+     - the read-back results, and the views against the layouts' own port timing
+     - ``make handoff``
 
-``make lpm_bank-backend`` builds every partition view. The GDS is merged by KLayout, and the
-SRAM macro stays an empty cell in it because the platform has no layout of the macro. The
-timing views come from the routed partition with its extracted parasitics, one corner a
-session, and keep the partition's 5% derates and the 10% on the macro's typical-only view,
-so every figure that rests on the macro is an estimate. ``make palila_lpm-gds`` takes the top
-from synthesis through its floorplan, grid, scan, placement, clock tree and routing
-(``flow/palila_lpm/``) to its merged GDS.
+The GDS reads back with one top cell of the abstract's size that places exactly the cells of
+the netlist. The SRAM macro stays an empty cell in both GDS because the platform has no layout
+of the macro. The netlists link on the abstracts in OpenROAD, and in the netlist with supplies
+exactly ``u_bank4`` to ``u_bank7`` draw from ``VDD_SW``, as the UPF's switched domain says. The
+Liberty views and the SPEF read in ``sta`` on the linked netlists, with every loaded net
+annotated.
+
+The timing views are of ``func`` with every bank on, at the clock ports, so the clock insertion
+is inside every arc. Their setup and hold figures include the level's 5% derates (and the 10%
+on the macro's typical-only view), but their clock-to-output arcs do not. A chip flow gives the
+block's cell the same 5% cell derates, as the top does for each partition. At every port and
+corner the top's views are within 15 ps of the routed top's own timing, and at most 6.4 ps
+optimistic. The partition's views were written on the router's extraction, and against
+sign-off's parasitics they are up to 9.2 ps optimistic (setup at ``req_slot[1]``, slow
+corner). Figures that rest on the macro are estimates.
 
 The functional constraints take their port budgets from ``at_mean_arrival`` of the sign-off
 installation (``/opt/signoff/sdc.tcl``). A chip flow that reads these files needs the same

@@ -1,0 +1,197 @@
+import argparse
+import csv
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+import tomllib
+
+# Every file of the hand-off is listed with what it is and where it came from. A file that was taken or
+# written from a signed-off input must come from exactly the content that its sign-off run judged, so each
+# such input is checked against the hash in that run's report.
+parser = argparse.ArgumentParser()
+parser.add_argument("--handoff", required=True, help="the hand-off folder")
+parser.add_argument("--top-signoff", required=True, help="the top's sign-off run folder")
+parser.add_argument("--partition-signoff", required=True, help="the partition's sign-off run folder")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+TOP = "palila_lpm"
+PARTITION = "lpm_bank"
+PROCESS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+failures = []
+hashes = {}
+
+
+def digest(path):
+    if path not in hashes:
+        sha = hashlib.sha256()
+        with open(path, "rb") as data:
+            for block in iter(lambda: data.read(1 << 22), b""):
+                sha.update(block)
+        hashes[path] = sha.hexdigest()
+    return hashes[path]
+
+
+def report(folder):
+    try:
+        with open(os.path.join(folder, "report.json")) as report_file:
+            return json.load(report_file)
+    except (OSError, ValueError) as error:
+        sys.exit(f"handoff_manifest: no sign-off report in {folder}: {error}")
+
+
+reports = {TOP: report(args.top_signoff), PARTITION: report(args.partition_signoff)}
+folders = {TOP: args.top_signoff, PARTITION: args.partition_signoff}
+runs = {level: f"{folders[level]} (SIGNOFF {reports[level].get('verdict', 'unknown')})" for level in reports}
+
+
+def signed_off(path, level=TOP):
+    """The run whose report holds this input, the level's own first, after its content is checked."""
+    judged = [key for key in (level, TOP, PARTITION) if path in reports[key].get("inputs", {})]
+    if not judged:
+        failures.append(f"{path} is an input of neither sign-off run")
+        return "none"
+    if not os.path.isfile(path):
+        failures.append(f"{path} is missing")
+        return "none"
+    for key in set(judged):
+        if reports[key]["inputs"][path] != digest(path):
+            failures.append(f"{path} is not the content that {folders[key]} judged")
+    return runs[judged[0]]
+
+
+def same(copy, source):
+    if not os.path.isfile(source):
+        failures.append(f"{source} is missing")
+    elif digest(copy) != digest(source):
+        failures.append(f"{copy} differs from {source}")
+
+
+# GIT STATE
+def git(*words):
+    return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
+
+
+commit = git("rev-parse", "HEAD")
+changes = git("status", "--porcelain").splitlines()
+tree = "clean" if not changes else f"modified ({len(changes)} paths)"
+
+# SOURCES
+rows = []
+
+
+def add(path, kind, level, condition, source, run, copied=False):
+    full = os.path.join(args.handoff, path)
+    if not os.path.isfile(full) or os.path.getsize(full) == 0:
+        failures.append(f"{full} is missing or empty")
+        return
+    if copied:
+        same(full, source)
+    rows.append([path, kind, level, condition, source, run])
+
+
+top_def = f"build/{TOP}/final.def"
+partition_def = f"build/{PARTITION}/final.def"
+top_run = signed_off(top_def)
+partition_run = signed_off(partition_def, PARTITION)
+
+# LAYOUT AND ABSTRACTS
+add(f"gds/{TOP}.gds", "GDS, partitions merged", TOP, "", f"build/{TOP}/final.gds",
+    signed_off(f"build/{TOP}/final.gds"), copied=True)
+add(f"gds/{PARTITION}.gds", "GDS", PARTITION, "", f"build/{PARTITION}/final.gds",
+    signed_off(f"build/{PARTITION}/final.gds", PARTITION), copied=True)
+add(f"lef/{TOP}.lef", "LEF abstract", TOP, "", f"written from {top_def}", top_run)
+add(f"lef/{PARTITION}.lef", "LEF abstract", PARTITION, "", f"build/{PARTITION}/{PARTITION}.lef",
+    signed_off(f"build/{PARTITION}/{PARTITION}.lef", PARTITION), copied=True)
+
+# TIMING VIEWS AND PARASITICS
+for corner, process in PROCESS.items():
+    spef = os.path.join(args.top_signoff, "parasitics", f"{process}.spef")
+    add(f"lib/{TOP}_{corner}.lib", "Liberty timing view", TOP, f"{corner} ({process}), mode func",
+        f"written from {top_def} and {spef}", top_run)
+    source = f"build/{PARTITION}/{PARTITION}_{corner}.lib"
+    add(f"lib/{PARTITION}_{corner}.lib", "Liberty timing view", PARTITION, f"{corner} ({process}), mode func",
+        source, signed_off(source, PARTITION), copied=True)
+for level in (TOP, PARTITION):
+    for corner, process in PROCESS.items():
+        source = os.path.join(folders[level], "parasitics", f"{process}.spef")
+        add(f"spef/{level}_{corner}.spef", "SPEF, sign-off extraction", level, f"{corner} ({process})", source,
+            runs[level], copied=True)
+
+# NETLISTS
+for level, design in ((TOP, top_def), (PARTITION, partition_def)):
+    run = top_run if level == TOP else partition_run
+    add(f"netlist/{level}.v", "Verilog netlist", level, "", f"written from {design}", run)
+    add(f"netlist/{level}.pg.v", "Verilog netlist with supplies", level, "", f"written from {design}", run)
+
+# CONSTRAINTS
+# Each mode's files as the sign-off configuration names them, and the files that they source beside them.
+for level in (TOP, PARTITION):
+    with open(f"signoff/{level}.toml", "rb") as configuration:
+        modes = tomllib.load(configuration).get("mode", [])
+    if not modes:
+        failures.append(f"signoff/{level}.toml names no mode")
+    used = {}
+    for mode in modes:
+        pending = list(mode["sdc"])
+        while pending:
+            source = pending.pop()
+            used.setdefault(source, set()).add(mode["name"])
+            with open(source) as sdc:
+                for name in re.findall(r"source \[file join \[file dirname \[info script\]\] (\S+)\]", sdc.read()):
+                    pending.append(os.path.join(os.path.dirname(source), name))
+    for source, names in sorted(used.items()):
+        run = signed_off(source, level) if any(source in report.get("inputs", {}) for report in reports.values()) \
+            else runs[level]
+        add(f"sdc/{os.path.basename(source)}", "SDC", level, "modes " + " ".join(sorted(names)), source, run,
+            copied=True)
+add(f"sdc/{TOP}_views.sdc", "SDC of the timing views", TOP, "mode func", f"constraints/{TOP}_views.sdc", "",
+    copied=True)
+add(f"sdc/{PARTITION}_views.sdc", "SDC of the timing views", PARTITION, "mode func",
+    f"constraints/{PARTITION}_views.sdc", "", copied=True)
+
+# POWER INTENT AND DROP
+add(f"upf/{TOP}.upf", "UPF", TOP, "", f"upf/{TOP}.upf", "", copied=True)
+for level in (TOP, PARTITION):
+    rails = [item["name"][len("drop/"):] for item in reports[level].get("checks", {}).get("ir", {}).get("items", [])
+             if item["name"].startswith("drop/")]
+    if not rails:
+        failures.append(f"{folders[level]} has no drop per rail")
+    for rail in rails:
+        for suffix, kind in (("log", "static IR summary"), ("voltage.csv", "static IR, voltage at each cell pin")):
+            source = os.path.join(folders[level], "ir", f"{rail}.{suffix}")
+            add(f"ir/{level}_{rail}.{suffix}", kind, level, f"rail {rail}", source, runs[level], copied=True)
+add("ir/ir_total.txt", "static IR of both levels summed at 1.25 times peak", "both", "",
+    "scripts/ir_total.py", f"{runs[TOP]}, {runs[PARTITION]}")
+
+# CHECKS
+for name, kind in (("gds.txt", "read-back of the GDS"), ("placer.txt", "read-back of LEF and netlists"),
+                   ("timing.txt", "read-back of Liberty and SPEF"),
+                   ("liberty_vs_layout.txt", "timing views against the layouts' own port timing, worst of each kind"),
+                   ("liberty_vs_layout.csv", "timing views against the layouts' own port timing, every port")):
+    add(f"checks/{name}", kind, "both", "", "make handoff", "")
+
+# UNLISTED FILES
+listed = {row[0] for row in rows}
+for folder, _, files in os.walk(args.handoff):
+    for name in files:
+        path = os.path.relpath(os.path.join(folder, name), args.handoff)
+        if path not in listed and not name.startswith("MANIFEST.csv"):
+            failures.append(f"{path} is in the hand-off but has no entry")
+
+with open(args.out, "w", newline="") as out:
+    writer = csv.writer(out)
+    writer.writerow(["file", "kind", "level", "corner or mode", "source", "sign-off run", "commit", "tree",
+                     "bytes", "sha256"])
+    for row in rows:
+        full = os.path.join(args.handoff, row[0])
+        writer.writerow(row + [commit, tree, os.path.getsize(full), digest(full)])
+
+for failure in failures:
+    print(f"FAIL  {failure}")
+print(f"handoff_manifest: {len(rows)} files, commit {commit[:12]}, tree {tree}, "
+      f"{TOP} {reports[TOP].get('verdict')}, {PARTITION} {reports[PARTITION].get('verdict')}")
+sys.exit(1 if failures else 0)

@@ -128,6 +128,7 @@ pictures and KLayout merges the GDS.
 | `make ci` | the test command: model tests, unit benches, the bench, coverage and mutants at both levels, the partition through placement with its checks and their faults, equivalence of the placed partition, early sign-off of both levels, and the floorplan and scan check |
 | `make lpm_bank-backend` | the partition from RTL to GDS, abstract and timing views |
 | `make signoff` | both levels from a clean checkout to GDS and their whole sign-off runs, then the project's own scripts and their faults |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, from the signed-off databases and sign-off runs, each read back, with a manifest |
 
 `THREADS` (default 4) pins the thread count of every tool run. Results go to `build/`, which is
 never committed.
