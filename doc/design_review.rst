@@ -157,11 +157,10 @@ test that is not yet written.
      - serious
      - DELETE with copy_removal removes only the four-bank copies of copies in banks 4 to 7,
        and skips any four-bank target that is an eight-bank target of the same route. Under
-       the present hash every copy of a route shares one bank and sub-bank, so a route's
-       copies never straddle banks. The failure remains for every route whose eight-bank bank
-       is 0 to 3, whose four-bank copy is its eight-bank copy, and copy removal skips those.
+       the substitution-permutation hash a route's copies spread over banks, so copies in
+       banks 1 and 6 occur, and a copy whose eight-bank bank is 0 to 3 keeps its row.
      - model: test_copy_removal_mixed_banks, test_copy_removal_skips_live_target,
-       test_copy_removal_section_hash. bench: updates (copies in banks 1 and 6 across a power
+       test_copy_removal_single_copy. bench: updates (copies in banks 1 and 6 across a power
        cycle, then their removal), power (reload, eight-bank map, copy removal).
    * - S2
      - An update whose target bank is off sends a read-modify-write into a clamped partition

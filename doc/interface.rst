@@ -645,9 +645,10 @@ Commands
 Command details
 ~~~~~~~~~~~~~~~
 
-* INSERT and DELETE expand the route into its copies and handle them in increasing order
-  under the four-bank map when four_bank is set, else under the eight-bank map. Copies
-  handled before a FULL or UNCORRECTABLE stop stay in place.
+* INSERT and DELETE expand the route into its copies. Under the eight-bank map they handle
+  the copies whose bank is 4 to 7 first, then those in banks 0 to 3, each set in increasing
+  copy order. With four_bank set they use the four-bank map and handle the copies in
+  increasing order. Copies handled before a FULL or UNCORRECTABLE stop stay in place.
 * DELETE with four_bank and copy_removal removes only the four-bank copies that the
   eight-bank map no longer uses, as described in the specification.
 * An INSERT with four_bank that ends FULL blocks POWER_DOWN until the next MAP_EIGHT or
@@ -707,7 +708,7 @@ Requests that meet
    * - expanded route seen half-updated
      - A destination probes one copy of a route per lookup, so it sees that copy either old or
        new. While the command runs, destinations of copies already handled see the new route
-       and the others the old one. The order between copies is free for software.
+       and the others the old one. The order between copies is given in the command details.
    * - victim-table write against a lookup
      - A victim entry changed by a command or VICTIM_WRITE is seen by lookups compared in a
        later cycle. A lookup compared in the cycle of the write sees the old entry. A spilled
@@ -807,5 +808,9 @@ Commands whose targets are all in banks 0 to 3 run normally in every state.
      - OK
 
 When power good falls while a command waits for an answer from banks 4 to 7, the command
-ends with BANK_OFF. Copies handled before stay in place, and the victim entries owned by
-those banks are cleared with their bank reset.
+ends with BANK_OFF. Because an eight-bank command handles its copies in banks 4 to 7 first,
+no copy in banks 0 to 3 has been changed at that point, and the copies in banks 4 to 7 go
+with their rail. The victim entries owned by those banks are cleared with their bank reset.
+When power good falls after the last copy in banks 4 to 7 was handled, the command finishes
+in banks 0 to 3. A route written without four_bank has no folded copies, so in the four-bank
+map only its copies in banks 0 to 3 answer until software writes it with four_bank.

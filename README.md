@@ -50,7 +50,7 @@ run by the sign-off command in T11.
 | static IR, both levels at 1.25 times peak | 3% a rail | 1.54% `VDD`, 1.66% `VDD_SW`, 1.74% `VSS` | T10, make ir-total |
 | idle standard-cell power | at most 15% of full load | 2.99 mW against 28.53 mW, 10.5% | T10, make idle-power |
 | instances | about 218,000 | 228,496: 25,156 a partition and 27,248 at the top (taps, macros and partitions included, fill left out) | P3, T10 |
-| capacity at 8 entries, 1% victim overflow | about 10,000 routes | 10,457 random /24, 8,969 clustered /24, 7,633 dense /32, 4,536 mixed | model/capacity.py |
+| capacity at 8 entries, 1% refused inserts | about 10,000 routes | 10,430 random /24, 10,527 clustered /24, 10,516 host pools (/32); mixed table 4,658 routes in 10,503 entries (2.25 copies a route); `banks_off` 5,797, 5,765, 5,805 | model/capacity.py, seed 1 |
 | mutants, partition | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | P3 |
 | mutants, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | T10 |
 | coverage | 90% lines and branches | partition 99.0% and 98.6%; top 98.5% lines, 98.2% branches | P3, T11 |
