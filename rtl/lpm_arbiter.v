@@ -39,11 +39,13 @@ module lpm_arbiter (
     output reg [15:0]  req_valid,
     output reg [47:0]  req_op,
     output reg [127:0] req_bucket,
-    output reg [31:0]  req_key,
-    output reg [31:0]  req_prefix,
-    output reg [5:0]   req_length,
-    output reg [2:0]   req_slot,
-    output reg [63:0]  req_data,
+
+    // S3 BROADCAST, COLUMN c IN SLICE c FOR BANKS c AND c+4
+    output     [127:0] req_key,
+    output     [127:0] req_prefix,
+    output     [23:0]  req_length,
+    output     [11:0]  req_slot,
+    output     [255:0] req_data,
 
     // PROBES IN FLIGHT
     output     [7:0]   inflight_bank,
@@ -59,11 +61,13 @@ module lpm_arbiter (
 );
 
 localparam OP_LOOKUP = 3'd0;
+localparam COLUMNS = 4;
 
 genvar p;
 genvar q;
 genvar i;
 genvar s;
+genvar c;
 
 // PROBE TARGETS
 // The queue gives each probe's sub-bank under the eight-bank map, and the four-bank map clears the top bank bit.
@@ -215,20 +219,39 @@ always @(posedge clk) begin
     end
 end
 
-always @(posedge clk) begin
-    if (s2_valid) begin
-        req_key <= s2_dest;
-    end
-end
+// S3 BROADCAST REGISTERS
+// Every column of two banks gets its own copy, placed at the foot of the column, so that no broadcast
+// flop drives wires to all eight partitions. The copies load together and are equal at all times.
+generate
+    for (c = 0; c < COLUMNS; c = c + 1) begin : g_column
+        reg [31:0] key;
+        reg [31:0] prefix;
+        reg [5:0]  length;
+        reg [2:0]  slot;
+        reg [63:0] data;
 
-always @(posedge clk) begin
-    if (upd_req_load) begin
-        req_prefix <= upd_req_prefix;
-        req_length <= upd_req_length;
-        req_slot <= upd_req_slot;
-        req_data <= upd_req_data;
+        always @(posedge clk) begin
+            if (s2_valid) begin
+                key <= s2_dest;
+            end
+        end
+
+        always @(posedge clk) begin
+            if (upd_req_load) begin
+                prefix <= upd_req_prefix;
+                length <= upd_req_length;
+                slot <= upd_req_slot;
+                data <= upd_req_data;
+            end
+        end
+
+        assign req_key[32*c +: 32] = key;
+        assign req_prefix[32*c +: 32] = prefix;
+        assign req_length[6*c +: 6] = length;
+        assign req_slot[3*c +: 3] = slot;
+        assign req_data[64*c +: 64] = data;
     end
-end
+endgenerate
 
 // TAG PIPELINE, ONE ENTRY PER ISSUE CYCLE FROM S3 TO S9
 reg [9:3]  tag_valid_stage;

@@ -43,6 +43,8 @@ module palila_lpm (
 );
 
 localparam RETURN_WIDTH = 94;
+localparam CLAMP_GROUP = 16;
+localparam CLAMP_ENABLES = (RETURN_WIDTH + CLAMP_GROUP - 1) / CLAMP_GROUP;
 
 genvar b;
 
@@ -124,11 +126,11 @@ wire         head_take;
 wire [15:0]  req_valid;
 wire [47:0]  req_op;
 wire [127:0] req_bucket;
-wire [31:0]  req_key;
-wire [31:0]  req_prefix;
-wire [5:0]   req_length;
-wire [2:0]   req_slot;
-wire [63:0]  req_data;
+wire [127:0] req_key;      // one copy a column of two banks
+wire [127:0] req_prefix;
+wire [23:0]  req_length;
+wire [11:0]  req_slot;
+wire [255:0] req_data;
 
 wire [7:0]   inflight_bank;
 wire [7:0]   return_mask;
@@ -244,15 +246,6 @@ wire [15:0]  bank_scan_out;
 // during the cycles that power good takes to cross.
 wire scan_clamp_open = clamp_open & scan_mode;
 
-// Each switched bank's clamps take their enable from a flop of their own, placed beside them, so the
-// enable's fanout is off the return path. These flops and the power-good synchronizer stay off the scan
-// chains, so that a shifted pattern can never open a clamp onto a bank that is off.
-reg  [7:4]   clamp_enable_q;
-
-always @(posedge clk) begin
-    clamp_enable_q <= {4{clamp_open}};
-end
-
 generate
     for (b = 0; b < 8; b = b + 1) begin : g_return
         wire [RETURN_WIDTH-1:0] raw_return = {
@@ -272,11 +265,22 @@ generate
             assign bank_return = raw_return;
             assign bank_scan_out[2*b +: 2] = raw_scan_out[2*b +: 2];
         end else begin : g_switched
+            // Each flop enables one group of CLAMP_GROUP clamps, because the clamps and these flops are kept
+            // untouched after the clock tree and an enable's net then gets no buffers. The flops stay off the
+            // scan chains, like the power-good synchronizer, so that a shifted pattern can never open a clamp
+            // onto a bank that is off.
+            reg [CLAMP_ENABLES-1:0] clamp_enable_q;
+
+            always @(posedge clk) begin
+                clamp_enable_q <= {CLAMP_ENABLES{clamp_open}};
+            end
+
             lpm_iso_clamp #(
-                .WIDTH(RETURN_WIDTH)
+                .WIDTH(RETURN_WIDTH),
+                .GROUP(CLAMP_GROUP)
             ) u_clamp (
                 .data(raw_return),
-                .enable(clamp_enable_q[b]),
+                .enable(clamp_enable_q),
                 .clamped(bank_return)
             );
 
@@ -441,11 +445,11 @@ lpm_bank u_bank0 (
     .req_valid(req_valid[1:0]),
     .req_op(req_op[5:0]),
     .req_bucket(req_bucket[15:0]),
-    .req_key(req_key),
-    .req_prefix(req_prefix),
-    .req_length(req_length),
-    .req_slot(req_slot),
-    .req_data(req_data),
+    .req_key(req_key[31:0]),
+    .req_prefix(req_prefix[31:0]),
+    .req_length(req_length[5:0]),
+    .req_slot(req_slot[2:0]),
+    .req_data(req_data[63:0]),
     .rsp_hit(raw_hit[0]),
     .rsp_length(raw_length[5:0]),
     .rsp_next_hop(raw_next_hop[15:0]),
@@ -466,11 +470,11 @@ lpm_bank u_bank1 (
     .req_valid(req_valid[3:2]),
     .req_op(req_op[11:6]),
     .req_bucket(req_bucket[31:16]),
-    .req_key(req_key),
-    .req_prefix(req_prefix),
-    .req_length(req_length),
-    .req_slot(req_slot),
-    .req_data(req_data),
+    .req_key(req_key[63:32]),
+    .req_prefix(req_prefix[63:32]),
+    .req_length(req_length[11:6]),
+    .req_slot(req_slot[5:3]),
+    .req_data(req_data[127:64]),
     .rsp_hit(raw_hit[1]),
     .rsp_length(raw_length[11:6]),
     .rsp_next_hop(raw_next_hop[31:16]),
@@ -491,11 +495,11 @@ lpm_bank u_bank2 (
     .req_valid(req_valid[5:4]),
     .req_op(req_op[17:12]),
     .req_bucket(req_bucket[47:32]),
-    .req_key(req_key),
-    .req_prefix(req_prefix),
-    .req_length(req_length),
-    .req_slot(req_slot),
-    .req_data(req_data),
+    .req_key(req_key[95:64]),
+    .req_prefix(req_prefix[95:64]),
+    .req_length(req_length[17:12]),
+    .req_slot(req_slot[8:6]),
+    .req_data(req_data[191:128]),
     .rsp_hit(raw_hit[2]),
     .rsp_length(raw_length[17:12]),
     .rsp_next_hop(raw_next_hop[47:32]),
@@ -516,11 +520,11 @@ lpm_bank u_bank3 (
     .req_valid(req_valid[7:6]),
     .req_op(req_op[23:18]),
     .req_bucket(req_bucket[63:48]),
-    .req_key(req_key),
-    .req_prefix(req_prefix),
-    .req_length(req_length),
-    .req_slot(req_slot),
-    .req_data(req_data),
+    .req_key(req_key[127:96]),
+    .req_prefix(req_prefix[127:96]),
+    .req_length(req_length[23:18]),
+    .req_slot(req_slot[11:9]),
+    .req_data(req_data[255:192]),
     .rsp_hit(raw_hit[3]),
     .rsp_length(raw_length[23:18]),
     .rsp_next_hop(raw_next_hop[63:48]),
@@ -541,11 +545,11 @@ lpm_bank u_bank4 (
     .req_valid(req_valid[9:8]),
     .req_op(req_op[29:24]),
     .req_bucket(req_bucket[79:64]),
-    .req_key(req_key),
-    .req_prefix(req_prefix),
-    .req_length(req_length),
-    .req_slot(req_slot),
-    .req_data(req_data),
+    .req_key(req_key[31:0]),
+    .req_prefix(req_prefix[31:0]),
+    .req_length(req_length[5:0]),
+    .req_slot(req_slot[2:0]),
+    .req_data(req_data[63:0]),
     .rsp_hit(raw_hit[4]),
     .rsp_length(raw_length[29:24]),
     .rsp_next_hop(raw_next_hop[79:64]),
@@ -566,11 +570,11 @@ lpm_bank u_bank5 (
     .req_valid(req_valid[11:10]),
     .req_op(req_op[35:30]),
     .req_bucket(req_bucket[95:80]),
-    .req_key(req_key),
-    .req_prefix(req_prefix),
-    .req_length(req_length),
-    .req_slot(req_slot),
-    .req_data(req_data),
+    .req_key(req_key[63:32]),
+    .req_prefix(req_prefix[63:32]),
+    .req_length(req_length[11:6]),
+    .req_slot(req_slot[5:3]),
+    .req_data(req_data[127:64]),
     .rsp_hit(raw_hit[5]),
     .rsp_length(raw_length[35:30]),
     .rsp_next_hop(raw_next_hop[95:80]),
@@ -591,11 +595,11 @@ lpm_bank u_bank6 (
     .req_valid(req_valid[13:12]),
     .req_op(req_op[41:36]),
     .req_bucket(req_bucket[111:96]),
-    .req_key(req_key),
-    .req_prefix(req_prefix),
-    .req_length(req_length),
-    .req_slot(req_slot),
-    .req_data(req_data),
+    .req_key(req_key[95:64]),
+    .req_prefix(req_prefix[95:64]),
+    .req_length(req_length[17:12]),
+    .req_slot(req_slot[8:6]),
+    .req_data(req_data[191:128]),
     .rsp_hit(raw_hit[6]),
     .rsp_length(raw_length[41:36]),
     .rsp_next_hop(raw_next_hop[111:96]),
@@ -616,11 +620,11 @@ lpm_bank u_bank7 (
     .req_valid(req_valid[15:14]),
     .req_op(req_op[47:42]),
     .req_bucket(req_bucket[127:112]),
-    .req_key(req_key),
-    .req_prefix(req_prefix),
-    .req_length(req_length),
-    .req_slot(req_slot),
-    .req_data(req_data),
+    .req_key(req_key[127:96]),
+    .req_prefix(req_prefix[127:96]),
+    .req_length(req_length[23:18]),
+    .req_slot(req_slot[11:9]),
+    .req_data(req_data[255:192]),
     .rsp_hit(raw_hit[7]),
     .rsp_length(raw_length[47:42]),
     .rsp_next_hop(raw_next_hop[127:112]),
