@@ -12,6 +12,7 @@ SIGNOFF = signoff run -j $(THREADS)
 
 .PHONY: ir-total ir-total-fault bumps-check bumps-check-fault vt-share-top
 .PHONY: all ci model-test function-bank function-top mutants-bank mutants-top vt-share vt-share-fault doc-pictures floorplan-check floorplan-check-top floorplan-check-fault signoff
+.PHONY: floorplan-check-routed floorplan-check-clamp-fault
 
 all: lpm_bank-place palila_lpm-synth
 
@@ -66,6 +67,19 @@ floorplan-check: build/lpm_bank/4_place.def
 floorplan-check-top: build/palila_lpm/4_place.def build/lpm_bank/lpm_bank.lef
 	$(PYTHON) scripts/check_floorplan.py top build/palila_lpm/4_place.def --flow-script flow/palila_lpm/place.tcl \
 		--lef build/lpm_bank/lpm_bank.lef --chains
+
+# The routed top must still hold every clamp of banks 4 to 7 under its RTL name.
+floorplan-check-routed: build/palila_lpm/final.def build/lpm_bank/lpm_bank.lef
+	$(PYTHON) scripts/check_floorplan.py top build/palila_lpm/final.def --flow-script flow/palila_lpm/place.tcl \
+		--lef build/lpm_bank/lpm_bank.lef --chains
+
+# A clamp renamed, as timing repair renamed some before they were kept, must fail the check.
+floorplan-check-clamp-fault: build/palila_lpm/final.def build/lpm_bank/lpm_bank.lef
+	sed 's/g_return\\\[5\\\]\.g_switched\.u_clamp\.g_bit\\\[17\\\]\.u_and/split_clamp_17/g' build/palila_lpm/final.def \
+		> build/palila_lpm/fault_clamp.def
+	! $(PYTHON) scripts/check_floorplan.py top build/palila_lpm/fault_clamp.def --flow-script flow/palila_lpm/place.tcl \
+		--lef build/lpm_bank/lpm_bank.lef > build/palila_lpm/fault_clamp.log
+	grep -q "FAIL  clamps u_bank5: 95 of 96" build/palila_lpm/fault_clamp.log
 
 # A macro turned to face the wrong way must fail the check.
 floorplan-check-fault: build/lpm_bank/4_place.def

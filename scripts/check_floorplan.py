@@ -19,6 +19,13 @@ HALO_UM = 1.0
 # and the reset synchronizers have no scan twin.
 OFF_CHAIN = re.compile(r"clamp_enable_q|power_good_sync|reset_sync")
 
+# Every output of a switched bank passes one clamp of its own, named as in the RTL, and each enable flop
+# drives at most one group of clamps.
+SWITCHED_BANKS = range(4, 8)
+CLAMP = re.compile(r"^g_return\[(\d+)\]\.g_switched\.(u_clamp|u_scan_clamp)\.g_bit\[(\d+)\]\.u_and$")
+CLAMP_ENABLE = re.compile(r"^g_return\[(\d+)\]\.g_switched\.clamp_enable_q\[\d+\]")
+MOST_CLAMPS_PER_ENABLE = 16
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
 
@@ -224,6 +231,81 @@ def trace_chains(design, pins, report):
                 (f": {', '.join(plain[:5])}" if plain else ""))
 
 
+def trace_back(design, pins, driver, net_of, net):
+    """Follows a net back through buffers and inverters to its source, and counts the inverters."""
+    inverted = 0
+    for _ in range(50):
+        source = driver.get(net)
+        if source is None or source[0] == "PIN":
+            return source, inverted
+        instance, pin = source
+        master = design["components"][instance]["master"]
+        if not re.match(r"BUF|HB|INV", master):
+            return source, inverted
+        inverted += master.startswith("INV")
+        inputs = [name for name, direction in pins[master].items() if direction == "INPUT"]
+        net = net_of.get((instance, inputs[0]))
+    return None, inverted
+
+
+def check_clamps(design, pins, report):
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            net_of[(unescape(instance), pin)] = net
+    driver = {net: (unescape(source[0]), source[1]) for net, source in drivers(design, pins).items()}
+    components = {unescape(name): component for name, component in design["components"].items()}
+    design = dict(design, components=components)
+    outputs = sorted(pin for pin, direction in pins["lpm_bank"].items() if direction == "OUTPUT")
+    scan_outputs = [pin for pin in outputs if pin.startswith("scan_out")]
+    returns = len(outputs) - len(scan_outputs)
+
+    for bank in SWITCHED_BANKS:
+        partition = f"u_bank{bank}"
+        wanted = [f"g_return[{bank}].g_switched.u_clamp.g_bit[{bit}].u_and" for bit in range(returns)]
+        wanted += [f"g_return[{bank}].g_switched.u_scan_clamp.g_bit[{bit}].u_and" for bit in range(len(scan_outputs))]
+        missing = [name for name in wanted if name not in components]
+        found = [name for name in components if (match := CLAMP.match(name)) and int(match.group(1)) == bank]
+        extra = sorted(set(found) - set(wanted))
+        faults = []
+        covered = set()
+        loads = {}
+        for name in wanted:
+            if name in missing:
+                continue
+            master = components[name]["master"]
+            if not master.startswith("AND2x"):
+                faults.append(f"{name} is {master}")
+                continue
+            source, _ = trace_back(design, pins, driver, net_of, net_of.get((name, "A")))
+            if source is None or source[0] != partition or source[1] not in outputs:
+                faults.append(f"{name} takes A from {source}")
+            else:
+                covered.add(source[1])
+            source, inverted = trace_back(design, pins, driver, net_of, net_of.get((name, "B")))
+            if ".u_clamp." not in name:
+                continue
+            if (source is None or not (match := CLAMP_ENABLE.match(source[0])) or int(match.group(1)) != bank
+                    or source[1] != "QN" or inverted % 2 == 0):
+                faults.append(f"{name} takes B from {source}")
+            else:
+                loads[source[0]] = loads.get(source[0], 0) + 1
+        open_outputs = [pin for pin in outputs if pin not in covered]
+        heaviest = max(loads.values(), default=0)
+        detail = (f"{len(wanted) - len(missing)} of {len(wanted)} clamps by name ({returns} return, "
+                  f"{len(scan_outputs)} scan-out), {len(loads)} enable flops of at most {heaviest} clamps")
+        if missing:
+            detail += f", missing: {', '.join(missing[:3])}"
+        if extra:
+            detail += f", unexpected: {', '.join(extra[:3])}"
+        if faults:
+            detail += f", wrong: {'; '.join(faults[:3])}"
+        if open_outputs:
+            detail += f", outputs without a clamp: {', '.join(open_outputs[:3])}"
+        report.item(f"clamps {partition}", not missing and not extra and not faults and not open_outputs
+                    and 0 < heaviest <= MOST_CLAMPS_PER_ENABLE, detail)
+
+
 def top_layer(script):
     text = open(script).read()
     match = re.search(r"set_routing_layers\s+.*-signal\s+\S+-(\S+)", text)
@@ -330,6 +412,8 @@ def check_top(args, report, sizes, pins):
 
     layer = top_layer(args.flow_script)
     report.item("routing layers", layer == TOP_TOP_LAYER, f"signal layers up to {layer} (at most {TOP_TOP_LAYER})")
+
+    check_clamps(design, pins, report)
 
     if args.chains:
         trace_chains(design, pins, report)

@@ -203,14 +203,15 @@ def main():
     ])
 
     # CLAMPS OF ONE SWITCHED BANK
-    # The return clamps open with their enable flop, and the two scan-out clamps pass their data through.
-    enable = [name for name, pin in top_flops if plain(name).startswith(f"clamp_enable_q[{SWITCHED_BANK}]")]
+    # The return clamps open with their enable flops, and the two scan-out clamps pass their data through.
+    enable = sorted(name for name, pin in top_flops
+                    if plain(name).startswith(f"g_return[{SWITCHED_BANK}].g_switched.clamp_enable_q["))
     scan = sorted(name for cell, name in top_cells
                   if plain(name).startswith(f"g_return[{SWITCHED_BANK}].g_switched.u_scan_clamp.g_bit["))
-    if len(enable) != 1 or len(scan) != 2:
-        fail(f"{args.top_netlist}: clamp enable flop {enable}, scan-out clamps {scan}")
+    if not enable or len(scan) != 2:
+        fail(f"{args.top_netlist}: clamp enable flops {enable}, scan-out clamps {scan}")
     write(args.out_dir, "palila_lpm_clamps.svh",
-          [f"force palila_lpm.{enable[0]} .QN = 1'b0;"]
+          [f"force palila_lpm.{name} .QN = 1'b0;" for name in enable]
           + [f"force palila_lpm.{name} .Y = palila_lpm.{name} .A;" for name in scan])
 
     payload = [sum(1 for name, _ in flops if PAYLOAD.match(name)) for flops in (bank_flops, top_flops)]

@@ -9,7 +9,8 @@ make --no-print-directory THREADS="$threads" bumps-check || status=1
 signoff run -j "$threads" signoff/palila_lpm.toml --out build/signoff/palila_lpm || status=1
 
 # The project's own checks, each with the bad input that it must fail on.
-for target in floorplan-check floorplan-check-top vt-share vt-share-top unit-sim \
+for target in floorplan-check floorplan-check-top floorplan-check-routed floorplan-check-clamp-fault \
+        vt-share vt-share-top unit-sim \
         lpm_bank-scan-sim lpm_bank-scan-sim-fault palila_lpm-scan-sim palila_lpm-scan-sim-fault \
         flat-timing flat-timing-fault netlist-power-x netlist-power-x-fault idle-power idle-power-fault \
         ir-total ir-total-fault; do

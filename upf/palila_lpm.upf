@@ -39,29 +39,45 @@ add_pst_state BANKS_OFF -pst PST_PALILA -state {ON OFF GND}
 # ISOLATION
 # The clamps already exist in the RTL as kit AND gates in the lpm_iso_clamp instances
 # g_return[4..7].g_switched.u_clamp and u_scan_clamp of palila_lpm, placed in the always-on
-# rows. These strategies describe them, and no tool is to insert further cells.
-set return_ports {rsp_hit rsp_length rsp_next_hop rsp_corrected rsp_uncorrectable rsp_done \
-  rsp_status rsp_rdata rsp_init_done}
+# channel beside each partition's pins. These strategies describe them, and no tool is to insert
+# further cells.
+#
+# A bank's return bits are clamped in groups of 16, counted from rsp_hit in the order below, and
+# group k takes its enable from the flop g_return[b]/g_switched/clamp_enable_q[k], which the
+# netlists name g_return[b].g_switched.clamp_enable_q[k]. Six flops serve the 94 bits, the last
+# of them 14 bits.
+set return_ports {rsp_hit 1 rsp_length 6 rsp_next_hop 16 rsp_corrected 1 rsp_uncorrectable 1 \
+  rsp_done 1 rsp_status 3 rsp_rdata 64 rsp_init_done 1}
+set clamp_group 16
 set scan_outputs {}
 
 foreach bank {4 5 6 7} {
-  set returns {}
-  foreach port $return_ports {
-    lappend returns u_bank$bank/$port
+  set bits {}
+  foreach {port width} $return_ports {
+    if {$width == 1} {
+      lappend bits u_bank$bank/$port
+    } else {
+      for {set bit 0} {$bit < $width} {incr bit} {
+        lappend bits "u_bank$bank/$port\[$bit\]"
+      }
+    }
   }
   lappend scan_outputs u_bank$bank/scan_out
 
-  # Each bank's return clamps take their enable from a flop of their own, beside them.
-  set_isolation iso_return_$bank -domain PD_SWITCHED \
-    -elements $returns \
-    -applies_to outputs \
-    -isolation_supply SS_ALWAYS_ON \
-    -isolation_signal "clamp_enable_q\[$bank\]" \
-    -isolation_sense low \
-    -clamp_value 0 \
-    -location parent
-  use_interface_cell iso_return_and_$bank -domain PD_SWITCHED -strategy iso_return_$bank \
-    -lib_cells {AND2x2_ASAP7_75t_R}
+  for {set group 0} {$group * $clamp_group < [llength $bits]} {incr group} {
+    set first [expr {$group * $clamp_group}]
+    set strategy iso_return_${bank}_$group
+    set_isolation $strategy -domain PD_SWITCHED \
+      -elements [lrange $bits $first [expr {$first + $clamp_group - 1}]] \
+      -applies_to outputs \
+      -isolation_supply SS_ALWAYS_ON \
+      -isolation_signal "g_return\[$bank\]/g_switched/clamp_enable_q\[$group\]" \
+      -isolation_sense low \
+      -clamp_value 0 \
+      -location parent
+    use_interface_cell ${strategy}_and -domain PD_SWITCHED -strategy $strategy \
+      -lib_cells {AND2x2_ASAP7_75t_R}
+  }
 }
 
 # The scan-out clamps open only in scan_mode, and like the others only with power good.

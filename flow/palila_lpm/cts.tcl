@@ -75,6 +75,19 @@ clock_tree_synthesis \
   -max_skew 30
 report_cts
 
+# KEPT ISOLATION CELLS
+# The enable flops of the clamps of banks 4 to 7 are kept from here on like the clamps, so that the isolation
+# strategies and the clamp check find them by name. The keep waits for the tree, which has now connected
+# their clock pins.
+set kept_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^g_return\[[4-7]\]\.g_switched\.clamp_enable_q} [string map {\\ {}} [$inst getName]]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    incr kept_flops
+  }
+}
+puts "isolation: $kept_flops clamp enable flops kept"
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1

@@ -32,7 +32,11 @@ proc report_corners {stage} {
 }
 
 # GLOBAL ROUTE
-# Over the partitions only M7 is free, which the obstructions of the floorplan enforce.
+# Over the partitions only M7 is free, which the obstructions of the floorplan enforce. It runs there
+# between close neighbours, and sign-off's extraction gave its crossings of the south row 0.27 fF/um
+# and 14 ohm/um against the platform's 0.147 fF/um and 12.5 ohm/um, so repair at global route takes
+# sign-off's values.
+set_layer_rc -layer M7 -resistance 1.42E-02 -capacitance 2.70E-01
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file [file join $results_dir 6_groute_congestion.rpt] -verbose

@@ -6,7 +6,7 @@ source [file join $root flow lpm_bank scan.tcl]
 # The reset synchronizers clear asynchronously, which no scan flop can. The power-good synchronizer
 # and the clamp enables stay plain flops, so that a shifted pattern can never open a clamp onto a
 # bank that is off.
-set scan_kept_off {*reset_sync.* u_power_good_sync.* clamp_enable_q*}
+set scan_kept_off {*reset_sync.* u_power_good_sync.* *.clamp_enable_q*}
 
 proc scan_is_kept_off {name} {
   foreach pattern $::scan_kept_off {
