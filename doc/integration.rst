@@ -200,8 +200,13 @@ isolation.
 Every output of ``u_bank4`` to ``u_bank7`` passes an AND clamp to 0 in the always-on rows. The
 clamps are kit gates instantiated in the RTL (``lpm_iso_clamp``), and the UPF describes them
 at the parent with their own enables, so no further isolation cell is to be inserted. The
-return clamps of each bank take their enable from the flop ``clamp_enable_q[k]`` beside them,
-and the ``scan_out`` clamps from the sequencer's enable ANDed with ``scan_mode``.
+return clamps of each bank take their enables from six flops,
+``g_return[b].g_switched.clamp_enable_q[0]`` to ``[5]``, each serving 16 clamps (the last 14)
+in the order of the return vector from ``rsp_hit``. The ``scan_out`` clamps take the
+sequencer's enable ANDed with ``scan_mode`` (``scan_clamp_open``). The UPF has one isolation
+strategy for each group (``iso_return_B_K``) and one for the scan outputs. Its elements are
+port bits and its isolation signals hierarchical names
+(``g_return[b]/g_switched/clamp_enable_q[k]``).
 
 The handshake has two signals on the south edge.
 
@@ -282,8 +287,8 @@ gate, releases the bank resets and holds ``pm_sw_off_req`` low. The ``scan_out``
 enable flops, the power-good synchronizer and the reset synchronizers stay off the chains.
 
 The partitions' chains are swapped and stitched by ``flow/lpm_bank/scan.tcl``, and the top's
-own by ``flow/palila_lpm/scan.tcl``, after the first placement. The top's chains hold 1,199,
-1,199, 1,199 and 403 flops and each ends in an AND with ``scan_mode``, so ``scan_out[19:16]``
+own by ``flow/palila_lpm/scan.tcl``, after the first placement. The top's chains hold 1,336,
+1,336, 1,336 and 403 flops (counted before the hash change) and each ends in an AND with ``scan_mode``, so ``scan_out[19:16]``
 read 0 outside test. The partitions' chains hold 1,564 and 1,563 flops. Chains 8 to 15 read 0
 while power good is low. ``make palila_lpm-scan-sim`` shifts through all 20 chains of the routed
 netlists.
@@ -301,9 +306,13 @@ them, and ``signoff/pending`` holds each with its figure. Points for chip integr
   arrival over every register, the partitions' included, which lay about 53 ps earlier than
   over the port registers alone on the layout of run T6, where flat hold on ``lkup_dest`` read
   +0.2 ps. A chip flow that times the block flat should expect such a shift.
-* Timing repair renames some clamp cells. In the routed top of run T8, 97 of the 376 return
-  clamps of banks 4 to 7 had lost their RTL names (for example ``remap10769``). A check or UPF step that finds the isolation cells by name must
-  take them from the RTL netlist, or trace them from the partitions' output pins.
+* The 384 clamps (``g_return[b].g_switched.u_clamp.g_bit[i].u_and`` and
+  ``u_scan_clamp.g_bit[i].u_and``, b = 4 to 7) and their 24 enable flops keep their RTL names
+  and cells in the routed netlist. They are marked don't-touch in the layout database, and
+  ``make floorplan-check-routed`` finds every one by name and traces it to its partition pin
+  and enable flop. A chip flow that resizes or restructures cells must keep that mark. Some
+  enable flops have another threshold voltage than after synthesis, because placement repair
+  runs before they are kept.
 * ``upf/palila_lpm.upf`` has been read by OpenROAD's ``read_upf`` only in part, because that
   reader lacks the supply commands. No power-aware simulation or check has used it. The
   four-state power-down run (``make netlist-power-x``) models the rail in the testbench.

@@ -353,8 +353,9 @@ same latency.
      - targets under the map in force, pairwise sub-bank conflicts, pending mask
    * - S3 REQUEST
      - n+3
-     - top, strip centre
-     - granted requests and the key, registered for all 16 sub-banks
+     - top, strip centre (requests) and the foot of each column (broadcast copies)
+     - granted requests for each of the 16 sub-banks, and the key and update payload in one
+       copy for each column of two banks
    * - S4 BCAST
      - n+4
      - partition input flops
@@ -407,7 +408,13 @@ Lookups issue one at a time. The S2 register holds the lookup being issued, its 
 and its pending mask. Every cycle each pending probe p is granted when no lower-numbered
 pending probe of the same lookup targets the same sub-bank and the update engine has not
 reserved that sub-bank. Stall is the OR of the pending probes that were not granted. The
-granted requests and the key are registered in S3 and broadcast to all sixteen sub-banks.
+granted requests are registered in S3, one set for each sub-bank. The key and the update
+payload (prefix, length, slot and data, 137 bits) are registered in S3 in one copy for each
+column of two banks, so copy c (``u_arbiter.g_column[c]``) feeds banks c and c+4. The four
+copies load in the same cycle from the same S2 and update-engine registers, so they are always
+equal and the latency does not change. Each copy is placed in the strip at the foot of its
+column, under the partitions' request pins. It reaches the south bank straight up and the
+north bank on M7 over the south one, so no flop drives wires to all eight partitions.
 
 The six hashes run on the S1 hop registers under the eight-bank map, and every queue entry
 keeps its lookup's targets. When a lookup enters S2, the four-bank map, if it is in force,
@@ -720,11 +727,19 @@ is 0, so an isolated partition reports no hit, no response and no init done.
 
 * The sequencer's clamp enable is its state ANDed with the synchronized
   ``pm_sw_power_good``, in every mode.
-* Each switched bank's return clamps (94 per bank) take their enable from a flop of their own
-  (``clamp_enable_q``), loaded every cycle from the sequencer's enable, so they open and close
-  one cycle after it. The flop is placed beside its clamps. A return crosses its clamp into
-  the S9 flops in the same cycle, and a single enable net fanning out to all 376 clamps had
-  put its buffer tree on that path.
+* Each switched bank's 94 return clamps are enabled in six groups of 16 (the last of 14),
+  counted from ``rsp_hit`` in the order of the return vector. Group k has its own enable flop
+  (``g_return[b].g_switched.clamp_enable_q[k]``), loaded every cycle from the sequencer's
+  enable, so the clamps open and close one cycle after it. A return crosses its clamp into the
+  S9 flops in the same cycle, and no enable fanout sits on the return path.
+* The clamps and their enable flops keep their RTL names and cells from synthesis to the
+  routed netlist. The layout keeps the clamps from placement on, because timing repair had
+  rebuilt some under other names, and keeps the flops once the clock tree has connected them.
+  Each flop serves one group, so no kept cell carries the load of a whole bank (one flop
+  for 94 clamps drove about 72 fF, where a DFFHQNx1 allows 46 fF).
+* The clamps stand in the always-on channel between the rows, beside their partition's pins.
+  Their enable flops stand in the strip at the foot of the bank's column, because in the
+  channel they were the clock tree's farthest sinks.
 * The ``scan_out`` clamps take the sequencer's enable ANDed with ``scan_mode``. Outside
   ``scan_mode`` the scan outputs of banks 4 to 7 read 0, so a rail lost in functional mode
   never shows on ``scan_out`` during the cycles that power good takes to cross.
@@ -800,7 +815,7 @@ Each partition's clock gate at the top is enabled while a request to that bank i
 for the depth of the pipeline, while its bank reset is asserted, until its sweep is done,
 while an update uses it, and in ``scan_mode``. The sequencer's clock stop overrides the enable
 for banks 4 to 7 except in ``scan_mode``. The top's synthesis turns every register enable of
-eight bits or more into a clock gate (416 gates for 3,048 of the top's 4,010 flops), so the
+eight bits or more into a clock gate (467 gates for 3,459 of the top's 4,441 flops, counted at synthesis before the hash change), so the
 wide stage registers, the queue and the victim table are clocked only when they load. An
 idle block then toggles only the top's clock trunk, the gates' enables and a few control
 flops. The idle standard-cell power limit of 15% of full load rests on these gates.
@@ -931,6 +946,9 @@ top's logic.
 * The strip takes lookups at its west end, the AHB, power-manager, clock, reset and scan
   ports in its middle, and gives results at its east end. The queue, hash, issue and merge
   logic sit at its centre.
+* The four copies of the broadcast registers stand in the strip at the foot of their columns,
+  and the clamps of banks 4 to 7 in the channel between the rows beside their partition's
+  pins.
 * Every partition is placed unmirrored with its pins on its south edge and ``clk`` at the
   middle of that edge. The north row's wires reach the strip on M7 over the south row and
   through the channels, where the top can place repeaters.
@@ -985,7 +1003,7 @@ where the wires of two partition columns (four partitions) pass.
 
    * - wires through the cut on one side
      - count
-   * - shared key, prefix, length, slot and update data (one bus tapped by each partition)
+   * - key, prefix, length, slot and update data (one bus from the issue stage to the column copies)
      - 137
    * - per-partition requests (valid, operation, bucket), 24 each
      - 96
