@@ -34,6 +34,21 @@ $(TOP_PLACED) &: $(STAMPS)/palila_lpm-place
 		tools/place_checks.tcl > $(TOP_OUT)/place.log 2>&1 \
 		|| { grep -E 'CHECK FAILED|ERROR|run ends' $(TOP_OUT)/place.log; exit 1; }
 
+# PLACEMENT ON OTHER SEEDS
+# The layout must not hang on the placer's seed, so placement also runs on seeds 2 and 3 from the
+# same grid, each in a folder of its own. The seed in use is 1, in the main placement above.
+TOP_SEEDS = 2 3
+
+$(foreach seed,$(TOP_SEEDS),$(eval $(STAMPS)/palila_lpm-place-seed$(seed): $(TOP_OUT)/2_pdn.odb $(TOP_BANK_VIEWS) \
+	$(TOP_CONSTRAINTS) $(TOP_SETUP) flow/palila_lpm/place.tcl flow/palila_lpm/checks.tcl $(TOP_SCAN) tools/place_checks.tcl))
+
+$(TOP_OUT)/seed%/4_place.timing.rpt: $(STAMPS)/palila_lpm-place-seed%
+	mkdir -p $(@D)
+	cp $(TOP_OUT)/2_pdn.odb $(@D)/2_pdn.odb
+	RESULTS_DIR=$(@D) PLACE_SEED=$* LAYOUT_SCRIPT=flow/palila_lpm/place.tcl $(TOP_LAYOUT) --no-guess \
+		--run-record $(@D)/layout.json tools/place_checks.tcl > $(@D)/place.log 2>&1 \
+		|| { grep -E 'CHECK FAILED|ERROR|run ends' $(@D)/place.log; exit 1; }
+
 # CLOCK TREE AND REPAIR
 # The tree is balanced at the slow corner, and setup and hold are repaired at both, so the stage reads the
 # partition's slow and fast views.
@@ -95,11 +110,13 @@ $(TOP_OUT)/%.png: $(STAMPS)/palila_lpm-picture-%
 		> $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
 
 # TARGETS
-.PHONY: palila_lpm-floorplan palila_lpm-place palila_lpm-cts palila_lpm-global-route palila_lpm-route \
+.PHONY: palila_lpm-floorplan palila_lpm-place palila_lpm-place-seeds palila_lpm-cts palila_lpm-global-route palila_lpm-route \
 	palila_lpm-gds palila_lpm-pictures
 
 palila_lpm-floorplan: $(TOP_OUT)/2_pdn.odb
 palila_lpm-place: $(TOP_OUT)/4_place.def
+palila_lpm-place-seeds: $(TOP_SEEDS:%=$(TOP_OUT)/seed%/4_place.timing.rpt)
+	@grep -H "worst slack max" $(TOP_OUT)/4_place.timing.rpt $^
 palila_lpm-cts: $(TOP_OUT)/5_cts.def
 palila_lpm-global-route: $(TOP_OUT)/strip_crossing.rpt
 palila_lpm-route: $(TOP_OUT)/final.def
