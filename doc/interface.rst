@@ -649,6 +649,11 @@ Command details
   the copies whose bank is 4 to 7 first, then those in banks 0 to 3, each set in increasing
   copy order. With four_bank set they use the four-bank map and handle the copies in
   increasing order. Copies handled before a FULL or UNCORRECTABLE stop stay in place.
+* While a banks_off table is held (from its first four_bank insert until copy removal after
+  power-up), software issues every INSERT and DELETE first with four_bank, then without it,
+  and stops at a loss of power good. The four-bank map then gives one answer per destination
+  after a loss at any point. With no banks_off table held, a loss leaves a route with copies
+  answering only on its copies in banks 0 to 3.
 * DELETE with four_bank and copy_removal removes only the four-bank copies that the
   eight-bank map no longer uses, as described in the specification.
 * An INSERT with four_bank that ends FULL blocks POWER_DOWN until the next MAP_EIGHT or

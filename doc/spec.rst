@@ -608,9 +608,9 @@ route). The four-bank map and copy removal only reach banks 0 to 3, and their co
 handled in one pass in increasing copy number.
 
 Power good that falls after the last copy in banks 4 to 7 lets the command finish in banks
-0 to 3. Where software keeps a ``banks_off`` table, its four-bank copies of the route then
-stay as they were until software repeats the command with ``four_bank``, as it must after
-any change in the eight-bank map.
+0 to 3. With no ``banks_off`` table held, a route with copies is then left partly present in
+the four-bank map. Its copies in banks 0 to 3 answer and the destinations of its other copies
+miss. The procedure below keeps a held ``banks_off`` table consistent.
 
 The update engine reserves the target sub-bank from at least one cycle before it sends the
 RMW until the partition answers. Lookups to that sub-bank lose arbitration meanwhile, so no
@@ -672,6 +672,16 @@ eight-bank target is in banks 0 to 3 would lose its live copy, because its four-
 eight-bank targets are the same bucket. A four-bank copy left behind matches again once the
 map returns to four banks, even after its route was deleted in the eight-bank map.
 ``copy_removal`` without ``four_bank`` is BAD_COMMAND.
+
+While a ``banks_off`` table is held, from its first insert with ``four_bank`` until copy
+removal after power-up, software applies every INSERT and DELETE twice, first with
+``four_bank`` and then without. The four-bank command changes the folded copies and the copies
+in banks 0 to 3 together, and the eight-bank command then handles banks 4 to 7 first. A loss
+of power good at any point therefore leaves every destination of the route with one answer in
+the four-bank map. In the other order a finished eight-bank command changes the rows that both
+maps share, and a loss before the four-bank command leaves the route with two next hops. The
+same order keeps a four-bank copy held in a victim entry from answering for a route that the
+eight-bank map has changed or deleted, because the lower victim entry wins a lookup.
 
 An insert with ``four_bank`` that ends FULL sets the power-down block flag. POWER_DOWN is
 refused while the flag is set, so the block is never switched to a ``banks_off`` table that

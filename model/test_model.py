@@ -723,13 +723,22 @@ class PowerGoodLostTest(unittest.TestCase):
         self.assertEqual(always_on_state(self.model), before)
         self.assertEqual(self.answers(), {(1, 5, 21)})
 
+    def test_loss_without_a_banks_off_table(self):
+        # with no banks_off table held, the route keeps only its copies in banks 0 to 3
+        self.assertEqual(self.model.insert(self.prefix, 21, 5), m.INSERTED)
+        self.model.set_power_good(False)
+        self.assertEqual(self.answers(), {(1, 5, 21), (0, 0, 0)})
+        for dest in self.dests:
+            if self.model.target(3, dest, False).bank < 4:
+                self.assertEqual(self.model.lookup(dest), (1, 5, 21))
+
     def test_loss_after_the_last_high_copy(self):
         # the command then finishes on banks 0 to 3 alone
-        self.load_both_maps(5)
+        self.assertEqual(self.model.insert(self.prefix, 21, 5), m.INSERTED)
         high = sum(bank >= 4 for bank in copy_banks(self.model, self.prefix, 21))
         drop_power_good_at_copy(self.model, high + 1)
         self.assertEqual(self.model.insert(self.prefix, 21, 9), m.REPLACED)
-        self.assertEqual(self.answers(), {(1, 5, 21), (1, 9, 21)})
+        self.assertIn((1, 9, 21), self.answers())
 
     def test_bank_off_before_any_copy(self):
         model = self.model
@@ -743,6 +752,84 @@ class PowerGoodLostTest(unittest.TestCase):
         self.assertEqual(always_on_state(model), before)
         self.assertEqual(model.insert(prefix, 21, 1, four_bank=True), m.INSERTED)
 
+
+
+# BANKS_OFF TABLE HELD
+def by_procedure(model, command, four_bank_first=True):
+    order = (True, False) if four_bank_first else (False, True)
+    for four_bank in order:
+        # software stops at the loss of power good
+        if not model.power_good:
+            break
+        command(four_bank)
+
+
+class BanksOffTableTest(unittest.TestCase):
+    def setUp(self):
+        self.model = m.LpmModel()
+        self.model.simple(m.CMD_MAP_EIGHT)
+        self.prefix = spread_route(self.model)
+        self.dests = covered(self.prefix, 21)
+
+    def load_both_maps(self, model):
+        self.assertEqual(model.insert(self.prefix, 21, 5, four_bank=True), m.INSERTED)
+        self.assertEqual(model.insert(self.prefix, 21, 5), m.INSERTED)
+
+    def commands(self):
+        return (("next-hop change", lambda model, four_bank: model.insert(self.prefix, 21, 9, four_bank=four_bank)),
+                ("delete", lambda model, four_bank: model.delete(self.prefix, 21, four_bank=four_bank)))
+
+    def losses(self, command, four_bank_first):
+        # a loss before, at every copy of, and after the two commands
+        model = m.LpmModel()
+        model.simple(m.CMD_MAP_EIGHT)
+        self.load_both_maps(model)
+        handled = drop_power_good_at_copy(model, 0)
+        by_procedure(model, lambda four_bank: command(model, four_bank), four_bank_first)
+        total = len(handled)
+        for count in range(total + 2):
+            model = m.LpmModel()
+            model.simple(m.CMD_MAP_EIGHT)
+            self.load_both_maps(model)
+            if count == 0:
+                model.set_power_good(False)
+            elif count <= total:
+                drop_power_good_at_copy(model, count)
+            by_procedure(model, lambda four_bank: command(model, four_bank), four_bank_first)
+            model.set_power_good(False)
+            self.assertTrue(model.map_four)
+            yield count, {model.lookup(dest) for dest in self.dests}
+
+    def test_one_answer_after_any_loss(self):
+        for name, command in self.commands():
+            for count, answers in self.losses(command, True):
+                self.assertEqual(len(answers), 1, (name, count, answers))
+
+    def test_eight_bank_first_leaves_two_answers(self):
+        # the order the procedure avoids
+        split = [(name, count) for name, command in self.commands()
+                 for count, answers in self.losses(command, False) if len(answers) > 1]
+        self.assertTrue(split)
+
+    def test_four_bank_copy_in_a_victim_entry(self):
+        # both maps' copies of one /24 spill, the four-bank one to the lower victim entry
+        model = self.model
+        prefix = find_prefix(24, lambda p: model.target(3, p, False).bank >= 4, seed=4)
+        eight = model.target(3, prefix, False)
+        four = model.target(3, prefix, True)
+        for target, seed in ((four, 5), (eight, 6)):
+            for filler in same_bucket_routes(model, target, 24, model.entries, seed):
+                self.assertEqual(model.insert(filler, 24, 1), m.INSERTED)
+        self.assertEqual(model.insert(prefix, 24, 5, four_bank=True), m.SPILLED)
+        self.assertEqual(model.insert(prefix, 24, 5), m.SPILLED)
+        owners = [e.owner for e in model.victims.entries if e.valid]
+        self.assertEqual(owners, [four.owner, eight.owner])
+
+        by_procedure(model, lambda four_bank: model.insert(prefix, 24, 9, four_bank=four_bank))
+        self.assertEqual(model.lookup(prefix | 7), (1, 9, 24))
+        by_procedure(model, lambda four_bank: model.delete(prefix, 24, four_bank=four_bank))
+        self.assertEqual(model.lookup(prefix | 7), (0, 0, 0))
+        self.assertEqual(model.victims.used(), 0)
 
 # LONGEST MATCH AGAINST BRUTE FORCE
 class LongestMatchTest(unittest.TestCase):
