@@ -220,9 +220,55 @@ S replaces every nibble of its input with the 4-bit S-box of PRESENT (ISO/IEC 29
      - 1
      - 2
 
-P moves bit j (0 to 3) of nibble i to bit j of nibble (i + j) mod N, so bit 0 of every
-nibble stays and bit 3 moves three nibbles up, wrapping within the H bits. The layers are
-one-to-one on the H bits, so group 0 spreads the 4,096 /12 prefixes over the 4,096 buckets.
+P moves bit j (0 to 3) of nibble i to bit lane[j] of nibble (i + offset[j]) mod N, wrapping
+within the H bits. Each group has its own offsets and lanes, and the wiring after the first
+layer (P1) can differ from the one after the second (P2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - P1 offsets
+     - P2 offsets
+     - P1 lanes
+     - P2 lanes
+   * - 0
+     - 0, 1, 2, 0
+     - 0, 1, 2, 0
+     - 0, 1, 2, 3
+     - 0, 1, 2, 3
+   * - 1
+     - 0, 3, 3, 3
+     - 0, 3, 3, 3
+     - 0, 3, 2, 1
+     - 0, 3, 2, 1
+   * - 2
+     - 0, 2, 2, 2
+     - 0, 1, 1, 1
+     - 0, 1, 2, 3
+     - 0, 1, 2, 3
+   * - 3
+     - 0, 3, 3, 3
+     - 0, 3, 3, 3
+     - 0, 1, 2, 3
+     - 0, 1, 2, 3
+   * - 4
+     - 0, 5, 0, 2
+     - 0, 1, 1, 4
+     - 0, 1, 2, 3
+     - 0, 1, 2, 3
+   * - 5
+     - 0, 4, 5, 3
+     - 0, 5, 4, 5
+     - 3, 1, 0, 2
+     - 3, 2, 1, 0
+
+The entries are listed for j = 0 to 3. The wiring was chosen so that a block of 256 routes
+that runs through any two adjacent nibbles of x spreads over the buckets nearly as if drawn at
+random. A plain rotation (bit j to nibble i + j) leaves blocks that vary a middle byte, such
+as one host per /24 over a whole /16, with three times the random number of shared buckets.
+The layers are one-to-one on the H bits, so group 0 spreads the 4,096 /12 prefixes over the
+4,096 buckets.
 In hardware the S-box is a 4-input table and P is wiring. The six hashes keep their place
 between the S1 hop registers and the S2 registers, so the latency does not change.
 
@@ -234,10 +280,10 @@ that behave as if drawn at random. Two layers are not enough. When one nibble of
 through all its values, every S-box of the second layer sees a single changing bit, and the
 16 hosts of a /28 fill an affine set again.
 
-For example, 10.1.2.3 in group 3 gives x = 0x0A0102. S gives 0xCFC5C6 and P 0x6D4DEC, the
-second S gives 0xA79714 and P 0x253D1E, and the third S gives y = 0x60B751. Then
-h = rotl12(0x751, 3) ^ rotl12(0x60B, 8) = 0xA8B ^ 0xB60 = 0x1EB, which is bank 0, sub-bank 1,
-bucket 0xEB. Fixed vectors for all six groups are kept in the model's tests.
+For example, 10.1.2.3 in group 3 gives x = 0x0A0102. S gives 0xCFC5C6 and P1 0x4D6DEC, the
+second S gives 0x97A714 and P2 0x71497A, and the third S gives y = 0xD59EDF. Then
+h = rotl12(0xEDF, 3) ^ rotl12(0xD59, 8) = 0x6FF ^ 0x9D5 = 0xF2A, which is bank 7, sub-bank 1,
+bucket 0x2A. Fixed vectors for all six groups are kept in the model's tests.
 
 The sub-bank number used by the arbiter is ``bank * 2 + sub_bank`` (0 to 15). In the
 four-bank map ``bank[2]`` is forced to 0, so a bucket of bank k+4 folds onto the same
@@ -259,8 +305,9 @@ route's own prefix and length, so every destination that the route covers probes
 that holds it. A /21 route becomes 8 copies and a /8 route 16.
 
 The copies of a route are hashed like any other destinations, so they spread over the banks
-and sub-banks, and a /21 route usually has copies in both rows of partitions. Two copies of
-one route can also land in the same bucket. The second copy then finds the route already in
+and sub-banks, and a /21 route usually has copies in both rows of partitions. In groups 4 and
+5 two copies of one route can also land in the same bucket, while the wiring of groups 1 to 3
+always keeps them apart. The second copy then finds the route already in
 the row, or in the victim table with the same owner, so the route takes one entry there. The
 four-bank map can bring a copy of bank k+4 and a copy of bank k into one bucket in the same
 way.
@@ -491,44 +538,60 @@ insert refused, inserting routes one at a time into an empty table.
      - off, 8
    * - random /24
      - 1.00
-     - 6,702
-     - 8,614
-     - 10,430
-     - 3,717
-     - 4,655
-     - 5,797
+     - 6,681
+     - 8,632
+     - 10,500
+     - 3,769
+     - 4,753
+     - 5,820
    * - clustered /24 (whole /22s)
      - 1.00
-     - 6,669
-     - 8,621
-     - 10,527
-     - 3,739
-     - 4,739
-     - 5,765
+     - 6,698
+     - 8,567
+     - 10,441
+     - 3,720
+     - 4,732
+     - 5,759
    * - dense /32 host pools
      - 1.00
-     - 6,589
-     - 8,540
-     - 10,516
-     - 3,713
-     - 4,730
-     - 5,805
+     - 6,457
+     - 8,331
+     - 10,231
+     - 3,623
+     - 4,658
+     - 5,667
+   * - strided /32 hosts (x.y.z.1, whole /16s)
+     - 1.00
+     - 6,629
+     - 8,348
+     - 10,375
+     - 3,563
+     - 4,551
+     - 5,703
+   * - second-octet /24 (a.z.b.0, every z)
+     - 1.00
+     - 6,578
+     - 8,278
+     - 10,317
+     - 3,204
+     - 4,060
+     - 5,260
    * - mixed
      - 2.25
-     - 2,956
-     - 3,718
-     - 4,658
-     - 1,640
-     - 2,076
-     - 2,568
+     - 2,929
+     - 3,724
+     - 4,620
+     - 1,644
+     - 2,096
+     - 2,560
    * - mixed, counted in entries
      -
-     - 6,726
-     - 8,432
-     - 10,503
-     - 3,762
-     - 4,755
-     - 5,841
+     - 6,592
+     - 8,496
+     - 10,445
+     - 3,749
+     - 4,741
+     - 5,797
    * - random /24, buckets drawn at random
      - 1.00
      - 6,696
@@ -539,20 +602,20 @@ insert refused, inserting routes one at a time into an empty table.
      - 5,696
    * - clustered /24, XOR hash
      - 1.00
-     - 6,033
-     - 7,341
-     - 9,101
-     - 3,277
-     - 4,161
-     - 5,065
+     - 5,849
+     - 7,233
+     - 8,881
+     - 3,313
+     - 4,029
+     - 4,965
    * - dense /32 host pools, XOR hash
      - 1.00
-     - 4,817
-     - 6,353
-     - 7,569
-     - 2,769
-     - 3,601
      - 4,369
+     - 5,713
+     - 7,249
+     - 2,449
+     - 3,665
+     - 4,241
 
 The column headings give the mode and ``ENTRIES``. Each trial fills one table and counts it
 under both maps. The tables are built as follows.
@@ -562,6 +625,8 @@ under both maps. The tables are built as follows.
   routes in a row.
 * The host-pool table has whole /26 pools at random places, each inserted as its 64 host
   routes in a row.
+* The strided host table has one /32 route x.y.z.1 for every z of whole /16s at random.
+* The second-octet table has the /24 routes a.z.b.0 for every z, with a and b at random.
 * The mixed table has distinct random prefixes with lengths drawn from /24 50%, /22 and /23
   10% each, /20 and /21 5% each, /16 4%, /19 3%, /17 and /18 2% each, /15 and /29 to /32 1%
   each, /13, /14 and /25 to /28 0.5% each, and /8 to /12 0.2% each.
@@ -570,12 +635,14 @@ under both maps. The tables are built as follows.
 * The last two rows load the clustered and host-pool tables through the XOR hash that the
   present hash replaced, which is the fold above applied to x itself.
 
-At ``ENTRIES`` = 8 every table of one entry per route holds about 10,500 routes with all
-banks on and about 5,800 in ``banks_off``, as many as with buckets drawn at random. The mixed
-table holds 4,658 routes, because its routes take 2.25 entries each. A /21 route is stored as
-8 copies and a /22 as 4, and the copies fill the buckets like routes of their own. Counted in
-entries the mixed table holds 10,503, as much as the others. Under the XOR hash the clustered
-and host-pool tables spill in blocks and hold only 9,101 and 7,569 routes.
+At ``ENTRIES`` = 8 every table of one entry per route holds 10,200 to 10,500 routes with all
+banks on and 5,260 to 5,820 in ``banks_off``, close to buckets drawn at random (10,353 and
+5,696). The mixed table holds 4,620 routes, because its routes take 2.25 entries each. A /21
+route is stored as 8 copies and a /22 as 4, and the copies fill the buckets like routes of their
+own. Counted in entries the mixed table holds 10,445, as much as the others. Under the XOR hash
+the clustered and host-pool tables spill in blocks and hold only 8,881 and 7,249 routes. The
+second-octet table is the weakest in ``banks_off`` at six and seven entries (3,204 and 4,060
+against 3,787 and 4,741 drawn at random).
 
 Run ``python3 model/capacity.py`` to reproduce the throughput and capacity tables. It takes
 about 110 s on one core.

@@ -53,11 +53,18 @@ def substitute(values, width):
     return result & np.uint64((1 << width) - 1)
 
 
-def permute(values, width):
-    # bit j of every nibble moves j nibbles up within the hashed bits
-    bit_j = sum(1 << (4 * i) for i in range(width // 4))
-    return sum((rotl(values & np.uint64(bit_j << j), 4 * j, width) for j in range(4)),
-               np.zeros_like(values))
+def permute(values, group, layer):
+    width = m.HASH_BITS[group]
+    offsets, lanes = m.wiring(group, layer)
+    lane = sum(1 << (4 * i) for i in range(width // 4))
+    moved = np.zeros_like(values)
+    for j in range(4):
+        turned = rotl(values & np.uint64(lane << j), 4 * (offsets[j] % (width // 4)), width)
+        if lanes[j] >= j:
+            moved |= turned << np.uint64(lanes[j] - j)
+        else:
+            moved |= turned >> np.uint64(j - lanes[j])
+    return moved
 
 
 def fold(group, mixed):
@@ -72,7 +79,7 @@ def hash_codes(group, dests, map_four=False):
     mixed = dests.astype(np.uint64) >> np.uint64(32 - width)
     for layer in range(m.ROUNDS):
         if layer:
-            mixed = permute(mixed, width)
+            mixed = permute(mixed, group, layer)
         mixed = substitute(mixed, width)
     codes = fold(group, mixed)
     if map_four:
@@ -126,6 +133,22 @@ def host_pools(rng, count):
     return prefixes[:count], np.full(count, 32)
 
 
+def strided_hosts(rng, count):
+    # x.y.z.1 for every z of whole /16s
+    blocks = unique_values(rng, 16, (count + 255) // 256)
+    prefixes = ((blocks[:, None] << 16) | (np.arange(256) << 8) | 1).ravel()
+    return prefixes[:count], np.full(count, 32)
+
+
+def second_octet(rng, count):
+    # a.z.b.0/24 for every z, with a and b fixed per block
+    blocks = unique_values(rng, 16, (count + 255) // 256)
+    first = blocks >> 8
+    third = blocks & 0xFF
+    prefixes = ((first[:, None] << 24) | (np.arange(256) << 16) | (third[:, None] << 8)).ravel()
+    return prefixes[:count], np.full(count, 24)
+
+
 def mixed(rng, count):
     lengths = np.array(sorted(MIXED))
     shares = np.array([MIXED[length] for length in lengths])
@@ -139,7 +162,8 @@ def mixed(rng, count):
 
 
 SHAPES = (("random /24", random_24), ("clustered /24 (full /22s)", clustered_24),
-          ("dense /32 host pools", host_pools), ("mixed", mixed))
+          ("dense /32 host pools", host_pools), ("strided /32 hosts", strided_hosts),
+          ("second-octet /24", second_octet), ("mixed", mixed))
 
 
 # COPIES AND TARGETS

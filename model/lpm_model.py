@@ -58,19 +58,36 @@ def substitute(value, nibbles):
     return sum(SBOX[(value >> (4 * i)) & 0xF] << (4 * i) for i in range(nibbles))
 
 
-def permute(value, nibbles):
-    # bit j of nibble i moves to bit j of nibble (i + j) mod nibbles
+# WIRING BETWEEN LAYERS
+# Bit j of nibble i moves to bit lane[j] of nibble (i + offset[j]) mod N, with the first
+# table after layer one and the second after layer two.
+FIRST_OFFSETS = ((0, 1, 2, 0), (0, 3, 3, 3), (0, 2, 2, 2), (0, 3, 3, 3), (0, 5, 0, 2), (0, 4, 5, 3))
+SECOND_OFFSETS = ((0, 1, 2, 0), (0, 3, 3, 3), (0, 1, 1, 1), (0, 3, 3, 3), (0, 1, 1, 4), (0, 5, 4, 5))
+FIRST_LANES = ((0, 1, 2, 3), (0, 3, 2, 1), (0, 1, 2, 3), (0, 1, 2, 3), (0, 1, 2, 3), (3, 1, 0, 2))
+SECOND_LANES = ((0, 1, 2, 3), (0, 3, 2, 1), (0, 1, 2, 3), (0, 1, 2, 3), (0, 1, 2, 3), (3, 2, 1, 0))
+
+
+def wiring(group, layer):
+    if layer == 1:
+        return FIRST_OFFSETS[group], FIRST_LANES[group]
+    return SECOND_OFFSETS[group], SECOND_LANES[group]
+
+
+def permute(value, group, layer):
+    nibbles = HASH_BITS[group] // 4
+    offsets, lanes = wiring(group, layer)
     moved = 0
     for i in range(nibbles):
         for j in range(4):
-            moved |= ((value >> (4 * i + j)) & 1) << (4 * ((i + j) % nibbles) + j)
+            moved |= ((value >> (4 * i + j)) & 1) << (4 * ((i + offsets[j]) % nibbles) + lanes[j])
     return moved
 
 
-def mix(hashed, nibbles):
+def mix(group, hashed):
+    nibbles = HASH_BITS[group] // 4
     for layer in range(ROUNDS):
         if layer:
-            hashed = permute(hashed, nibbles)
+            hashed = permute(hashed, group, layer)
         hashed = substitute(hashed, nibbles)
     return hashed
 
@@ -84,7 +101,7 @@ def fold(group, mixed):
 
 def hash_code(group, dest):
     width = HASH_BITS[group]
-    return fold(group, mix((dest & 0xFFFFFFFF) >> (32 - width), width // 4))
+    return fold(group, mix(group, (dest & 0xFFFFFFFF) >> (32 - width)))
 
 
 def hash_group(group, dest, map_four=False):

@@ -15,6 +15,41 @@ localparam ROTATE_LOW = GROUP;
 localparam ROTATE_MIDDLE = (GROUP + 5) % 12;
 localparam ROTATE_HIGH = (GROUP + 9) % 12;
 
+// WIRING TABLES
+// One field per group and bit lane, lane 3 first. Offsets are in nibbles, modulo NIBBLES.
+localparam [71:0] FIRST_OFFSETS = {
+    3'd3, 3'd5, 3'd4, 3'd0,   // group 5
+    3'd2, 3'd0, 3'd5, 3'd0,   // group 4
+    3'd3, 3'd3, 3'd3, 3'd0,   // group 3
+    3'd2, 3'd2, 3'd2, 3'd0,   // group 2
+    3'd3, 3'd3, 3'd3, 3'd0,   // group 1
+    3'd0, 3'd2, 3'd1, 3'd0    // group 0
+};
+localparam [71:0] SECOND_OFFSETS = {
+    3'd5, 3'd4, 3'd5, 3'd0,   // group 5
+    3'd4, 3'd1, 3'd1, 3'd0,   // group 4
+    3'd3, 3'd3, 3'd3, 3'd0,   // group 3
+    3'd1, 3'd1, 3'd1, 3'd0,   // group 2
+    3'd3, 3'd3, 3'd3, 3'd0,   // group 1
+    3'd0, 3'd2, 3'd1, 3'd0    // group 0
+};
+localparam [47:0] FIRST_LANES = {
+    2'd2, 2'd0, 2'd1, 2'd3,   // group 5
+    2'd3, 2'd2, 2'd1, 2'd0,   // group 4
+    2'd3, 2'd2, 2'd1, 2'd0,   // group 3
+    2'd3, 2'd2, 2'd1, 2'd0,   // group 2
+    2'd1, 2'd2, 2'd3, 2'd0,   // group 1
+    2'd3, 2'd2, 2'd1, 2'd0    // group 0
+};
+localparam [47:0] SECOND_LANES = {
+    2'd0, 2'd1, 2'd2, 2'd3,   // group 5
+    2'd3, 2'd2, 2'd1, 2'd0,   // group 4
+    2'd3, 2'd2, 2'd1, 2'd0,   // group 3
+    2'd3, 2'd2, 2'd1, 2'd0,   // group 2
+    2'd1, 2'd2, 2'd3, 2'd0,   // group 1
+    2'd3, 2'd2, 2'd1, 2'd0    // group 0
+};
+
 genvar i;
 genvar j;
 
@@ -47,7 +82,7 @@ endfunction
 wire [HASHED_BITS-1:0] hashed = dest[31:32-HASHED_BITS];
 
 // THREE LAYERS
-// Bit j of nibble i moves to bit j of nibble (i + j) mod NIBBLES between two layers.
+// Bit j of nibble i moves to its lane in nibble (i + offset) mod NIBBLES between two layers.
 wire [HASHED_BITS-1:0] layer_one;
 wire [HASHED_BITS-1:0] moved_one;
 wire [HASHED_BITS-1:0] layer_two;
@@ -61,8 +96,13 @@ generate
         assign layer_three[4*i +: 4] = substitute(moved_two[4*i +: 4]);
 
         for (j = 0; j < 4; j = j + 1) begin : g_bit
-            assign moved_one[4*((i+j)%NIBBLES) + j] = layer_one[4*i + j];
-            assign moved_two[4*((i+j)%NIBBLES) + j] = layer_two[4*i + j];
+            localparam integer FIRST = {29'd0, FIRST_OFFSETS[12*GROUP + 3*j +: 3]};
+            localparam integer SECOND = {29'd0, SECOND_OFFSETS[12*GROUP + 3*j +: 3]};
+            localparam integer FIRST_LANE = {30'd0, FIRST_LANES[8*GROUP + 2*j +: 2]};
+            localparam integer SECOND_LANE = {30'd0, SECOND_LANES[8*GROUP + 2*j +: 2]};
+
+            assign moved_one[4*((i+FIRST)%NIBBLES) + FIRST_LANE] = layer_one[4*i + j];
+            assign moved_two[4*((i+SECOND)%NIBBLES) + SECOND_LANE] = layer_two[4*i + j];
         end
     end
 endgenerate
