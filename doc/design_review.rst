@@ -3,7 +3,9 @@ Palila-LPM design review
 
 The design was reviewed twice against concrete failing cases. The first review covered
 ordinary operation (O), limits, errors and mode changes (L), and the budgets (B). The second
-review (S) covered the refinements that followed. Each row gives the case, its severity, the
+review (S) covered the refinements that followed. After RTL freeze, the changes for capacity,
+the broadcast registers and the isolation cells were reviewed (F), and the new hash was
+reviewed again on its own (H). Each row gives the case, its severity, the
 fix or the reason for none, and the test or run that covers it. A cell marked planned names a
 test that is not yet written.
 
@@ -206,3 +208,62 @@ test that is not yet written.
        shorter routes are expanded into copies.
      - model: capacity.py (clustered /24 with both hashes), test_known_values. bench:
        updates (whole /22 subtree without a spill), buckets.
+   * - F1
+     - Each switched bank's one clamp-enable flop drove its 94 return clamps, about 72 fF with
+       the wire. Once the clamps are kept, repair can neither buffer that net nor resize the
+       flop (a DFFHQNx1 allows 46 fF), so the slow-corner slew reaches 360 to 520 ps against
+       320 ps, and the clock tree cannot reconnect a kept flop's clock pin.
+     - serious
+     - Six registered enable copies per bank, 16 clamps each (the last 14). The clamps are kept
+       from placement and the enable flops after the clock tree, the clamps stand beside the
+       partition pins and the flops at the column's foot in the strip.
+     - sign-off: electrical and slack on the routed top. flow: make floorplan-check-routed
+       finds all 384 clamps by name and traces each to its pin and enable flop, and
+       make floorplan-check-clamp-fault fails on one renamed clamp.
+   * - F2
+     - With copies spread over banks, an insert of a /21 (eight copies) writes copies in
+       banks 1 and 3, then power good falls while a copy in bank 6 waits. The command ends
+       with BANK_OFF, banks 0 to 3 keep half the route, and a next-hop change answers two
+       next hops.
+     - serious
+     - An eight-bank command handles its copies in banks 4 to 7 first, so a loss stops it
+       before any row in banks 0 to 3 has changed.
+     - model: test_copy_order, test_insert, test_next_hop_change, test_delete,
+       test_bank_off_before_any_copy.
+   * - H1
+     - Both maps are loaded for ``banks_off``. An eight-bank next-hop change of 10.8.0.0/21
+       runs to the end, which changes the copies in banks 0 to 3 (their four-bank copy is the
+       same row) but not the four-bank copies of those in banks 4 to 7. Power good then falls,
+       and the eight /24s answer two next hops. A delete leaves five of eight still hitting.
+     - serious
+     - While a ``banks_off`` table is held, software issues every INSERT and DELETE first
+       with four_bank, then without it, and stops at a loss. Without such a table a lost rail
+       leaves a route with copies answering only on its copies in banks 0 to 3; the
+       specification and interface say so.
+     - model: test_one_answer_after_any_loss (a loss before, at every copy of and after each
+       command), test_eight_bank_first_leaves_two_answers (the other order fails),
+       test_loss_without_a_banks_off_table, test_loss_after_the_last_high_copy.
+   * - H2
+     - Three substitution layers with one fixed bit permutation do not spread blocks that vary
+       a middle nibble pair. One /32 host per /24 over whole /16s held 8,205 routes at 8
+       entries, against 9,500.
+     - serious
+     - The permutation between layers takes per-group offsets and lane maps, chosen by a
+       screen of 256-route blocks over every adjacent nibble pair. The strided table then
+       holds 10,375 routes and every one-entry table at least 10,231.
+     - model: test_blocks_over_nibble_pairs (fails on the fixed permutation), capacity.py
+       (strided hosts and second-octet /24 rows).
+   * - H3
+     - The bench's directed tests and the interface document still described the linear hash
+       and the increasing copy order.
+     - serious
+     - The bench takes the new hash with a search-based inverse, and the interface states the
+       copy order.
+     - bench: every run on the new hash (see the bench's updates and power runs).
+   * - H4
+     - A four-bank copy spilled to a lower victim entry than its eight-bank copy answers in the
+       eight-bank map, so a next-hop change in the eight-bank map alone is not seen and a
+       delete leaves the route hitting. The same held under the linear hash.
+     - minor
+     - The update order of H1 changes the four-bank copy first.
+     - model: test_four_bank_copy_in_a_victim_entry.
