@@ -76,6 +76,7 @@ module palila_lpm_tb;
   lpm_random   traffic;                // destinations of offered lookups
   lpm_random   noise;                  // idle bus and port values
   lpm_routes   routes;
+  lpm_places   places;                 // destinations found for wanted targets
   int          cycle = 0;
   bit          started = 0;
   int          reset_edges = 0;                 // edges seen with rst_n low, before results are judged
@@ -114,8 +115,13 @@ module palila_lpm_tb;
 
   // fabric clock at 2.0 ns with a phase that never lines up with clk
   initial begin
+    string text;
+    real phase_ns;
+    phase_ns = 0.613;
+    if ($value$plusargs("hclk_phase_ns=%s", text))
+      phase_ns = text.atoreal();
     hclk = 1'b0;
-    #(0.613);
+    #(phase_ns);
     forever begin
       #(1.0);
       hclk = ~hclk;
@@ -159,12 +165,13 @@ module palila_lpm_tb;
     off_req_allowed = 0;
     off_req_grace_until = 0.0;
     wait (fabric_checks == 1'b1);
+    // the rail answers at any phase of either clock
     forever begin
       wait (pm_sw_off_req === 1'b1);
-      #(pm_down_ns);
+      #(pm_down_ns + 0.001 * real'(noise.below(2000)));
       pm_set(1'b0);
       wait (pm_sw_off_req === 1'b0);
-      #(pm_up_ns);
+      #(pm_up_ns + 0.001 * real'(noise.below(2000)));
       pm_set(1'b1);
     end
   end
@@ -1217,31 +1224,22 @@ module palila_lpm_tb;
     end
   endtask
 
-  // /24 whose group-3 bucket is target
-  function automatic logic [31:0] prefix_at(logic [11:0] target, logic [11:0] high);
-    logic [11:0] low;
+  // the index-th prefix found in a group for a target: a /24 in group 3, a host in group 5
+  function automatic logic [31:0] prefix_found(int group, logic [11:0] target, int index);
     logic [31:0] prefix;
-    low = rotl12(target ^ rotl12(high, 8), 9);
-    prefix = {high, low, 8'h00};
-    if (place(3, prefix, 1'b0) != target)
-      fail("bench placement inverse is wrong");
+    if (!places.nth(group, target, index, prefix))
+      fail($sformatf("search gave up on prefix %0d of group %0d for target %03h", index, group, target));
+    if (place(group, prefix, 1'b0) != target)
+      fail("bench placement search is wrong");
     return prefix;
   endfunction
 
-  // address whose hash in a group is target, with the hashed bits above the lowest 12 taken from high
-  function automatic logic [31:0] prefix_in(int group, logic [11:0] target, logic [31:0] high);
-    int bits;
-    logic [35:0] x;
-    logic [11:0] low;
-    logic [31:0] prefix;
-    bits = hashed_bits(group);
-    x = {4'b0, high} >> (32 - bits);
-    low = target ^ rotl12(x[23:12], (group + 5) % 12) ^ rotl12(x[35:24], (group + 9) % 12);
-    x[11:0] = rotl12(low, (12 - group) % 12);
-    prefix = 32'(x << (32 - bits));
-    if (place(group, prefix, 1'b0) != target)
-      fail("bench hash inverse is wrong");
-    return prefix;
+  function automatic logic [31:0] prefix_at(logic [11:0] target, int index);
+    return prefix_found(3, target, index);
+  endfunction
+
+  function automatic logic [31:0] host_at(logic [11:0] target, int index);
+    return prefix_found(5, target, index);
   endfunction
 
   task automatic run_stream(int count, int inside_share);
@@ -1311,7 +1309,7 @@ module palila_lpm_tb;
       fail("rail not switched off after POWER_DOWN");
 
     // a command to a bank that is off
-    prefix = prefix_at(12'hA17, 12'h0C3);
+    prefix = prefix_at(12'hA17, 0);
     insert_expect(prefix, 24, 16'h1234, 1'b0, 1'b0, R_BANK_OFF);
     command_expect(OP_VICTIM_WRITE, R_OK, 3'b000, 32'h0000_0005, route_word(32, 16'h0505), 16'd11, 64'h0001_0A17);
     command_expect(OP_VICTIM_READ, R_OK, 3'b000, 32'h0, 32'h0, 16'd11);
@@ -1356,11 +1354,11 @@ module palila_lpm_tb;
   bit          slot_used [4][8];
   int          spill_count [4];
   victim_t     victims [16];
-  logic [11:0] hot_high;
+  int          hot_used [4];            // routes drawn for each hot bucket so far
 
   function automatic logic [31:0] hot_new_prefix(int b);
-    hot_high = hot_high + 12'd1;
-    return prefix_at(hot[b], hot_high);
+    hot_used[b]++;
+    return prefix_at(hot[b], hot_used[b] - 1);
   endfunction
 
   function automatic int victim_free();
@@ -1494,14 +1492,15 @@ module palila_lpm_tb;
     return 0;
   endfunction
 
-  function automatic logic [31:0] route_in_bank(int length, int bank);
+  // a route whose copies all lie in the given banks, one bit a bank
+  function automatic logic [31:0] route_in_banks(int length, logic [7:0] banks);
     logic [31:0] prefix;
     for (int tries = 0; tries < 100000; tries++) begin
       prefix = rng.next() & length_mask(length);
-      if (place(group_of(length), prefix, 1'b0) >> 9 == bank && !touches_hot(prefix, length))
+      if ((copy_banks(prefix, length, 1'b0) & ~banks) == 8'h00 && !touches_hot(prefix, length))
         return prefix;
     end
-    fail("no route found in the wanted bank");
+    fail($sformatf("no /%0d route found with its copies in banks %08b", length, banks));
     return 32'h0;
   endfunction
 
@@ -1537,13 +1536,13 @@ module palila_lpm_tb;
       if (row_holds_routes(target))
         fail("spill bucket already in use");
       for (int s = 0; s < 8; s++) begin
-        prefix[s] = prefix_at(target, 12'h7A0 + 12'(16 * side + s));
+        prefix[s] = prefix_at(target, s);
         hop[s] = 16'(rng.next());
         route_location = location(target, 7 - s);
         insert_expect(prefix[s], 24, hop[s], 1'b0, 1'b1, R_INSERTED);
       end
       for (int k = 0; k < 8; k++) begin
-        extra = prefix_at(target, 12'h7C0 + 12'(16 * side + k));
+        extra = prefix_at(target, 8 + k);
         extra_hop = 16'(rng.next());
         route_location = location(target, k);
         insert_expect(extra, 24, extra_hop, 1'b0, 1'b1, R_SPILLED);
@@ -1691,7 +1690,7 @@ module palila_lpm_tb;
     hot[1] = 12'h07C;
     hot[2] = 12'h215;
     hot[3] = 12'h6E1;
-    hot_high = 12'h3C0;
+    hot_used = '{0, 0, 0, 0};
     foreach (victims[i])
       victims[i].valid = 0;
     for (int i = 0; i < 4; i++) begin
@@ -1769,9 +1768,9 @@ module palila_lpm_tb;
     lookups_drain();
     hot_check();
 
-    // copies in banks 1 and 6 across a power cycle, then their removal
-    route_a = route_in_bank(21, 1);
-    route_b = route_in_bank(21, 6);
+    // copies all in banks 0 to 3 and all in banks 4 to 7 across a power cycle, then their removal
+    route_a = route_in_banks(21, 8'h0F);
+    route_b = route_in_banks(21, 8'hF0);
     insert_expect(route_a, 21, 16'hA021, 1'b0, 1'b1, R_INSERTED);
     insert_expect(route_a, 21, 16'hA021, 1'b1, 1'b0, R_REPLACED);
     insert_expect(route_b, 21, 16'hB021, 1'b0, 1'b1, R_INSERTED);
@@ -1782,7 +1781,7 @@ module palila_lpm_tb;
     power_down();
 
     // commands to banks that are off
-    insert_expect(route_in_bank(24, 5), 24, 16'h0505, 1'b0, 1'b0, R_BANK_OFF);
+    insert_expect(route_in_banks(24, 8'h20), 24, 16'h0505, 1'b0, 1'b0, R_BANK_OFF);
     delete_expect(route_b, 21, 1'b0, 1'b0, 1'b0, R_BANK_OFF);
     command_expect(OP_ENTRY_READ, R_BANK_OFF, 3'b000, 32'h0, 32'h0, location(12'hC00, 0));
     command_expect(OP_ENTRY_WRITE, R_BANK_OFF, 3'b000, 32'h0, 32'h0, location(12'h812, 3),
@@ -1856,10 +1855,10 @@ module palila_lpm_tb;
     start_up(1'b1);
     t1 = 12'h6B5;
     t2 = 12'hA4E;
-    r1 = prefix_at(t1, 12'h0C1);
-    r1b = prefix_at(t1, 12'h0C2);
-    r2 = prefix_at(t2, 12'h0D1);
-    r3 = prefix_at(t2, 12'h0D2);
+    r1 = prefix_at(t1, 0);
+    r1b = prefix_at(t1, 1);
+    r2 = prefix_at(t2, 0);
+    r3 = prefix_at(t2, 1);
 
     // one data bit
     insert_expect(r1, 24, 16'h1111, 1'b0, 1'b1, R_INSERTED);
@@ -1989,7 +1988,7 @@ module palila_lpm_tb;
 
       // fill both rows, every write re-encoding the words before it
       for (int w = 0; w < 8; w++) begin
-        host[w] = prefix_in(5, row[0], rng.next());
+        host[w] = host_at(row[0], w);
         hop = 16'(rng.next());
         data[0][w] = word_data(1, 32, host[w], hop, 0);
         data[1][w] = ~data[0][w] & ~56'h1;
@@ -2019,7 +2018,7 @@ module palila_lpm_tb;
       lookups_drain();
 
       // a refused delete and the reads before it must leave the errors in place
-      absent = prefix_in(5, row[0], rng.next());
+      absent = host_at(row[0], 8);
       delete_expect(absent, 32, 1'b0, 1'b0, 1'b1, R_NOT_FOUND);
       for (int w = 0; w < 8; w++)
         entry_check(row[0], w, syndrome[0][w], data[0][w]);
@@ -2032,28 +2031,19 @@ module palila_lpm_tb;
   endtask
 
   // EVERY BIT OF EVERY WORD
-  // Block n is eight rows of sub-bank n, filled by eight /29 routes of eight copies each, so route k
-  // sits in word k of every row and the lookup of one destination reads one copy. Across the eight
-  // blocks of a sub-bank side, each word takes a single-bit error at each of the 64 positions once.
+  // Block n is eight rows of sub-bank n, each filled by eight host routes, so the lookup of a host reads
+  // one word. Across the eight blocks of a sub-bank side, each word takes a single-bit error at each of
+  // the 64 positions once.
   logic [7:0]  position_syndrome [64];
-  logic [11:0] block_base [16];
-  logic [31:0] block_prefix [16][8];
-  logic [15:0] block_hop [16][8];
-  logic [2:0]  block_first [16][8];             // row of copy 0
+  logic [11:0] block_row [16][8];
+  logic [31:0] block_host [16][8][8];
+  logic [15:0] block_hop [16][8][8];
   int          block_flip [16][8][8];          // position of each word's single-bit error
   int          count_low [2];
   int          count_high [2];
 
-  function automatic logic [11:0] block_row(int n, int c);
-    return {block_base[n][11:8], 3'(c), block_base[n][4:0]};
-  endfunction
-
-  function automatic logic [31:0] block_dest(int n, int c, int k);
-    return block_prefix[n][k] | 32'(3'(c) ^ block_first[n][k]);
-  endfunction
-
-  function automatic logic [55:0] block_data(int n, int k);
-    return word_data(1, 29, block_prefix[n][k], block_hop[n][k], 0);
+  function automatic logic [55:0] block_data(int n, int c, int w);
+    return word_data(1, 32, block_host[n][c][w], block_hop[n][c][w], 0);
   endfunction
 
   function automatic int block_position(int n, int c, int w);
@@ -2116,11 +2106,51 @@ module palila_lpm_tb;
   task automatic look_up_block(int n);
     for (int c = 0; c < 8; c++)
       for (int k = 0; k < 8; k++)
-        look_up(block_dest(n, c, k));
+        look_up(block_host[n][c][k]);
   endtask
 
+  // every row that a stored route reaches in either map, or that holds a planted error
+  function automatic void rows_in_use(ref bit used [logic [11:0]]);
+    logic [37:0] key;
+    int length;
+    foreach (routes.keys[i]) begin
+      key = routes.keys[i];
+      length = int'(key[37:32]);
+      for (int c = 0; c < copy_count(length); c++)
+        for (int four = 0; four < 2; four++)
+          used[place(group_of(length), copy_prefix(key[31:0], length, c), four[0])] = 1;
+    end
+    foreach (row_error[row])
+      used[row] = 1;
+  endfunction
+
+  // In each sub-bank, eight free rows for which the search has found at least eight hosts. Hosts are
+  // found for all rows at once, so the search runs on until enough rows have them.
+  function automatic void block_rows_choose();
+    bit used [logic [11:0]];
+    logic [11:0] row;
+    int chosen;
+    rows_in_use(used);
+    for (int n = 0; n < 16; n++) begin
+      chosen = 0;
+      for (int round = 0; chosen < 8; round++) begin
+        if (round == 8)
+          fail($sformatf("no eight rows with eight hosts in sub-bank %0d", n));
+        if (round > 0 && !places.extend(5, 16384))
+          fail("host search ran out of candidates");
+        for (int b = 0; b < 256 && chosen < 8; b++) begin
+          row = {4'(n), 8'(b) ^ 8'h5A};
+          if (!used.exists(row) && places.count(5, row) >= 8) begin
+            block_row[n][chosen] = row;
+            used[row] = 1;
+            chosen++;
+          end
+        end
+      end
+    end
+  endfunction
+
   task automatic position_blocks();
-    logic [31:0] prefix;
     logic [11:0] row;
     int position;
 
@@ -2134,22 +2164,16 @@ module palila_lpm_tb;
       position_syndrome[p] = 8'h01 << (p - 56);
 
     // fill
-    for (int n = 0; n < 16; n++) begin
-      block_base[n] = {4'(n), 3'b000, 5'(5'h0A ^ n)};
-      for (int k = 0; k < 8; k++) begin
-        do
-          prefix = prefix_in(5, block_base[n], rng.next()) & ~32'h7;
-        while (routes.has(prefix, 29));
-        block_prefix[n][k] = prefix;
-        block_hop[n][k] = 16'(rng.next());
-        row = place(5, prefix, 1'b0);
-        block_first[n][k] = row[7:5];
-        if (place(5, block_dest(n, 7, k), 1'b0) != block_row(n, 7))
-          fail("bench copy placement is wrong");
-        insert_expect(prefix, 29, block_hop[n][k], 1'b0, 1'b1, R_INSERTED);
-      end
-    end
-    entry_check(block_row(5, 3), 6, 8'h00, block_data(5, 6));
+    void'(places.extend(5, 40960));
+    block_rows_choose();
+    for (int n = 0; n < 16; n++)
+      for (int c = 0; c < 8; c++)
+        for (int w = 0; w < 8; w++) begin
+          block_host[n][c][w] = host_at(block_row[n][c], w);
+          block_hop[n][c][w] = 16'(rng.next());
+          insert_expect(block_host[n][c][w], 32, block_hop[n][c][w], 1'b0, 1'b1, R_INSERTED);
+        end
+    entry_check(block_row[5][3], 6, 8'h00, block_data(5, 3, 6));
 
     // one flipped bit in every word
     for (int n = 0; n < 16; n++)
@@ -2157,23 +2181,21 @@ module palila_lpm_tb;
         for (int w = 0; w < 8; w++) begin
           position = block_position(n, c, w);
           block_flip[n][c][w] = position;
-          command_expect(OP_FLIP, R_OK, 3'b000, 32'h0, 32'h0, location(block_row(n, c), w), 64'h1 << position);
+          command_expect(OP_FLIP, R_OK, 3'b000, 32'h0, 32'h0, location(block_row[n][c], w), 64'h1 << position);
         end
-        row_error[block_row(n, c)] = 2'b01;
+        row_error[block_row[n][c]] = 2'b01;
       end
 
-    // lookups see every bit that a /29 compares, and reads the rest
+    // a host compares every prefix bit, so only the spill bit needs a read
     count_start();
     for (int n = 0; n < 16; n++)
       look_up_block(n);
     count_check("the position sweep");
     for (int n = 0; n < 16; n++)
       for (int c = 0; c < 8; c++)
-        for (int w = 0; w < 8; w++) begin
-          position = block_flip[n][c][w];
-          if (position inside {7, 8, 9, 55})
-            entry_check(block_row(n, c), w, position_syndrome[position], block_data(n, w));
-        end
+        for (int w = 0; w < 8; w++)
+          if (block_flip[n][c][w] == 55)
+            entry_check(block_row[n][c], w, position_syndrome[55], block_data(n, c, w));
   endtask
 
   // Blocks 0 and 1 take a second error in every word, each row with its own kind of syndrome:
@@ -2187,7 +2209,7 @@ module palila_lpm_tb;
 
     for (int n = 0; n < 2; n++)
       for (int c = 0; c < 8; c++) begin
-        row = block_row(n, c);
+        row = block_row[n][c];
         for (int w = 0; w < 8; w++) begin
           position = block_flip[n][c][w];
           mask = 64'h1 << position;
@@ -2209,9 +2231,9 @@ module palila_lpm_tb;
             wanted = position_syndrome[position] ^ position_syndrome[other];
           end
           command_expect(OP_FLIP, R_OK, 3'b000, 32'h0, 32'h0, location(row, w), mask ^ (64'h1 << position));
-          lost[block_dest(n, c, w)] = lpm_routes::key_of(block_prefix[n][w], 29);
+          lost[block_host[n][c][w]] = lpm_routes::key_of(block_host[n][c][w], 32);
           if (c == 0 || w == c)
-            entry_check(row, w, wanted, block_data(n, w) ^ mask[55:0], R_UNCORRECTABLE);
+            entry_check(row, w, wanted, block_data(n, c, w) ^ mask[55:0], R_UNCORRECTABLE);
         end
         row_error[row] = 2'b10;
       end
@@ -2240,10 +2262,10 @@ module palila_lpm_tb;
         partner[n - 2][c] = partner_bit(position, 2 + 2 * (c % 3));
         if (partner[n - 2][c] < 0)
           partner[n - 2][c] = partner_bit(position, 2);
-        command_expect(OP_FLIP, R_OK, 3'b000, 32'h0, 32'h0, location(block_row(n, c), c),
+        command_expect(OP_FLIP, R_OK, 3'b000, 32'h0, 32'h0, location(block_row[n][c], c),
                        64'h1 << partner[n - 2][c]);
-        lost[block_dest(n, c, c)] = lpm_routes::key_of(block_prefix[n][c], 29);
-        row_error[block_row(n, c)] = 2'b11;
+        lost[block_host[n][c][c]] = lpm_routes::key_of(block_host[n][c][c], 32);
+        row_error[block_row[n][c]] = 2'b11;
       end
     count_start();
     look_up_block(2);
@@ -2252,21 +2274,21 @@ module palila_lpm_tb;
 
     for (int n = 2; n < 4; n++)
       for (int c = 0; c < 8; c++) begin
-        row = block_row(n, c);
+        row = block_row[n][c];
         position = block_flip[n][c][c];
         mask = (64'h1 << position) | (64'h1 << partner[n - 2][c]);
         wanted = position_syndrome[position] ^ position_syndrome[partner[n - 2][c]];
         good = (c + 1 + n) % 8;
         spare = (c + 4) % 8;
         refused_data = word_data(1, 32, rng.next(), 16'(rng.next()), 0);
-        entry_check(row, c, wanted, block_data(n, c) ^ mask[55:0], R_UNCORRECTABLE);
-        entry_check(row, good, position_syndrome[block_flip[n][c][good]], block_data(n, good));
+        entry_check(row, c, wanted, block_data(n, c, c) ^ mask[55:0], R_UNCORRECTABLE);
+        entry_check(row, good, position_syndrome[block_flip[n][c][good]], block_data(n, c, good));
         command_expect(OP_ENTRY_WRITE, R_UNCORRECTABLE, 3'b000, 32'h0, 32'h0, location(row, spare),
                        64'(refused_data));
-        command_expect(OP_ENTRY_WRITE, R_OK, 3'b000, 32'h0, 32'h0, location(row, c), 64'(block_data(n, c)));
-        lost.delete(block_dest(n, c, c));
+        command_expect(OP_ENTRY_WRITE, R_OK, 3'b000, 32'h0, 32'h0, location(row, c), 64'(block_data(n, c, c)));
+        lost.delete(block_host[n][c][c]);
         row_error.delete(row);
-        entry_check(row, spare, 8'h00, block_data(n, spare));
+        entry_check(row, spare, 8'h00, block_data(n, c, spare));
       end
     count_start();
     look_up_block(2);
@@ -2275,53 +2297,99 @@ module palila_lpm_tb;
   endtask
 
   // BUCKETS TEST
-  // In each sub-bank one address has the same bucket in groups 0 and 1, so eight routes of
-  // /8 to /16 nested over it share a row. Rising and falling slot orders put every word's route
-  // next to a longer one above it and below it.
+  // In each sub-bank one address has the same bucket in two groups, so eight routes nested over it share
+  // a row: /8 to /16 where groups 0 and 1 meet, else /13 to /20 where groups 1 and 2 do. Rising and
+  // falling slot orders put every word's route next to a longer one above it and below it.
   logic [31:0] nest_base;
   logic [11:0] nest_row;
-  int          nest_lengths [8];
+  int          nest_set [8];                   // the eight lengths, shortest first
+  int          nest_lengths [8];               // in slot order
   logic [15:0] nest_hops [8];
+  logic [31:0] nest_near_top;                  // differs from the base in bit 31 alone
+  logic [31:0] nest_near_any;                  // differs in a bit drawn for each fill
+  logic [11:0] group_zero [4096];              // group-0 target of each 12-bit prefix
+  logic [11:0] group_one [65536];              // group-1 target of each 16-bit prefix
 
-  function automatic logic [31:0] nest_address(int sb);
-    logic [31:0] dest;
-    for (int u = 0; u < 4096; u++) begin
-      dest = {4'(sb), 12'(u), 16'h0};
-      if (place(0, dest, 1'b0) == place(1, dest, 1'b0))
-        return dest;
+  function automatic bit nest_free(logic [31:0] base, int shortest, ref bit used [logic [11:0]]);
+    if (used.exists(nest_row))
+      return 0;
+    for (int length = shortest; length <= shortest + 8; length++)
+      if (routes.has(base, length))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void nest_choose(int sb, logic [15:0] offset);
+    bit used [logic [11:0]];
+    logic [15:0] u;
+    logic [31:0] base;
+    int shortest;
+    rows_in_use(used);
+
+    // groups 0 and 1
+    shortest = 8;
+    for (int i = 0; i < 65536; i++) begin
+      u = 16'(i) ^ offset;
+      nest_row = group_one[u];
+      base = {u, 16'h0};
+      if (nest_row[11:8] == 4'(sb) && group_zero[u[15:4]] == nest_row && nest_free(base, shortest, used)) begin
+        nest_base = base;
+        nest_set = '{8, 9, 10, 11, 12, 13, 14, 16};
+        return;
+      end
     end
-    fail("no address with equal buckets in groups 0 and 1");
+
+    // groups 1 and 2
+    shortest = 13;
+    for (int i = 0; i < 65536; i++) begin
+      u = 16'(i) ^ offset;
+      nest_row = group_one[u];
+      if (nest_row[11:8] == 4'(sb))
+        for (int x = 0; x < 16; x++) begin
+          base = {u, 4'(x), 12'h0};
+          if (place(2, base, 1'b0) == nest_row && nest_free(base, shortest, used)) begin
+            nest_base = base;
+            nest_set = '{13, 14, 15, 16, 17, 18, 19, 20};
+            return;
+          end
+        end
+    end
+    fail($sformatf("no address in sub-bank %0d with one bucket in two groups", sb));
+  endfunction
+
+  // A destination that agrees with the base in the bits of the longest route but the one at position,
+  // or failing that the next one that allows it, and still probes the nest row in some group. It misses
+  // every route whose length covers that bit by one bit and matches the shorter ones.
+  function automatic logic [31:0] near_miss(int position);
+    logic [31:0] dest;
+    int bit_index;
+    int longest;
+    longest = nest_set[7];
+    for (int step = 0; step < longest; step++) begin
+      bit_index = 32 - longest + (position - (32 - longest) + step) % longest;
+      for (int g = 5; g >= 0; g--)
+        if (find_dest(g, nest_row, 12'hFFF, nest_base ^ (32'h1 << bit_index), length_mask(longest), rng.next(),
+                      65536, dest))
+          return dest;
+    end
+    fail($sformatf("no near miss of %08h/%0d probes row %03h", nest_base, longest, nest_row));
     return 32'h0;
   endfunction
 
-  // a destination that differs from prefix/length in one bit and still probes row
-  task automatic look_up_near(logic [31:0] prefix, int length, int position);
-    logic [31:0] near;
-    logic [31:0] high;
-    high = ((prefix ^ (32'h1 << position)) & length_mask(length)) | (rng.next() & ~length_mask(length));
-    near = prefix_in(5, nest_row, high) | (high & 32'hFFFF_F000);
-    if ((near & length_mask(length)) != ((prefix ^ (32'h1 << position)) & length_mask(length)))
-      fail("near-miss destination lost its fixed bits");
-    look_up(near);
-  endtask
-
   task automatic nest_look_up();
-    logic [31:0] prefix;
     for (int i = 0; i < 3; i++)
-      look_up(nest_base | (rng.next() & 32'h0000_FFFF));
-    for (int position = 16; position < 24; position++)
+      look_up(nest_base | (rng.next() & ~length_mask(nest_set[7])));
+    for (int position = 32 - nest_set[7]; position < 32 - nest_set[0]; position++)
       for (int i = 0; i < 2; i++)
         look_up((nest_base ^ (32'h1 << position)) | (rng.next() & ((32'h1 << position) - 1)));
-    foreach (nest_lengths[w]) begin
-      prefix = nest_base & length_mask(nest_lengths[w]);
-      look_up_near(prefix, nest_lengths[w], 31);
-      look_up_near(prefix, nest_lengths[w], 32 - nest_lengths[w] + rng.below(nest_lengths[w]));
-    end
+    look_up(nest_near_top);
+    look_up(nest_near_any);
     lookups_drain();
   endtask
 
   task automatic nest_fill(int order [8]);
     logic [31:0] prefix;
+    nest_near_any = near_miss(32 - nest_set[7] + rng.below(nest_set[7]));
     foreach (order[w]) begin
       nest_lengths[w] = order[w];
       nest_hops[w] = 16'(rng.next());
@@ -2354,7 +2422,13 @@ module palila_lpm_tb;
     int length;
     logic [31:0] prefix;
 
+    // clear of every route in the table, whose keys it would share
     base = 32'h01A5_C3E7;
+    for (int tries = 0; overlaps_routes(base, 8); tries++) begin
+      if (tries == 1000)
+        fail("no /8 clear of the table for the victim entries");
+      base = base ^ (rng.next() & 32'hFF00_0000);
+    end
     foreach (held[i])
       held[i] = 0;
     foreach (count[l])
@@ -2399,12 +2473,22 @@ module palila_lpm_tb;
   task automatic test_buckets();
     int rising [8];
     int falling [8];
-    rising = '{8, 9, 10, 11, 12, 13, 14, 16};
-    falling = '{16, 14, 13, 12, 11, 10, 9, 8};
+    logic [15:0] offset;
     start_up(1'b1);
+    for (int u = 0; u < 4096; u++)
+      group_zero[u] = place(0, {12'(u), 20'h0}, 1'b0);
+    for (int u = 0; u < 65536; u++)
+      group_one[u] = place(1, {16'(u), 16'h0}, 1'b0);
+    offset = 16'(rng.next());
     for (int sb = 0; sb < 16; sb++) begin
-      nest_base = nest_address(sb);
-      nest_row = place(0, nest_base, 1'b0);
+      nest_choose(sb, offset);
+      foreach (nest_set[w]) begin
+        rising[w] = nest_set[w];
+        falling[w] = nest_set[7 - w];
+      end
+      nest_near_top = near_miss(31);
+      $display("sub-bank %0d: /%0d to /%0d nested over %08h in row %03h", sb, nest_set[0], nest_set[7], nest_base,
+               nest_row);
       nest_fill(rising);
       foreach (nest_lengths[w])
         delete_expect(nest_base & length_mask(nest_lengths[w]), nest_lengths[w], 1'b0, 1'b0, 1'b1, R_DELETED);
@@ -2449,7 +2533,7 @@ module palila_lpm_tb;
 
     start_up(1'b1);
     flip_target = 12'h3D2;
-    flip_route = prefix_at(flip_target, 12'h111);
+    flip_route = prefix_at(flip_target, 0);
     flip_mask = 64'h0;
     insert_expect(flip_route, 24, 16'hF11F, 1'b0, 1'b1, R_INSERTED);
     load_random(100, 1'b0);
@@ -2491,7 +2575,7 @@ module palila_lpm_tb;
     end
 
     // the result of a command cut off by hresetn is lost, the command is not
-    prefix = prefix_at(12'h2A9, 12'h3B3);
+    prefix = prefix_at(12'h2A9, 0);
     command_start(OP_INSERT, 3'b000, prefix, route_word(24, 16'h1A57), 16'h0, 64'h0, refused);
     if (refused)
       fail("INSERT refused");
@@ -2551,7 +2635,7 @@ module palila_lpm_tb;
     random_left = 1000000;
     inside_percent = 60;
     wait_cycles(50);
-    prefix = prefix_at(12'h2C7, 12'h5A5);
+    prefix = prefix_at(12'h2C7, 0);
     command_start(OP_INSERT, 3'b000, prefix, route_word(24, 16'h7E57), 16'h0, 64'h0, refused);
     if (refused)
       fail("INSERT refused");
@@ -2581,7 +2665,7 @@ module palila_lpm_tb;
     // rst_n alone after complete commands, odd and even
     for (int odd = 0; odd < 2; odd++) begin
       make_parity(odd == 1);
-      prefix = prefix_at(12'h1E4, 12'(12'h600 + odd));
+      prefix = prefix_at(12'h1E4, odd);
       insert_expect(prefix, 24, 16'h0DD0, 1'b0, 1'b1, R_INSERTED);
       random_left = 1000000;
       fork
@@ -2605,7 +2689,7 @@ module palila_lpm_tb;
 
     // a command written as rst_n ends waits for the sweep and runs once
     random_left = 1000000;
-    prefix = prefix_at(12'h0F3, 12'h777);
+    prefix = prefix_at(12'h0F3, 0);
     fork
       core_reset(10, 1'b1);
       begin
@@ -2649,18 +2733,225 @@ module palila_lpm_tb;
   int          power_lengths [$];
   logic [15:0] power_hops [$];
 
-  function automatic void forget_high_routes();
+  function automatic bit has_high_copy(logic [37:0] key);
+    return (copy_banks(key[31:0], int'(key[37:32]), 1'b0) & 8'hF0) != 8'h00;
+  endfunction
+
+  // whether copy removal finds a four-bank copy of the route to delete
+  function automatic bit removal_deletes(logic [31:0] prefix, int length);
+    logic [11:0] eight [$];
+    logic [11:0] folded;
+    bit live;
+    for (int c = 0; c < copy_count(length); c++)
+      eight.push_back(place(group_of(length), copy_prefix(prefix, length, c), 1'b0));
+    foreach (eight[i])
+      if (eight[i][11]) begin
+        folded = {1'b0, eight[i][10:0]};
+        live = 0;
+        foreach (eight[j])
+          if (eight[j] == folded)
+            live = 1;
+        if (!live)
+          return 1;
+      end
+    return 0;
+  endfunction
+
+  // Routes with a copy in banks 4 to 7 are deleted ahead of a power-down that no four-bank copies
+  // cover, so the four-bank map still answers for the whole table.
+  task automatic drop_high_routes();
     logic [37:0] key;
+    int result;
     for (int i = routes.size() - 1; i >= 0; i--) begin
       key = routes.keys[i];
-      if (place(group_of(int'(key[37:32])), key[31:0], 1'b0) >> 9 >= 4)
-        routes.remove(key[31:0], int'(key[37:32]));
+      if (has_high_copy(key)) begin
+        route_delete(key[31:0], int'(key[37:32]), 1'b0, 1'b0, 1'b1, result);
+        if (result != R_DELETED && result != R_MOVED)
+          fail($sformatf("DELETE %08h/%0d ahead of the power-down: %s", key[31:0], key[37:32], result_name(result)));
+      end
     end
+  endtask
+
+  // after a lost rail every route with a copy in banks 4 to 7 is inserted again
+  task automatic reload_high_routes();
+    logic [37:0] key;
+    int result;
+    foreach (routes.keys[i]) begin
+      key = routes.keys[i];
+      if (has_high_copy(key)) begin
+        route_insert(key[31:0], int'(key[37:32]), routes.hops[key], 1'b0, 1'b0, result);
+        if (result != R_INSERTED && result != R_SPILLED)
+          fail($sformatf("reload of %08h/%0d after the rail came back: %s", key[31:0], key[37:32],
+                         result_name(result)));
+      end
+    end
+  endtask
+
+  // COPIES IN BOTH HALVES
+  // A /21 has eight copies, and here they lie in both halves with one in banks 0 to 3 ahead of one in
+  // banks 4 to 7. Power good falls at points spread over an insert, a delete and a next-hop change of it.
+  // A command that ends BANK_OFF must have changed no row in banks 0 to 3, because the engine handles the
+  // copies in banks 4 to 7 first, and one that ends otherwise has done all its copies. Once the rail is
+  // back, the copies in banks 0 to 3 must answer as software believes before anything is reloaded, and
+  // every address of the route alike after.
+  logic [31:0] split_prefix;
+
+  function automatic bit overlaps_routes(logic [31:0] prefix, int length);
+    logic [37:0] key;
+    int shorter;
+    foreach (routes.keys[i]) begin
+      key = routes.keys[i];
+      shorter = int'(key[37:32]) < length ? int'(key[37:32]) : length;
+      if (((key[31:0] ^ prefix) & length_mask(shorter)) == 0)
+        return 1;
+    end
+    return 0;
   endfunction
+
+  function automatic logic [31:0] split_route();
+    logic [31:0] prefix;
+    logic [11:0] target;
+    bit low_seen;
+    for (int tries = 0; tries < 100000; tries++) begin
+      prefix = rng.next() & length_mask(21);
+      low_seen = 0;
+      for (int c = 0; c < 8; c++) begin
+        target = place(3, copy_prefix(prefix, 21, c), 1'b0);
+        if (!target[11])
+          low_seen = 1;
+        else if (low_seen && !overlaps_routes(prefix, 21) && !touches_hot(prefix, 21))
+          return prefix;
+      end
+    end
+    fail("no /21 found with a copy in banks 0 to 3 ahead of one in banks 4 to 7");
+    return 32'h0;
+  endfunction
+
+  task automatic look_up_split(bit low_only);
+    logic [11:0] target;
+    for (int c = 0; c < 8; c++) begin
+      target = place(3, copy_prefix(split_prefix, 21, c), 1'b0);
+      if (!low_only || !target[11])
+        for (int i = 0; i < 3; i++)
+          look_up(copy_prefix(split_prefix, 21, c) | (rng.next() & 32'h0000_00FF));
+    end
+    lookups_drain();
+  endtask
+
+  // kind 0 inserts the route, 1 deletes it and 2 changes its next hop
+  task automatic split_trial(int kind, real fraction);
+    string what;
+    logic [15:0] hop;
+    logic [15:0] other;
+    realtime sent;
+    real span;
+    bit refused;
+    int success;
+    int result;
+    int id;
+
+    // the command once whole, to time it, and the state it starts from
+    what = kind == 0 ? "insert" : kind == 1 ? "delete" : "next-hop change";
+    hop = 16'(rng.next());
+    other = ~hop;
+    if (kind == 0) begin
+      if (routes.has(split_prefix, 21))
+        delete_expect(split_prefix, 21, 1'b0, 1'b0, 1'b1, R_DELETED);
+      sent = $realtime;
+      insert_expect(split_prefix, 21, hop, 1'b0, 1'b1, R_INSERTED);
+      delete_expect(split_prefix, 21, 1'b0, 1'b0, 1'b1, R_DELETED);
+      success = R_INSERTED;
+    end
+    else begin
+      if (!routes.has(split_prefix, 21))
+        insert_expect(split_prefix, 21, other, 1'b0, 1'b1, R_INSERTED);
+      sent = $realtime;
+      if (kind == 1) begin
+        delete_expect(split_prefix, 21, 1'b0, 1'b0, 1'b1, R_DELETED);
+        insert_expect(split_prefix, 21, other, 1'b0, 1'b1, R_INSERTED);
+        success = R_DELETED;
+      end
+      else begin
+        insert_expect(split_prefix, 21, hop, 1'b0, 1'b1, R_REPLACED);
+        insert_expect(split_prefix, 21, other, 1'b0, 1'b1, R_REPLACED);
+        success = R_REPLACED;
+      end
+    end
+    span = ($realtime - sent) / 2.0;
+    look_up_split(1'b0);
+
+    // the same command cut by the loss of power good
+    power_active = 1;
+    id = change_begin(split_prefix, 21, kind != 1, hop);
+    command_start(kind == 1 ? OP_DELETE : OP_INSERT, 3'b000, split_prefix, route_word(21, kind == 1 ? 16'h0 : hop),
+                  route_location, 64'h0, refused);
+    if (refused)
+      fail("command of the split route refused");
+    #(span * fraction);
+    pm_set(1'b0);
+    command_finish(result, 1'b0);
+    if (result != R_BANK_OFF && result != success)
+      fail($sformatf("%s of the split route with power good lost after %0.1f ns: %s", what, span * fraction,
+                     result_name(result)));
+    change_end(id, result != R_BANK_OFF);
+    $display("split route %08h/21, %s, power good lost %0.1f ns into %0.1f ns: %s", split_prefix, what,
+             span * fraction, span, result_name(result));
+    map_four = 1;
+    power_wait(32'hEF, 32'h02, 400.0, "OFF after power good fell during a split-route command");
+    wait_cycles(40 + rng.below(20));
+    pm_set(1'b1);
+    power_wait(32'hEF, 32'h8B, 3000.0, "power-up by itself after a split-route command");
+    map_eight();
+    power_active = 0;
+
+    look_up_split(1'b1);
+    reload_high_routes();
+    look_up_split(1'b0);
+  endtask
+
+  task automatic split_route_loss();
+    real fractions [3];
+    split_prefix = split_route();
+    fractions[0] = 0.10 + 0.01 * real'(rng.below(10));
+    fractions[1] = 0.30 + 0.01 * real'(rng.below(15));
+    fractions[2] = 0.55 + 0.01 * real'(rng.below(20));
+    for (int kind = 0; kind < 3; kind++)
+      foreach (fractions[f])
+        split_trial(kind, fractions[f]);
+    if (routes.has(split_prefix, 21))
+      delete_expect(split_prefix, 21, 1'b0, 1'b0, 1'b1, R_DELETED);
+  endtask
+
+  // POWER STEP TIMING
+  // Power-down and power-up by command and a loss of power good in ON, repeated with edges at changing
+  // phases of clk and hclk. No lookups run. The steps are timed by a monitor compiled beside the bench
+  // (palila_lpm_power_steps), because the bench itself stays on the ports.
+  task automatic power_steps(int rounds);
+    pm_down_ns = 100.0;
+    pm_up_ns = 100.0;
+    for (int round = 0; round < rounds; round++) begin
+      wait_cycles(rng.below(8));
+      power_down();
+      wait_cycles(20 + rng.below(8));
+      power_up();
+      map_eight();
+      wait_cycles(20 + rng.below(8));
+      #(0.001 * real'(rng.below(2000)));
+      power_active = 1;
+      pm_set(1'b0);
+      map_four = 1;
+      power_wait(32'hEF, 32'h02, 400.0, "OFF after power good fell");
+      wait_cycles(20 + rng.below(8));
+      #(0.001 * real'(rng.below(2000)));
+      pm_set(1'b1);
+      power_wait(32'hEF, 32'h8B, 3000.0, "power-up by itself when power good returns");
+      power_active = 0;
+      map_eight();
+    end
+  endtask
 
   task automatic test_power();
     int id;
-    int wide_id;
     bit refused;
     logic [31:0] value;
     logic [31:0] prefix;
@@ -2677,8 +2968,8 @@ module palila_lpm_tb;
     // power good late at a cold start
     start_up(1'b0);
     power_wait(32'hEF, 32'h02, 100.0, "cold start without power good");
-    high_route = route_in_bank(24, 5);
-    low_route = route_in_bank(24, 2);
+    high_route = route_in_banks(24, 8'h20);
+    low_route = route_in_banks(24, 8'h04);
     insert_expect(high_route, 24, 16'h0505, 1'b0, 1'b0, R_BANK_OFF);
     command_expect(OP_MAP_EIGHT, R_REFUSED);
     command_expect(OP_POWER_DOWN, R_REFUSED);
@@ -2780,13 +3071,13 @@ module palila_lpm_tb;
     // reload banks 4-7, eight-bank map, remove the four-bank copies
     foreach (power_table[i]) begin
       route_insert(power_table[i], power_lengths[i], power_hops[i], 1'b0, 1'b0, result);
-      wanted = (place(group_of(power_lengths[i]), power_table[i], 1'b0) >> 9) >= 4 ? R_INSERTED : R_REPLACED;
+      wanted = has_high_copy(lpm_routes::key_of(power_table[i], power_lengths[i])) ? R_INSERTED : R_REPLACED;
       expect_result(result, wanted, $sformatf("reload %08h/%0d", power_table[i], power_lengths[i]));
     end
     map_eight();
     foreach (power_table[i]) begin
       route_delete(power_table[i], power_lengths[i], 1'b1, 1'b1, 1'b0, result);
-      wanted = (place(group_of(power_lengths[i]), power_table[i], 1'b0) >> 9) >= 4 ? R_DELETED : R_NOT_FOUND;
+      wanted = removal_deletes(power_table[i], power_lengths[i]) ? R_DELETED : R_NOT_FOUND;
       expect_result(result, wanted, $sformatf("copy removal %08h/%0d", power_table[i], power_lengths[i]));
     end
     delete_expect(high_route, 24, 1'b1, 1'b1, 1'b0, R_DELETED);
@@ -2794,8 +3085,8 @@ module palila_lpm_tb;
     random_left = 0;
     lookups_drain();
 
-    // rst_n with banks 4-7 off, whose routes are gone with their rail
-    forget_high_routes();
+    // rst_n with banks 4-7 off
+    drop_high_routes();
     power_down();
     random_left = 1000000;
     inside_percent = 0;
@@ -2842,23 +3133,11 @@ module palila_lpm_tb;
     wait_cycles(100);
     power_active = 1;
 
-    // a long insert into bank 5 is cut by the loss and ends BANK_OFF
-    prefix = route_in_bank(8, 5);
-    wide_id = change_begin(prefix, 8, 1'b1, 16'h0808);
-    command_start(OP_INSERT, 3'b000, prefix, route_word(8, 16'h0808), 16'h0, 64'h0, refused);
-    if (refused)
-      fail("INSERT refused");
-    #(60.0);
     id = change_begin(high_route, 24, 1'b0, 16'h0);
     pm_set(1'b0);
-    command_finish(result, 1'b1);
-    expect_result(result, R_BANK_OFF, "INSERT into bank 5 when power good fell");
     wait_cycles(60);
     change_end(id, 1'b1);
-    change_end(wide_id, 1'b1);
     id = change_begin(high_route, 24, 1'b1, 16'h0505);
-    change_end(id, 1'b1);
-    id = change_begin(prefix, 8, 1'b0, 16'h0);
     change_end(id, 1'b1);
     map_four = 1;
     power_wait(32'hEF, 32'h02, 200.0, "OFF at once when power good falls");
@@ -2870,6 +3149,9 @@ module palila_lpm_tb;
     map_eight();
     random_left = 0;
     lookups_drain();
+
+    power_steps(3);
+    split_route_loss();
   endtask
 
   // AHB TEST
@@ -3068,8 +3350,8 @@ module palila_lpm_tb;
     logic [31:0] first;
     logic [31:0] second;
     int result;
-    first = prefix_at(12'h1D6, 12'h2E1);
-    second = prefix_at(12'h5A9, 12'h2E2);
+    first = prefix_at(12'h1D6, 0);
+    second = prefix_at(12'h5A9, 0);
     cmd_active = 1;
     bus.delete();
     bus_add(1'b1, ADDR_PREFIX, first);
@@ -3111,7 +3393,7 @@ module palila_lpm_tb;
     int answered;
     int cut;
     target = 12'h2B4;
-    word = word_data(1, 24, prefix_at(target, 12'h3C3), 16'hA5C3, 0);
+    word = word_data(1, 24, prefix_at(target, 0), 16'hA5C3, 0);
     answered = 0;
     cut = 0;
     for (int delay = 0; delay < 36; delay++) begin
@@ -3142,6 +3424,37 @@ module palila_lpm_tb;
     power_wait(32'hEF, 32'h8B, 3000.0, "power-up by itself after rst_n");
     map_eight();
   endtask
+
+  // HASH VECTORS
+  // targets of six destinations in groups 0 to 5, eight-bank map, and the banks of a /21's copies
+  function automatic void hash_check();
+    logic [31:0] dest [6];
+    logic [71:0] wanted [6];
+    logic [11:0] seen;
+    dest[0] = 32'h0A01_0203;
+    dest[1] = 32'hC0A8_0164;
+    dest[2] = 32'hFFFF_FFFF;
+    dest[3] = 32'h8000_0001;
+    dest[4] = 32'h0000_0000;
+    dest[5] = 32'h1234_5678;
+    wanted[0] = 72'hD59_4EB_DC4_F2A_801_DBF;
+    wanted[1] = 72'h7B5_EF5_B77_22C_12B_807;
+    wanted[2] = 72'hAAA_E5D_FAF_FFF_FEB_D57;
+    wanted[3] = 72'h655_87F_EEA_D14_8DE_479;
+    wanted[4] = 72'h999_C3F_AE2_555_AB8_99A;
+    wanted[5] = 72'h2FB_3A9_7CE_BBF_873_888;
+    foreach (dest[i])
+      for (int g = 0; g < 6; g++)
+        for (int four = 0; four < 2; four++) begin
+          seen = place(g, dest[i], four[0]);
+          if (seen != (wanted[i][12 * (5 - g) +: 12] & (four ? 12'h7FF : 12'hFFF)))
+            fail($sformatf("bench hash of %08h in group %0d%s: %03h, expected %03h", dest[i], g,
+                           four ? " four-bank" : "", seen, wanted[i][12 * (5 - g) +: 12]));
+        end
+    if (copy_banks(32'h0A08_0000, 21, 1'b0) != 8'b1000_1110 || copy_banks(32'h0A08_0000, 21, 1'b1) != 8'h0E
+        || place(3, copy_prefix(32'h0A08_0000, 21, 2), 1'b0) != 12'h75B)
+      fail("bench copies of 10.8.0.0/21 are placed wrongly");
+  endfunction
 
   // MAIN
   initial begin
@@ -3283,8 +3596,10 @@ module palila_lpm_tb;
     traffic = new(seed + 500);
     noise = new(seed + 1000);
     routes = new();
+    places = new(seed);
     started = 1;
     $display("test %s seed %0d clk high %0.3f ns low %0.3f ns", test_name, seed, clk_high_ns, clk_low_ns);
+    hash_check();
 
     test_go = 1;
     wait (test_done == 1);
