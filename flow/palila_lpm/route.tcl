@@ -46,7 +46,17 @@ report_corners global_route
 # REPAIR AT GLOBAL ROUTE
 repair_design
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 25
+
+# Hold buffers at the hash stage's registers also lengthen its long paths, and detailed routing
+# took 40 ps more from them than the global route showed. Hold repair therefore keeps 40 ps of
+# setup slack in hand wherever it pads.
+# Sign-off read hold at the lookup inputs' first registers 11 ps below the flow's extracted figure
+# and 34 ps below its placement estimate (lkup_dest[29], +0.3 ps), so those registers get 30 ps
+# more hold uncertainty while hold is repaired, and the constraint's 10 ps again afterwards.
+set port_capture_clocks [get_pins -hierarchical {u_lookup_in.s0_*/CLK u_lookup_in.credits*/CLK}]
+set_clock_uncertainty -hold 40 $port_capture_clocks
+repair_timing -hold -hold_margin 25 -setup_margin 40
+set_clock_uncertainty -hold 10 $port_capture_clocks
 
 # Hold repair shrinks the drivers of long scan nets. One such net met its slew limit on the
 # global route and read 20% over it after extraction, so limits are repaired again with a margin.
