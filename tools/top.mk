@@ -73,7 +73,7 @@ $(TOP_OUT)/strip_crossing.rpt: $(STAMPS)/palila_lpm-global-route
 # GLOBAL AND DETAILED ROUTE, FILL
 # Repair at global route reads both corners' views, like the clock tree stage.
 TOP_ROUTED = $(TOP_OUT)/6_groute.odb $(TOP_OUT)/6_groute.def $(TOP_OUT)/7_route.odb $(TOP_OUT)/7_route.def \
-	$(TOP_OUT)/final.odb $(TOP_OUT)/final.def $(TOP_OUT)/final.v
+	$(TOP_OUT)/routed.odb $(TOP_OUT)/routed.def $(TOP_OUT)/routed.v
 
 $(STAMPS)/palila_lpm-route: $(TOP_OUT)/5_cts.odb build/lpm_bank/lpm_bank.lef build/lpm_bank/lpm_bank_slow.lib \
 	build/lpm_bank/lpm_bank_fast.lib $(TOP_CONSTRAINTS) $(TOP_SETUP) flow/palila_lpm/route.tcl
@@ -81,6 +81,29 @@ $(STAMPS)/palila_lpm-route: $(TOP_OUT)/5_cts.odb build/lpm_bank/lpm_bank.lef bui
 $(TOP_ROUTED) &: $(STAMPS)/palila_lpm-route
 	$(TOP_LAYOUT) flow/palila_lpm/route.tcl > $(TOP_OUT)/route.log 2>&1 \
 		|| { grep -E 'ERROR|Error' $(TOP_OUT)/route.log; exit 1; }
+
+# SLEW ECO
+# Sign-off's electrical check runs on the routed top alone, and the ECO takes the pins that it finds
+# over their slew limit, with sign-off's parasitics, to the final database. The check's verdict may
+# be a failure, but its slew reports must be there.
+TOP_ECO_SIGNOFF = build/signoff/palila_lpm.routed
+TOP_FINAL = $(TOP_OUT)/final.odb $(TOP_OUT)/final.def $(TOP_OUT)/final.v
+
+$(STAMPS)/palila_lpm-routed-check: $(TOP_OUT)/routed.def signoff/palila_lpm.toml signoff/palila_lpm.limits.toml \
+	$(TOP_BANK_VIEWS) build/lpm_bank/lpm_bank_fast.lib build/lpm_bank/lpm_bank_typical.lib $(wildcard constraints/palila_lpm_*.sdc)
+
+$(TOP_ECO_SIGNOFF)/report.json: $(STAMPS)/palila_lpm-routed-check
+	signoff run -j $(THREADS) signoff/palila_lpm.toml -D layout=routed --only electrical --out $(TOP_ECO_SIGNOFF) \
+		> $(TOP_OUT)/routed_check.log 2>&1 || true
+	ls $(TOP_ECO_SIGNOFF)/timing/*/SS/max_slew.rpt > /dev/null \
+		|| { tail -n 20 $(TOP_OUT)/routed_check.log; exit 1; }
+
+$(STAMPS)/palila_lpm-eco: $(TOP_OUT)/routed.odb $(TOP_ECO_SIGNOFF)/report.json build/lpm_bank/lpm_bank.lef \
+	build/lpm_bank/lpm_bank_slow.lib build/lpm_bank/lpm_bank_fast.lib $(TOP_CONSTRAINTS) $(TOP_SETUP) flow/palila_lpm/eco.tcl
+
+$(TOP_FINAL) &: $(STAMPS)/palila_lpm-eco
+	ECO_SIGNOFF=$(TOP_ECO_SIGNOFF) $(TOP_LAYOUT) flow/palila_lpm/eco.tcl > $(TOP_OUT)/eco.log 2>&1 \
+		|| { grep -E 'ERROR|Error' $(TOP_OUT)/eco.log; exit 1; }
 
 # GDS
 # The top's own cells come from the kit's libraries and each partition from its own GDS.
@@ -110,7 +133,7 @@ $(TOP_OUT)/%.png: $(STAMPS)/palila_lpm-picture-%
 		> $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
 
 # TARGETS
-.PHONY: palila_lpm-floorplan palila_lpm-place palila_lpm-place-seeds palila_lpm-cts palila_lpm-global-route palila_lpm-route \
+.PHONY: palila_lpm-floorplan palila_lpm-place palila_lpm-place-seeds palila_lpm-cts palila_lpm-eco palila_lpm-global-route palila_lpm-route \
 	palila_lpm-gds palila_lpm-pictures
 
 palila_lpm-floorplan: $(TOP_OUT)/2_pdn.odb
@@ -119,6 +142,7 @@ palila_lpm-place-seeds: $(TOP_SEEDS:%=$(TOP_OUT)/seed%/4_place.timing.rpt)
 	@grep -H "worst slack max" $(TOP_OUT)/4_place.timing.rpt $^
 palila_lpm-cts: $(TOP_OUT)/5_cts.def
 palila_lpm-global-route: $(TOP_OUT)/strip_crossing.rpt
-palila_lpm-route: $(TOP_OUT)/final.def
+palila_lpm-route: $(TOP_OUT)/routed.def
+palila_lpm-eco: $(TOP_OUT)/final.def
 palila_lpm-gds: $(TOP_OUT)/final.gds
 palila_lpm-pictures: $(TOP_PICTURES:%=$(TOP_OUT)/%.png)
