@@ -2,10 +2,14 @@ include = ["signoff/palila_lpm.limits.toml", "signoff/palila_lpm.bumps.toml"]
 design = "design.json"
 patience = 4
 
+# The slew ECO's own check reads the routed database before the ECO (-D layout=routed).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/palila_lpm/synth.v"
-def = "build/palila_lpm/final.def"
-gds = "build/palila_lpm/final.gds"
+def = "build/palila_lpm/$layout.def"
+gds = "build/palila_lpm/$layout.gds"
 
 # MODES
 [[mode]]

@@ -124,16 +124,17 @@ check_placement -verbose
 check_antennas -report_file [file join $results_dir 7_route_antenna.rpt]
 drt::check_drc -output_file [file join $results_dir 7_route_drc_check.rpt]
 
-# FINAL DATABASE
-# Written before extraction, which drops the router's patches.
-write_db [file join $results_dir final.odb]
-write_def [file join $results_dir final.def]
-write_verilog [file join $results_dir final.v]
+# ROUTED DATABASE
+# Written before extraction, which drops the router's patches. The slew ECO (eco.tcl) takes it on to
+# the final database.
+write_db [file join $results_dir routed.odb]
+write_def [file join $results_dir routed.def]
+write_verilog [file join $results_dir routed.v]
 
 # ROUTED TIMING
 extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns.rules]
-report_corners final
-set report [file join $results_dir final.timing.rpt]
+report_corners routed
+set report [file join $results_dir routed.timing.rpt]
 report_tns > $report
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew capacitance fanout} >> $report

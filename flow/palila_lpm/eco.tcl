@@ -1,0 +1,147 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# SLEW ECO ON THE ROUTED TOP
+# The router's own extraction read a wire across a partition row at 113 ps of slew where sign-off's
+# read 381 ps, and repair_design on the routed top, given sign-off's parasitics, repaired none of
+# the pins that sign-off found over their limit. This stage takes those pins from sign-off's slew
+# reports of the routed top, gives each one's driver the strongest buffer (BUFx24 of its own
+# threshold voltage, or a BUFx24 after a driver that is no buffer), and routes only the nets that
+# changed.
+set eco_signoff [input_path ECO_SIGNOFF build/signoff/palila_lpm.routed]
+set eco_parasitics [file join $eco_signoff parasitics]
+
+# CORNERS
+set bank_lib_fast [input_path BANK_LIB_FAST build/lpm_bank/lpm_bank_fast.lib]
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+read_liberty -corner slow $bank_lib_slow
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_liberty -corner fast $bank_lib_fast
+
+# DESIGN, CONSTRAINTS AND SIGN-OFF PARASITICS
+read_db [file join $results_dir routed.odb]
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*}
+read_spef -corner slow [file join $eco_parasitics SS.spef]
+read_spef -corner fast [file join $eco_parasitics FF.spef]
+
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+report_corners routed
+
+# PINS OVER THE SLEW LIMIT
+set pins [dict create]
+foreach report [glob -nocomplain [file join $eco_signoff timing * * max_slew.rpt]] {
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      dict set pins $pin 1
+    }
+  }
+  close $channel
+}
+puts "slew eco: [dict size $pins] pins over their limit in sign-off's reports"
+
+# CELLS BEFORE THE REPAIR
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# STRONGER DRIVERS
+remove_fillers
+set driven [dict create]
+foreach pin [dict keys $pins] {
+  set sta_pin [get_pins -quiet $pin]
+  if {$sta_pin eq ""} {
+    set port [$block findBTerm $pin]
+    if {$port eq "NULL"} continue
+    set net [$port getNet]
+  } else {
+    set net [sta::sta_to_db_net [$sta_pin net]]
+  }
+  if {$net eq "NULL" || [dict exists $driven [$net getName]]} continue
+  dict set driven [$net getName] 1
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^BUFx(\d+)f?_ASAP7_75t_(R|L|SL)$} $master -> size flavor]} {
+    if {$size < 24 && ![$inst isDoNotTouch]} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_$flavor]
+      puts "slew eco: [$inst getName] $master to BUFx24_ASAP7_75t_$flavor"
+    }
+  } else {
+    set name [regsub -all {[^A-Za-z0-9]} [$net getName] _]
+    insert_buffer -net [sta::find_net [$net getName]] -buffer_cell BUFx24_ASAP7_75t_R \
+      -buffer_name slew_eco_${name} -net_name slew_eco_${name}_drive
+    puts "slew eco: BUFx24 after [$inst getName] ($master)"
+  }
+}
+
+# LEGAL PLACES AND GLOBAL ROUTES
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# TOUCHED NETS
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "slew eco: [dict size $touched] nets routed again"
+
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc [file join $results_dir eco_drc.rpt] \
+  -verbose 1
+
+# FILL AND CHECKS
+filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+check_antennas -report_file [file join $results_dir eco_antenna.rpt]
+drt::check_drc -output_file [file join $results_dir eco_drc_check.rpt]
+
+# FINAL DATABASE
+write_db [file join $results_dir final.odb]
+write_def [file join $results_dir final.def]
+write_verilog [file join $results_dir final.v]
