@@ -892,7 +892,7 @@ Each partition's clock gate at the top is enabled while a request to that bank i
 for the depth of the pipeline, while its bank reset is asserted, until its sweep is done,
 while an update uses it, and in ``scan_mode``. The sequencer's clock stop overrides the enable
 for banks 4 to 7 except in ``scan_mode``. The top's synthesis turns every register enable of
-eight bits or more into a clock gate (467 gates for 3,459 of the top's 4,441 flops, counted at synthesis before the hash change), so the
+eight bits or more into a clock gate (471 gates for 3,491 of the top's 4,475 flops), so the
 wide stage registers, the queue and the victim table are clocked only when they load. An
 idle block then toggles only the top's clock trunk, the gates' enables and a few control
 flops. The idle standard-cell power limit of 15% of full load rests on these gates.
