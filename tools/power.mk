@@ -76,3 +76,36 @@ idle-power-fault: $(POWER_DIR)/idle_power_fault.log
 
 # The including Makefile chooses the default goal.
 .DEFAULT_GOAL :=
+
+# POWER STEP TIMES
+# The bench's power run with the step monitor, at nine phases of hclk against clk and two seeds, gives the
+# power manager the times of each power-down and power-up step. Every run must end in BENCH PASS, and the
+# table takes the least and greatest time of each step over all runs.
+STEPS_DIR = build/power_steps
+STEPS_PHASES = 0.05 0.29 0.53 0.77 1.01 1.25 1.49 1.73 1.97
+STEPS_SEEDS = 1 5
+STEPS_RUNS = $(foreach phase,$(STEPS_PHASES),$(foreach seed,$(STEPS_SEEDS),$(STEPS_DIR)/power_$(phase)_$(seed).log))
+STEPS_FILES = $(sort $(TOP_RTL) $(BANK_RTL)) sim/fakeram_256x128.v tb/lpm_tb_pkg.sv tb/palila_lpm_tb.sv tb/palila_lpm_power_steps.sv
+
+$(STAMPS)/power-steps: $(STEPS_FILES) tools/power.mk
+
+$(STEPS_DIR)/steps.f: $(STAMPS)/power-steps
+	mkdir -p $(@D)
+	{ echo "--timescale 1ns/1ps"; \
+	  echo "-v $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"; \
+	  echo "-v $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"; \
+	  for file in $(STEPS_FILES); do echo $$file; done; } > $@
+
+$(STEPS_DIR)/power_%.log: $(STEPS_DIR)/steps.f
+	phase=$$(echo $* | cut -d_ -f1); seed=$$(echo $* | cut -d_ -f2); \
+	poppy sim --threads 1 --build-threads 1 --seed $$seed -f $< --top palila_lpm_tb --top palila_lpm_power_steps \
+		+test=power +seed=$$seed +hclk_phase_ns=$$phase > $@.part 2>&1; \
+	grep -q "^BENCH PASS" $@.part || { tail -n 20 $@.part; exit 1; }
+	mv $@.part $@
+
+$(STEPS_DIR)/power_steps.rst: $(STEPS_RUNS) scripts/power_steps.py
+	$(PYTHON) scripts/power_steps.py $(STEPS_RUNS) > $@
+
+.PHONY: power-steps
+power-steps: $(STEPS_DIR)/power_steps.rst
+	@cat $<
