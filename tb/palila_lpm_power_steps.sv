@@ -69,7 +69,7 @@ module palila_lpm_power_steps;
   // The bench itself keeps to the ports, because it also runs on netlists. These names are read in this
   // second top, which only the simulator's power runs compile beside it.
   wire        map_four = palila_lpm_tb.dut.u_power_ctrl.map_four;
-  wire        clamp_enable = palila_lpm_tb.dut.clamp_enable_q[4];
+  wire        clamp_enable = palila_lpm_tb.dut.g_return[4].g_switched.clamp_enable_q[0];
   wire        clock_stop = palila_lpm_tb.dut.clock_stop;
   wire        bank_reset = palila_lpm_tb.dut.bank_reset[4];
   wire        bank_clk = palila_lpm_tb.dut.bank_clk[4];
