@@ -274,6 +274,94 @@ The power manager must guarantee the following.
   ``scan_out`` clamps one edge sooner.
 * ``pm_sw_off_req`` means nothing in ``scan_mode``, where it is held low.
 
+Power-step timing
+~~~~~~~~~~~~~~~~~
+
+The times below were measured in the bench's power run with its step monitor (``make
+power-steps``: 18 runs, ``hclk`` at nine phases against ``clk`` and two seeds, commit 8038887),
+from the AHB write that starts a command, or from an edge of ``pm_sw_power_good`` at the port, to
+the step. The spread is the synchronizers' uncertainty and, after POWER_DOWN with lookups
+running, the wait for probes in flight to banks 4 to 7. The bench's power manager answers after
+800 ns, which is its own choice and not part of the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 14 11 11
+
+   * - start
+     - step
+     - ns
+     - ``clk`` cycles
+     - ``hclk`` cycles
+   * - POWER_DOWN, no lookups
+     - clamps closed, bank reset asserted
+     - 10.5 to 11.4
+     - 11.2 to 12.1
+     - 5.3 to 5.7
+   * - POWER_DOWN, no lookups
+     - ``pm_sw_off_req`` rises
+     - 14.0 to 16.0
+     - 14.8 to 17.0
+     - 7 to 8
+   * - POWER_DOWN, lookups running
+     - clamps closed, bank reset asserted
+     - 16.2 to 18.0
+     - 17.2 to 19.1
+     - 8.1 to 9.0
+   * - POWER_DOWN, lookups running
+     - ``pm_sw_off_req`` rises
+     - 20.0 to 22.0
+     - 21.2 to 23.3
+     - 10 to 11
+   * - ``pm_sw_power_good`` falls after the request
+     - sequencer OFF
+     - 1.9 to 2.8
+     - 2 to 3
+     - 0.9 to 1.4
+   * - POWER_UP
+     - ``pm_sw_off_req`` falls
+     - 12.0 to 14.0
+     - 12.7 to 14.8
+     - 6 to 7
+   * - ``pm_sw_power_good`` rises
+     - bank clocks run
+     - 2.9 to 3.8
+     - 3 to 4
+     - 1.4 to 1.9
+   * - ``pm_sw_power_good`` rises
+     - clamps open, bank reset released
+     - 18.0 to 18.8
+     - 19 to 20
+     - 9.0 to 9.4
+   * - ``pm_sw_power_good`` rises
+     - sweeps done, sequencer ON
+     - 263.1 to 264.0
+     - 279 to 280
+     - 131.6 to 132.0
+   * - ``pm_sw_power_good`` falls without a request
+     - return clamps closed, clocks stopped, four-bank map
+     - 1.9 to 2.8
+     - 2 to 3
+     - 0.9 to 1.4
+   * - ``pm_sw_power_good`` falls without a request
+     - bank reset asserted
+     - 2.8 to 3.8
+     - 3 to 4
+     - 1.4 to 1.9
+   * - ``rst_n`` rises
+     - ``lkup_ready`` rises
+     - 248.2 to 248.3
+     - 263
+     - 124
+
+The power manager may switch ``VDD_SW`` off once ``pm_sw_off_req`` has risen, which is at least
+14 ns after the POWER_DOWN write and at most 22 ns after it with lookups running. On an
+unrequested loss, ``pm_sw_power_good`` must fall at least 2.83 ns (three ``clk`` periods) plus the
+clamp's delay before ``VDD_SW`` leaves its range. Lookups to banks 4 to 7 that are in flight in
+those cycles can still return unknown data; that is the three-cycle window of the specification.
+The four-state power-down run on the routed netlists prints the same steps (``make
+netlist-power-x``, run record ``runs/palila_lpm-four-state.rst``).
+
 
 Scan
 ----
