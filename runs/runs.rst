@@ -189,8 +189,68 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 13,451
      - palila_lpm-signoff.rst
+   * - C1
+     - before 80daf71
+     - route, flow extraction
+     - -42.3
+     - -591.5
+     - +9.7
+     - 0
+     - 0
+     - -
+     - palila_lpm-closure.rst
+   * - C2
+     - before 80daf71
+     - route, sign-off slack
+     - +18.8
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - -
+     - palila_lpm-closure.rst
+   * - C3
+     - 80daf71
+     - route, sign-off slack and electrical
+     - +58.8
+     - 0
+     - +20.2
+     - 0
+     - 0
+     - 16,509
+     - palila_lpm-closure.rst
+   * - C4
+     - before dfd192f
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - 0
+     - 425
+     - 16,509
+     - palila_lpm-closure.rst
+   * - C5
+     - before dfd192f
+     - route, sign-off slack and electrical
+     - +60.5
+     - 0
+     - +18.6
+     - 0
+     - 0
+     - 16,509
+     - palila_lpm-closure.rst
+   * - C5E
+     - before dfd192f
+     - slew ECO on C5, sign-off electrical
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 16,509
+     - palila_lpm-closure.rst
 
-Cells are the synthesized netlist's, buffers and ties included. For runs stopped in drc, DRC counts
+Cells are the synthesized netlist's, buffers and ties included (a dash where the run's netlist was not kept). For runs stopped in drc, DRC counts
 the raw markers of rules beyond a stock block's in the windows checked so far; the finished check of
 T10 counted none of that kind. Partition runs time the partition
 alone. The top's runs time its own logic against the partition's slow view.
