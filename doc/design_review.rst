@@ -229,7 +229,9 @@ test that is not yet written.
      - An eight-bank command handles its copies in banks 4 to 7 first, so a loss stops it
        before any row in banks 0 to 3 has changed.
      - model: test_copy_order, test_insert, test_next_hop_change, test_delete,
-       test_bank_off_before_any_copy.
+       test_bank_off_before_any_copy. bench: power (a /21 across both halves, power good
+       falling at three points of an insert, a delete and a next-hop change; a copy of the
+       update engine in plain copy order fails it).
    * - H1
      - Both maps are loaded for ``banks_off``. An eight-bank next-hop change of 10.8.0.0/21
        runs to the end, which changes the copies in banks 0 to 3 (their four-bank copy is the
@@ -259,7 +261,8 @@ test that is not yet written.
      - serious
      - The bench takes the new hash with a search-based inverse, and the interface states the
        copy order.
-     - bench: every run on the new hash (see the bench's updates and power runs).
+     - bench: every run checks its hash against the specification's vectors and finds its
+       addresses by search.
    * - H4
      - A four-bank copy spilled to a lower victim entry than its eight-bank copy answers in the
        eight-bank map, so a next-hop change in the eight-bank map alone is not seen and a

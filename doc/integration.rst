@@ -83,9 +83,9 @@ Floorplan and pins
 
 The die holds two rows of four partitions above a 35 um strip. Banks 0 to 3 form the south
 row and banks 4 to 7 the north row, west to east, every partition unmirrored (``N``) with its
-pins on its south edge. Every channel between partitions is 10 um. The die size is derived by
-``flow/palila_lpm/floorplan.tcl`` from the partition's abstract, and with the present one it
-is 632.772 x 412.290 um (``build/palila_lpm/floorplan.def``).
+pins on its south edge. The channels are 10.422 um between partitions of a row and 10.26 um
+between the rows. The die size is derived by ``flow/palila_lpm/floorplan.tcl`` from the
+partition's abstract (148.122 x 180.360 um), and with it the die is 635.850 x 412.290 um.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,7 @@ is 632.772 x 412.290 um (``build/palila_lpm/floorplan.def``).
      - south, within 90 um of the centre
      - M5
 
-The top routes on M1 to M7, and over a partition only on M7. M8 and M9 carry the grid, with
+The top routes signals on M2 to M7, and over a partition only on M7. M8 and M9 carry the grid, with
 2 um straps at a 12.5 um pitch for each pair of rails. Bumps stand 50 um apart on the M9 straps
 of their own rail, and the drop analysis feeds each at five points along 14 um of its strap. ``VDD_SW`` bumps and straps cover only
 the north row, ``VDD`` the south row and the strip, and ``VSS`` the whole die.
@@ -375,8 +375,8 @@ gate, releases the bank resets and holds ``pm_sw_off_req`` low. The ``scan_out``
 enable flops, the power-good synchronizer and the reset synchronizers stay off the chains.
 
 The partitions' chains are swapped and stitched by ``flow/lpm_bank/scan.tcl``, and the top's
-own by ``flow/palila_lpm/scan.tcl``, after the first placement. The top's chains hold 1,336,
-1,336, 1,336 and 403 flops (counted before the hash change) and each ends in an AND with ``scan_mode``, so ``scan_out[19:16]``
+own by ``flow/palila_lpm/scan.tcl``, after the first placement. The top's chains hold 1,348,
+1,348, 1,346 and 403 flops (run R2) and each ends in an AND with ``scan_mode``, so ``scan_out[19:16]``
 read 0 outside test. The partitions' chains hold 1,564 and 1,563 flops. Chains 8 to 15 read 0
 while power good is low. ``make palila_lpm-scan-sim`` shifts through all 20 chains of the routed
 netlists.

@@ -40,7 +40,7 @@ the AHB slave. The bank partition ``lpm_bank`` is hardened once and placed eight
    * - ``lpm_hash`` (x6 in the hop stage, and the update engine's own)
      - top
      - clk
-     - XOR matrix of one length group
+     - substitution-permutation hash of one length group
    * - ``lpm_arbiter``
      - top
      - clk
@@ -1027,15 +1027,16 @@ top's logic.
   and the clamps of banks 4 to 7 in the channel between the rows beside their partition's
   pins.
 * Every partition is placed unmirrored with its pins on its south edge and ``clk`` at the
-  middle of that edge. The north row's wires reach the strip on M7 over the south row and
-  through the channels, where the top can place repeaters.
+  middle of that edge. The north row's wires reach the strip on M7 over the south row. The
+  top places cells only in the strip and in the channel between the rows, so a wire across
+  the south row has no repeater on it.
 * Inside a partition the eight macros stand in four columns of two, with each sub-bank's
   logic in the column between its two macro columns. Macro pins (left edge, M4) face that
   column. The outer columns are flush with the partition edge, and the two middle columns
   stand back to back.
-* Partitions route on M1 to M6. The top routes on M1 to M7, and over a partition only on M7,
-  which is vertical. M8 and M9 carry power only.
-* The die is about 670 x 410 um, and a partition about 157 x 176 um as a first estimate.
+* Partitions route on M1 to M6. The top routes signals on M2 to M7, and over a partition only
+  on M7, which is vertical. M8 and M9 carry power only.
+* The die is 635.850 x 412.290 um and a partition 148.122 x 180.360 um, as derived below.
 
 
 Power grid and bumps
@@ -1059,15 +1060,18 @@ A partition holds eight 256x128 macros of 16.72 x 84 um, 11,236 um2 in all, and 
 3,400 um2 of cells for about 25,000 instances. At the 53% starting utilization the area is
 (11,236 + 3,400) / 0.53 = 27,600 um2, or 157 x 176 um at an aspect of 1.12 (limit 1.6). Two
 macros stacked take 168 um of the 176 um height. Four macro columns take 67 um of the width
-and leave about 45 um for each sub-bank's logic column. The size is derived again from the
-first synthesis.
+and leave about 45 um for each sub-bank's logic column. Derived again from the first synthesis,
+the partition became 148.122 x 180.360 um (1.22:1), at 53.8% starting utilization.
 
 Die
 ~~~
 
 Four partitions and three channels make 4 x 157 + 3 x 10 = 658 um, plus about 6 um at each
 edge, so the die is about 670 um wide. Two rows, one channel and the 35 um strip make
-2 x 176 + 10 + 35 = 397 um, plus the edges, about 410 um.
+2 x 176 + 10 + 35 = 397 um, plus the edges, about 410 um. With the final partition the
+floorplan script gives 6.048 um edges, channels of 10.422 um in a row and 10.26 um between
+the rows and a 35.1 um strip, so the die is 635.850 x 412.290 um, and the partitions stand at
+x = 6.048, 164.592, 323.136 and 481.680 um and y = 35.100 and 225.720 um.
 
 Strip wires
 ~~~~~~~~~~~

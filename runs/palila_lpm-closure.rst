@@ -4,7 +4,7 @@ Top closure after the post-freeze changes
 The top was laid out again for three RTL changes made after freeze: the substitution-permutation
 hash, one broadcast register copy for each column of two banks, and six clamp-enable flops of 16
 clamps for each switched bank with the clamps kept by name. The runs below were made with the
-partition of run P3 (runs C1 to C6) or rebuilt from a clean checkout (run R2). Times are at the
+partition of run P3 (runs C1 to C5E) or rebuilt from a clean checkout (run R2). Times are at the
 slow corner for setup and the fast corner for hold.
 
 Synthesis
@@ -55,9 +55,10 @@ C1     new hash (fixed permutation), route as before   -42.3 ps   +9.7 ps    not
 C2     hold repair keeps 40 ps of setup in hand        +4.7 ps    +11.0 ps   slack +18.8 / +0.3 ps
 C3     per-group wiring, input hold uncertainty        +47.4 ps   +19.6 ps   slack +58.8 / +20.2 ps,
                                                                              electrical 2 pins over
-C4     BUFx16f on every driver across a row            stopped in detailed routing (425 shorts left
-                                                       after 14 iterations)
-C5     double width and spacing on M7 across a row     +47.6 ps   +17.2 ps   electrical 24 pins over
+C4     BUFx16f on every driver across a row            -          -          stopped in detailed routing,
+                                                                             425 shorts after 14 iterations
+C5     double width and spacing on M7 across a row     +47.6 ps   +17.2 ps   slack +60.5 / +18.6 ps,
+                                                                             electrical 24 pins over
 C5E    slew ECO on C5                                  not read   not read   electrical 19 of 19 pass
 =====  ==============================================  =========  =========  ==========================
 

@@ -250,7 +250,7 @@ the run was made from, or the working tree before the named commit.
      - 16,509
      - palila_lpm-closure.rst
 
-Cells are the synthesized netlist's, buffers and ties included (a dash where the run's netlist was not kept). For runs stopped in drc, DRC counts
+P3 has two rows, because the same routed partition was first timed by sign-off and later judged by the whole sign-off run. Cells are the synthesized netlist's, buffers and ties included (a dash where the run's netlist was not kept). For runs stopped in drc, DRC counts
 the raw markers of rules beyond a stock block's in the windows checked so far; the finished check of
 T10 counted none of that kind. Partition runs time the partition
 alone. The top's runs time its own logic against the partition's slow view.
