@@ -167,7 +167,7 @@ Top ports
    * - ``pm_sw_power_good``
      - in
      - 1
-     - hclk
+     - none
      - south
      - ``VDD_SW`` is up, an asynchronous level synchronized into ``clk``
    * - ``scan_en``

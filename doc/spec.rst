@@ -112,8 +112,9 @@ Ports
    * - power manager
      - south
      - ``pm_sw_off_req``, ``pm_sw_power_good``
-     - hclk
-     - 900 ps in and out
+     - hclk (``pm_sw_off_req``), none (``pm_sw_power_good``)
+     - 900 ps out; ``pm_sw_power_good`` is an asynchronous level, synchronized into ``clk``
+       and bounded to one ``clk`` period with no budget
    * - clocks and resets
      - south
      - ``clk``, ``rst_n``, ``hclk``, ``hresetn``
