@@ -13,18 +13,18 @@ lpm_bank,setup_slack_ns,0.098116
 lpm_bank,synth_cells,16947
 lpm_bank,timed_endpoints,14930
 lpm_bank,wire_length_um,233789
-palila_lpm,bench_cycles_per_lookup,1.744
-palila_lpm,bench_cycles_per_lookup_banks_off,2.196
-palila_lpm,cell_area_um2,3549.63
+palila_lpm,bench_cycles_per_lookup,1.751
+palila_lpm,bench_cycles_per_lookup_banks_off,2.19
+palila_lpm,cell_area_um2,4259.88
 palila_lpm,core_area_um2,141668
 palila_lpm,die_area_um2,262155
 palila_lpm,excepted_endpoints,1446
 palila_lpm,exceptions,14
-palila_lpm,hold_slack_ns,0.006849
+palila_lpm,hold_slack_ns,0.020167
 palila_lpm,max_delays_ns,2.943
 palila_lpm,period_ns,0.943
-palila_lpm,power_mw,229.55
-palila_lpm,setup_slack_ns,0.104815
-palila_lpm,synth_cells,13451
-palila_lpm,timed_endpoints,28744
-palila_lpm,wire_length_um,539441
+palila_lpm,power_mw,227.169
+palila_lpm,setup_slack_ns,0.0588
+palila_lpm,synth_cells,16501
+palila_lpm,timed_endpoints,31621
+palila_lpm,wire_length_um,613006
