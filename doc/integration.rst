@@ -385,15 +385,17 @@ netlists.
 What is not signed off
 ----------------------
 
-The block is not signed off. The README lists the open items with the runs that measured
-them, and ``signoff/pending`` holds each with its figure. Points for chip integration:
+The block is not signed off yet. In run R2, one ``make signoff`` from a clean checkout, the
+partition gave SIGNOFF PASS and the top passed every check but the record check, whose figures
+predated the post-freeze changes and were renewed afterwards. The README lists what is open.
+Points for chip integration:
 
-* Hold at the fast corner on the lookup inputs is thin: +6.8 ps at the block's sign-off and
-  +7.4 ps in flat timing of the whole hierarchy (``make flat-timing``), both on
-  ``lkup_handle[9]`` in run T10. Timed flat, the port budget's reference is the mean clock
-  arrival over every register, the partitions' included, which lay about 53 ps earlier than
-  over the port registers alone on the layout of run T6, where flat hold on ``lkup_dest`` read
-  +0.2 ps. A chip flow that times the block flat should expect such a shift.
+* Hold at the fast corner is +20.2 ps at the top's sign-off and +16.8 ps in flat timing of the
+  whole hierarchy (``make flat-timing``, inside the partitions), both in run R2. Timed flat, the
+  port budgets' reference is the mean clock arrival over every register, the partitions'
+  included, so a chip flow that times the block flat should expect the port figures to shift.
+* The worst slew after the slew ECO is 311 ps against 320 ps, on a wire that crosses the south
+  row on M7 (run R2). Such wires cannot take a repeater over the partitions.
 * The 384 clamps (``g_return[b].g_switched.u_clamp.g_bit[i].u_and`` and
   ``u_scan_clamp.g_bit[i].u_and``, b = 4 to 7) and their 24 enable flops keep their RTL names
   and cells in the routed netlist. They are marked don't-touch in the layout database, and
@@ -401,6 +403,10 @@ them, and ``signoff/pending`` holds each with its figure. Points for chip integr
   and enable flop. A chip flow that resizes or restructures cells must keep that mark. Some
   enable flops have another threshold voltage than after synthesis, because placement repair
   runs before they are kept.
-* ``upf/palila_lpm.upf`` has been read by OpenROAD's ``read_upf`` only in part, because that
-  reader lacks the supply commands. No power-aware simulation or check has used it. The
-  four-state power-down run (``make netlist-power-x``) models the rail in the testbench.
+* ``upf/palila_lpm.upf`` names the RTL's clamp-enable registers and ``scan_clamp_open``. No UPF
+  reader has parsed it in full (OpenROAD's stops at its supply commands, and the router's accepts
+  names it does not resolve), and no power-aware simulation has used it. The four-state
+  power-down run (``make netlist-power-x``) models the rail in the testbench.
+* The mode SDCs take their port budgets from the sign-off installation's ``at_mean_arrival``
+  with ``::clock_tree_built`` set to 1. Without them the budgets count from the ideal clock
+  edge. Constraints with the offsets resolved are not yet part of the hand-off.
