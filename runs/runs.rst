@@ -249,6 +249,26 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 16,509
      - palila_lpm-closure.rst
+   * - R2
+     - dfd192f
+     - clean make signoff: partition PASS, top all but record
+     - +58.8
+     - 0
+     - +20.2
+     - 0
+     - 0
+     - 16,501
+     - palila_lpm-release.rst
+   * - R3
+     - a1fc9cb
+     - clean make signoff, not finished
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16,501
+     - palila_lpm-release.rst
 
 P3 has two rows, because the same routed partition was first timed by sign-off and later judged by the whole sign-off run. Cells are the synthesized netlist's, buffers and ties included (a dash where the run's netlist was not kept). For runs stopped in drc, DRC counts
 the raw markers of rules beyond a stock block's in the windows checked so far; the finished check of

@@ -1,0 +1,90 @@
+Clean sign-off runs
+===================
+
+Run R2 is one ``make signoff THREADS=8 SIGNOFF_THREADS=14`` in a fresh clone of commit dfd192f with
+an empty build folder. It built the partition and the top from the RTL to GDS, ran the top's slew
+ECO, the whole sign-off command on both levels and the project's own scripts. It took about
+137 minutes (wall clock) on the 15-core machine, with other runs beside it for part of the time.
+
+Layout
+------
+
+The partition came out as in run P3 (25,156 instances, 0 DRC in the router). The top's route
+reproduced run C3 exactly (setup +47.4 ps and hold +19.6 ps in the flow's own extraction), which
+shows that the layout repeats at a pinned thread count. Sign-off's electrical check of the routed
+top found the two wires of C3 across the south row over the slew limit, and the slew ECO gave
+their drivers BUFx24 cells and routed 21 nets again::
+
+    fail slew/func/SS: 2 pins over; worst load_slew15179/A 0.3812 ns (at most 0.32), rebuffer1735/A 0.3345 ns (at most 0.32)
+    slew eco: load_slew15178 BUFx2_ASAP7_75t_R to BUFx24_ASAP7_75t_R
+    slew eco: load_slew11355 BUFx10_ASAP7_75t_R to BUFx24_ASAP7_75t_R
+    slew eco: 21 nets routed again
+
+Sign-off
+--------
+
+The partition gave SIGNOFF PASS with 29 checks passed::
+
+    SIGNOFF PASS lpm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top passed 29 checks and failed the record check alone, because ``runs/signoff.csv`` still held
+the figures of run T10, before the post-freeze changes moved them::
+
+    PASS  electrical   19 of 19 items passed, 790 s
+    PASS  slack        63 of 63 items passed, 795 s
+    PASS  drc          3 of 3 items passed, 4303 s
+    FAIL  record       12 of 17 items passed, 0 s
+            fail cell_area_um2: 4259.9, recorded as 3549.6 (within 71)
+            fail setup_slack_ns: 0.0588, recorded as 0.10482 (within 0.0189)
+            fail synth_cells: 16501, recorded as 13451 (within 269)
+            fail timed_endpoints: 31621, recorded as 28744 (within 575)
+            fail wire_length_um: 6.1301e+05, recorded as 5.3944e+05 (within 1.08e+04)
+    SIGNOFF FAIL palila_lpm (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+============================  =====================  =====================
+figure                        T10 (before)           R2
+============================  =====================  =====================
+top cells (sign-off count)    13,451                 16,501
+setup, slow corner            +104.8 ps              +58.8 ps
+hold, fast corner             +6.8 ps                +20.2 ps
+worst slew                    (under 320 ps)         311 ps
+IR, the three rails           1.17/1.26/1.32%        1.15/1.25/1.31%
+top power at the workload     229.6 mW               227.2 mW
+wire length                   539 mm                 613 mm
+coverage, top                 98.5% / 98.2%          99.1% / 98.7%
+mutants, top                  28/30, 18/20           28/30, 18/20
+============================  =====================  =====================
+
+The worst setup path is now in the update engine (``u_update.state[1]`` to
+``upd_req_data[52]``), and the worst hold path the queue's stored target into the issue register
+(``queue_bucket[0][23]`` to ``req_bucket[22]``, scan input), both in all three modes.
+
+The figures were renewed with ``signoff run --record`` on R2's layout (checks bench, size, design,
+slack, power, routing, exceptions, constrained and placement) and committed as a1fc9cb.
+
+Own scripts
+-----------
+
+All nineteen of the project's own checks passed in R2, each with its fault seen to fail where it
+has one:
+
+=============================  ================================================================
+check                          R2
+=============================  ================================================================
+floorplan and scan, routed     384 of 384 clamps by name, 24 enable flops; chains 1,348, 1,348,
+                               1,346 and 403 flops at the top
+SLVT share                     partition 0%, top 10.4% of 29,016 cells
+scan shift simulation          all 20 chains of the top, both of the partition
+four-state power-down          20,701 lookups, 0 unknown over 163,065 clock edges at 9,379
+                               always-on flops and 92 outputs, 8,128 qualified flops
+flat timing                    setup +58.8 ps, hold +16.8 ps, every mode at both corners
+idle power                     3.64 mW against 30.29 mW, 12.0%
+summed IR at 1.25 times peak   1.52% VDD, 1.64% VDD_SW, 1.71% VSS
+=============================  ================================================================
+
+Run R3
+------
+
+Run R3 is the same ``make signoff`` in a fresh clone of commit a1fc9cb. Its top layout after the
+ECO is byte for byte R2's (``final.def`` compared). It was still in the top's sign-off run when
+the state was committed, so it is not on record here.
