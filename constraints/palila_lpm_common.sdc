@@ -47,7 +47,8 @@ set_false_path -hold -from [get_ports hresetn]
 # Commands cross from hclk to clk as a four-phase handshake over held data, and status, results and the
 # power-off request cross back. Every crossing path ends at a synchronizer or at data that is held until the
 # synchronized request or acknowledge is seen, so it is bounded to the capturing clock's period in place of a
-# timed check, and has no hold check.
+# timed check, and has no hold check. Sign-off's crossings check checks each scheme, as listed in
+# signoff/palila_lpm.toml; the bench's update, bus and reset tests drive the handshake.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]

@@ -11,8 +11,8 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] palila_lpm_common.sdc]
 
 # LOADS
-# In shift every output drives the tester's 6 fF, the west one included.
-set_load 6 [get_ports lkup_ready]
+# In shift every output drives 6 fF, the west and east ones included, as the limits of the shift mode state.
+set_load 6 [all_outputs]
 
 # PORT BUDGETS
 # Every port has 3 ns against its clock. Chain 19 and the bus are on hclk, the rest on clk.

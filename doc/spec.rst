@@ -129,7 +129,7 @@ Ports
 The result port has no ready because the forwarding logic always accepts it. Inputs are
 driven by ``BUFx2_ASAP7_75t_R``, and outputs see 4 fF on the west side, 10 fF on the east
 side and 6 fF on the south side. In ``shift`` every port has 3.0 ns in and out against the
-10 ns clocks.
+10 ns clocks, and every output drives 6 fF.
 
 
 Length groups and hashes
