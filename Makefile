@@ -114,7 +114,8 @@ bumps-check-fault: build/palila_lpm/2_pdn.odb
 # SIGN-OFF
 # Both levels go to GDS and through the whole sign-off command, and the project's own checks run on them.
 # SIGNOFF_THREADS sets the sign-off runs' share apart from the layout's THREADS, which pins the layout.
+# RELEASE=1 runs both levels under sign-off's release bars, under which nothing may be open.
 SIGNOFF_THREADS ?= $(THREADS)
 
 signoff: lpm_bank-backend palila_lpm-gds
-	sh scripts/signoff.sh $(SIGNOFF_THREADS)
+	sh scripts/signoff.sh $(SIGNOFF_THREADS) $(if $(RELEASE),--release)

@@ -1,6 +1,8 @@
 #!/bin/sh
 set -u
 threads=${1:-4}
+# A second argument of --release applies sign-off's release bars, under which nothing may be open.
+release=${2:-}
 mkdir -p build/signoff
 rm -f build/signoff/own_*.result
 
@@ -26,9 +28,9 @@ own_check() {
 # The partition first, since the top's levels check reads its run.
 (
     status=0
-    signoff run -j "$signoff_threads" signoff/lpm_bank.toml --out build/signoff/lpm_bank || status=1
+    signoff run -j "$signoff_threads" signoff/lpm_bank.toml $release --out build/signoff/lpm_bank || status=1
     make --no-print-directory THREADS="$signoff_threads" bumps-check || status=1
-    signoff run -j "$signoff_threads" signoff/palila_lpm.toml --out build/signoff/palila_lpm || status=1
+    signoff run -j "$signoff_threads" signoff/palila_lpm.toml $release --out build/signoff/palila_lpm || status=1
     echo "$status" > build/signoff/levels.status
 ) > build/signoff/levels.log 2>&1 &
 levels=$!
