@@ -173,25 +173,25 @@ Top ports
    * - ``scan_en``
      - in
      - 1
-     -
+     - clk
      - south
      - scan shift enable
    * - ``scan_mode``
      - in
      - 1
-     -
+     - clk
      - south
      - test mode, held high through a scan test
    * - ``scan_in``
      - in
      - 20
-     -
+     - clk, ``scan_in[19]`` hclk
      - south
      - scan chain inputs
    * - ``scan_out``
      - out
      - 20
-     -
+     - clk, ``scan_out[19]`` hclk
      - south
      - scan chain outputs, those of banks 4 to 7 clamped
 

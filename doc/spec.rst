@@ -329,7 +329,9 @@ Buckets and code words
 Each sub-bank has 256 buckets. A bucket is one 512-bit row across the four 256x128 macros of
 its sub-bank, at the bucket's address. Macro m holds row bits [128m+127:128m]. The row holds
 eight 64-bit code words. Word i is at row bits [64i+63:64i], so macro m holds words 2m and
-2m+1. Only words 0 to ``ENTRIES``-1 are used, and the others are written zero.
+2m+1. A bucket holds ``ENTRIES`` routes, a parameter of ``lpm_bank`` that is 8 in this build
+(a row holds eight words). Only words 0 to ``ENTRIES``-1 are used, and the others are written
+zero.
 
 .. list-table:: Word data, 56 bits
    :header-rows: 1
