@@ -73,13 +73,21 @@ floorplan-check-routed: build/palila_lpm/final.def build/lpm_bank/lpm_bank.lef
 	$(PYTHON) scripts/check_floorplan.py top build/palila_lpm/final.def --flow-script flow/palila_lpm/place.tcl \
 		--lef build/lpm_bank/lpm_bank.lef --chains
 
-# A clamp renamed, as timing repair renamed some before they were kept, must fail the check.
+# A clamp renamed, as timing repair renamed some before they were kept, must fail the check, and so must a
+# buffer between a bank's output and its clamp.
 floorplan-check-clamp-fault: build/palila_lpm/final.def build/lpm_bank/lpm_bank.lef
 	sed 's/g_return\\\[5\\\]\.g_switched\.u_clamp\.g_bit\\\[17\\\]\.u_and/split_clamp_17/g' build/palila_lpm/final.def \
 		> build/palila_lpm/fault_clamp.def
 	! $(PYTHON) scripts/check_floorplan.py top build/palila_lpm/fault_clamp.def --flow-script flow/palila_lpm/place.tcl \
 		--lef build/lpm_bank/lpm_bank.lef > build/palila_lpm/fault_clamp.log
 	grep -q "FAIL  clamps u_bank5: 95 of 96" build/palila_lpm/fault_clamp.log
+	sed -e '/^COMPONENTS [0-9]* ;/a\    - fault_buffer BUFx2_ASAP7_75t_R + PLACED ( 0 0 ) N ;' \
+		-e '/^NETS [0-9]* ;/a\    - fault_net ( fault_buffer Y ) ( g_return\\[5\\].g_switched.u_clamp.g_bit\\[17\\].u_and A ) ;' \
+		-e '/^NETS/,$$s/( g_return\\\[5\\\]\.g_switched\.u_clamp\.g_bit\\\[17\\\]\.u_and A )/( fault_buffer A )/' \
+		build/palila_lpm/final.def > build/palila_lpm/fault_clamp_buffer.def
+	! $(PYTHON) scripts/check_floorplan.py top build/palila_lpm/fault_clamp_buffer.def \
+		--flow-script flow/palila_lpm/place.tcl --lef build/lpm_bank/lpm_bank.lef > build/palila_lpm/fault_clamp_buffer.log
+	grep -q "FAIL  clamps u_bank5: .*takes A from ('fault_buffer', 'Y')" build/palila_lpm/fault_clamp_buffer.log
 
 # A macro turned to face the wrong way must fail the check.
 floorplan-check-fault: build/lpm_bank/4_place.def

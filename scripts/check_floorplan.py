@@ -269,7 +269,7 @@ def check_clamps(design, pins, report):
         extra = sorted(set(found) - set(wanted))
         faults = []
         covered = set()
-        loads = {}
+        clamps_of = {}
         for name in wanted:
             if name in missing:
                 continue
@@ -277,9 +277,16 @@ def check_clamps(design, pins, report):
             if not master.startswith("AND2x"):
                 faults.append(f"{name} is {master}")
                 continue
-            source, _ = trace_back(design, pins, driver, net_of, net_of.get((name, "A")))
+            # The bank's output must reach its clamp alone, since any other cell on that net sits on the
+            # always-on rail with a floating input while the bank is off.
+            input_net = net_of.get((name, "A"))
+            source = driver.get(input_net)
+            loads = [unescape(instance) for instance, pin in design["nets"].get(input_net, [])
+                     if (unescape(instance), pin) != (name, "A") and unescape(instance) != partition]
             if source is None or source[0] != partition or source[1] not in outputs:
                 faults.append(f"{name} takes A from {source}")
+            elif loads:
+                faults.append(f"{partition}/{source[1]} also drives {', '.join(loads)}")
             else:
                 covered.add(source[1])
             source, inverted = trace_back(design, pins, driver, net_of, net_of.get((name, "B")))
@@ -289,11 +296,11 @@ def check_clamps(design, pins, report):
                     or source[1] != "QN" or inverted % 2 == 0):
                 faults.append(f"{name} takes B from {source}")
             else:
-                loads[source[0]] = loads.get(source[0], 0) + 1
+                clamps_of[source[0]] = clamps_of.get(source[0], 0) + 1
         open_outputs = [pin for pin in outputs if pin not in covered]
-        heaviest = max(loads.values(), default=0)
+        heaviest = max(clamps_of.values(), default=0)
         detail = (f"{len(wanted) - len(missing)} of {len(wanted)} clamps by name ({returns} return, "
-                  f"{len(scan_outputs)} scan-out), {len(loads)} enable flops of at most {heaviest} clamps")
+                  f"{len(scan_outputs)} scan-out), {len(clamps_of)} enable flops of at most {heaviest} clamps")
         if missing:
             detail += f", missing: {', '.join(missing[:3])}"
         if extra:
