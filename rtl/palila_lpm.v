@@ -265,8 +265,8 @@ generate
             assign bank_return = raw_return;
             assign bank_scan_out[2*b +: 2] = raw_scan_out[2*b +: 2];
         end else begin : g_switched
-            // Each flop enables one group of CLAMP_GROUP clamps, because the clamps and these flops are kept
-            // untouched after the clock tree and an enable's net then gets no buffers. The flops stay off the
+            // Each flop enables one group of CLAMP_GROUP clamps, because these flops are kept untouched after
+            // the clock tree and a single flop could not be sized for a whole bank's clamps. The flops stay off the
             // scan chains, like the power-good synchronizer, so that a shifted pattern can never open a clamp
             // onto a bank that is off.
             reg [CLAMP_ENABLES-1:0] clamp_enable_q;
