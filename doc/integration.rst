@@ -108,8 +108,10 @@ partition's abstract (148.122 x 180.360 um), and with it the die is 635.850 x 41
 
 The top routes signals on M2 to M7, and over a partition only on M7. M8 and M9 carry the grid, with
 2 um straps at a 12.5 um pitch for each pair of rails. Bumps stand 50 um apart on the M9 straps
-of their own rail, and the drop analysis feeds each at five points along 14 um of its strap. ``VDD_SW`` bumps and straps cover only
-the north row, ``VDD`` the south row and the strip, and ``VSS`` the whole die.
+of their own rail, and the drop analysis feeds each at five points along 14 um of its strap.
+``VDD_SW`` bumps and straps cover only the north row, ``VDD`` the south row and the strip, and
+``VSS`` the whole die. There are 187 bumps (52 ``VDD``, 39 ``VDD_SW``, 96 ``VSS``), and every
+16 um pad lies inside the die, so the west ``VSS`` strap at x = 6.08 um carries none.
 ``flow/palila_lpm/pdn.tcl`` writes the bump list to ``build/palila_lpm/bumps.txt``.
 
 

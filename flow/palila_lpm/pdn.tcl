@@ -121,9 +121,12 @@ foreach net {VDD VDD_SW VSS} {
 # BUMPS
 # Each rail has bumps 50 um apart on its own M9 straps, VDD_SW over the north row only. VSS
 # rows sit halfway between the supply rows, so that no two 16 um pads touch. Sign-off takes
-# five points along the strap under each pad as its feed points.
+# five points along the strap under each pad as its feed points. A strap whose pad would reach
+# past the die's edge gets no bumps: the west VSS strap at 6.08 um would put its pads 1.92 um
+# outside.
 set bump_pitch [expr {round(50.0 * $dbu)}]
 set pad_reach [expr {round(7.0 * $dbu)}]
+set pad_half [expr {round(8.0 * $dbu)}]
 set bump_file [open [file join $results_dir bumps.txt] w]
 set sources_file [open [file join $results_dir bump_sources.toml] w]
 puts $bump_file "# net layer x_um y_um"
@@ -142,6 +145,9 @@ foreach net {VDD VDD_SW VSS} {
   foreach strap [lsort -integer -index 0 $straps] {
     lassign $strap x y_min y_max
     if {($x - $first_x) % $bump_pitch != 0} {
+      continue
+    }
+    if {$x - $pad_half < [$die xMin] || $x + $pad_half > [$die xMax]} {
       continue
     }
     set y [expr {$phase + $bump_pitch * int(ceil(double($y_min + $pad_reach - $phase) / $bump_pitch))}]
