@@ -17,8 +17,8 @@ Hand-off
 from the databases that the two sign-off runs judged (``build/signoff/palila_lpm`` and
 ``build/signoff/lpm_bank``), and each is read back by the kind of tool that uses it.
 ``build/handoff/MANIFEST.csv`` lists every file with its level, corner or mode, source, sign-off
-run, the commit of the checkout and whether that checkout was clean. The target fails if a
-source differs from the content that its sign-off run judged.
+run, notes, the commit of the checkout and whether that checkout was clean. The target fails if a
+source differs from the content that its sign-off run judged, or if any check below fails.
 
 .. list-table::
    :header-rows: 1
@@ -45,11 +45,25 @@ source differs from the content that its sign-off run judged.
      - sign-off's extraction. The platform has one set of RC rules, so the three corners are the
        same file.
    * - ``sdc/``
-     - every file of every mode as the sign-off configurations name it, and the views' constraints
-     - ``constraints/``
+     - one resolved file for each mode (``palila_lpm_func.sdc``, ``_banks_off``, ``_shift``,
+       ``lpm_bank_func.sdc``, ``_shift``), and the views' constraints
+     - written from the routed layouts, see below
+   * - ``sdc/source/``
+     - every file of every mode as the sign-off configurations name it
+     - ``constraints/``, kept for reference
    * - ``upf/``
-     - ``palila_lpm.upf``
-     - ``upf/``
+     - ``palila_lpm.upf``, and ``palila_lpm.netlist.upf`` once its check passes
+     - ``upf/``, and the check below
+   * - ``bumps/``
+     - ``palila_lpm_bumps.csv``: net, centre, layer and pad size of each bump
+     - the grid script's bumps and sign-off's feed points
+   * - ``scan/``
+     - ``palila_lpm_chains.csv``: each chain's ports, clock and length, and its flops in shift
+       order
+     - traced in the two netlists
+   * - ``reports/``
+     - ``clamp_enable_timing.tsv``
+     - the routed top in the timer, see the power manager's section
    * - ``ir/``
      - each rail's summary and voltage map at both levels, and ``ir_total.txt``
      - sign-off's static drop, and its sum at 1.25 times peak by ``scripts/ir_total.py``
@@ -68,14 +82,71 @@ The timing views are of ``func`` with every bank on, at the clock ports, so the 
 is inside every arc. Their setup and hold figures include the level's 5% derates (and the 10%
 on the macro's typical-only view), but their clock-to-output arcs do not. A chip flow gives the
 block's cell the same 5% cell derates, as the top does for each partition. At every port and
-corner the top's views are within 15 ps of the routed top's own timing, and at most 6.4 ps
+corner the top's views are within 15 ps of the routed top's own timing, and at most 3.1 ps
 optimistic. The partition's views were written on the router's extraction, and against
 sign-off's parasitics they are up to 9.2 ps optimistic (setup at ``req_slot[1]``, slow
 corner). Figures that rest on the macro are estimates.
 
-The functional constraints take their port budgets from ``at_mean_arrival`` of the sign-off
-installation (``/opt/signoff/sdc.tcl``). A chip flow that reads these files needs the same
-procedure or the equivalent latency offsets.
+Constraints
+~~~~~~~~~~~
+
+The source constraints take their port budgets from ``at_mean_arrival`` of the sign-off
+installation (``/opt/signoff/sdc.tcl``), which a chip flow does not have. The files in ``sdc/``
+are those constraints resolved: each mode was read on the routed layout with sign-off's
+parasitics, the tree marked built and every clock propagated, and written again. Every budget in
+them is a number against a fixed ``-reference_pin``, the register of its clock that is nearest
+the mean clock arrival at both corners, and they source nothing. Read them with propagated
+clocks. ``sdc/source`` keeps the files that sign-off read, for reference.
+
+``checks/sdc.txt`` holds the read-back: the timer read each level's netlist with the source files
+and with the resolved one, and the clocks, port delays and all other constraints it held were the
+same in every mode. Only the reference register of ``clk`` at the top differs, since each tool
+finds its own nearest register, and the two lie within 0.4 ps.
+
+In ``shift`` the scan enable holds the test pin of every clock gate high. The kit's sequential
+Liberty makes the gates' clock arcs conditional on that pin, and OpenSTA then stops the clock at
+every gate, so the registers behind the gates (the reference register of ``clk`` among them) go
+unclocked. Read the sequential libraries without that condition for ``shift``, as sign-off does.
+
+Power intent
+~~~~~~~~~~~~
+
+``upf/palila_lpm.upf`` names the RTL's signals and builds its strategies in Tcl loops. No UPF
+reader on the build machine reads all of it against the netlist. OpenROAD's ``read_upf`` stops at
+``upf_version`` and, taken command by command, accepts only ``use_interface_cell`` and
+``set_level_shifter``. The router's reader accepts every command but resolves none of the 25
+isolation signals. ``checks/upf_readers.txt`` lists what each accepted and refused.
+
+``scripts/upf_check.tcl`` unrolls the strategies and checks them in the routed top's netlist:
+every element pin and isolation signal must be found, every load of an element must be the data
+input of a clamp, and every clamp's enable must come from the signal its strategy names. A
+register keeps its RTL name with dots for hierarchy and a suffix after ``$``
+(``g_return[4].g_switched.clamp_enable_q[0]$_DFF_P_``), and drives its clamps from its inverted
+output through an inverter. Once the check passes, ``upf/palila_lpm.netlist.upf`` joins the
+hand-off, the same UPF with its loops unrolled and each isolation signal named as the netlist's
+net that carries it.
+
+On the current layout the check fails, so the netlist UPF is not handed off:
+
+* 21 outputs of ``u_bank4``, ``u_bank6`` and ``u_bank7`` reach their clamp through a repair
+  buffer on the always-on rows, whose input floats while ``VDD_SW`` is off.
+* ``scan_clamp_open`` is combinational in the RTL and has no net of its name in the netlist. Its
+  value is the net ``_06435_``, the output of ``_17988_``.
+
+Bumps and scan chains
+~~~~~~~~~~~~~~~~~~~~~
+
+``bumps/palila_lpm_bumps.csv`` lists the 195 bumps, 52 on ``VDD``, 39 on ``VDD_SW`` and 104 on
+``VSS``, by their centre on M9 and a 16 um pad. Each has its five feed points of sign-off's drop
+analysis under its pad. The list is handed off only when every pad lies inside the die. On the
+current layout the eight ``VSS`` bumps at x = 6.080 um reach 1.92 um past the west edge, so the
+list is withheld.
+
+``scan/palila_lpm_chains.csv`` has one row for each flop: chain, ``scan_in`` and ``scan_out``
+port, clock, chain length, the flop's position counted from ``scan_in`` (1 is the first flop to
+load) and whether it holds the complement of the bit shifted in. Partition flops carry their
+instance (``u_bank4/...``). The trace must find exactly the netlist's 29,461 scan flops, each once,
+and the chain lengths that the stitch logged.
 
 
 Floorplan and pins
@@ -112,7 +183,8 @@ of their own rail, and the drop analysis feeds each at five points along 14 um o
 ``VDD_SW`` bumps and straps cover only the north row, ``VDD`` the south row and the strip, and
 ``VSS`` the whole die. There are 187 bumps (52 ``VDD``, 39 ``VDD_SW``, 96 ``VSS``), and every
 16 um pad lies inside the die, so the west ``VSS`` strap at x = 6.08 um carries none.
-``flow/palila_lpm/pdn.tcl`` writes the bump list to ``build/palila_lpm/bumps.txt``.
+``flow/palila_lpm/pdn.tcl`` writes the bump list to ``build/palila_lpm/bumps.txt``, and the
+hand-off gives it as ``bumps/palila_lpm_bumps.csv``.
 
 
 Clocks and resets
@@ -271,9 +343,9 @@ The power manager must guarantee the following.
   clean level. A fall in any powered state drops banks 4 to 7 at once with their contents, and
   they come up again by themselves, empty, when it rises while the off request is low.
 * When the rail is lost without a request, ``pm_sw_power_good`` falls early enough that the
-  clamps close before the rail leaves its range. The return clamps close on the third ``clk``
-  edge after the fall, at most three periods (2.83 ns) plus the clamp's own delay, and the
-  ``scan_out`` clamps one edge sooner.
+  clamps close before the rail leaves its range. The enables of the return clamps fall after the
+  third ``clk`` edge that follows the fall, at most 3.25 ns after it at the slow corner (see
+  below), and the ``scan_out`` clamps close one edge sooner.
 * ``pm_sw_off_req`` means nothing in ``scan_mode``, where it is held low.
 
 Power-step timing
@@ -357,12 +429,59 @@ running, the wait for probes in flight to banks 4 to 7. The bench's power manage
      - 124
 
 The power manager may switch ``VDD_SW`` off once ``pm_sw_off_req`` has risen, which is at least
-14 ns after the POWER_DOWN write and at most 22 ns after it with lookups running. On an
-unrequested loss, ``pm_sw_power_good`` must fall at least 2.83 ns (three ``clk`` periods) plus the
-clamp's delay before ``VDD_SW`` leaves its range. Lookups to banks 4 to 7 that are in flight in
-those cycles can still return unknown data; that is the three-cycle window of the specification.
-The four-state power-down run on the routed netlists prints the same steps (``make
-netlist-power-x``, run record ``runs/palila_lpm-four-state.rst``).
+14 ns after the POWER_DOWN write and at most 22 ns after it with lookups running. Lookups to
+banks 4 to 7 that are in flight while the clamps close can still return unknown data, which is
+the three-cycle window of the specification. The four-state power-down run on the routed
+netlists prints the same steps (``make netlist-power-x``, run record
+``runs/palila_lpm-four-state.rst``).
+
+Unrequested loss
+~~~~~~~~~~~~~~~~
+
+The cycle counts above come from the RTL. On the routed top, ``make handoff`` times the path
+from the ``clk`` edge at the port that loads the 24 clamp-enable flops
+(``g_return[b].g_switched.clamp_enable_q[k]``) to the enable inputs (B pins) of the 376 return
+clamps, with sign-off's parasitics and derates, and writes it to
+``reports/clamp_enable_timing.tsv`` (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - latest return clamp enable
+     - of which flop clock latency
+     - clock to output
+     - inverter, buffers and wire
+     - first synchronizer stage latency
+   * - slow
+     - 0.925
+     - 0.602
+     - 0.060
+     - 0.263
+     - 0.535 to 0.612
+   * - typical
+     - 0.681
+     - 0.443
+     - 0.042
+     - 0.195
+     - 0.395 to 0.451
+   * - fast
+     - 0.542
+     - 0.364
+     - 0.039
+     - 0.138
+     - 0.315 to 0.358
+
+A fall of ``pm_sw_power_good`` reaches the first stage of ``u_power_good_sync`` within 0.034 ns
+of the port. If it just misses one edge there, the next edge takes it, and the enable flops load
+two edges later. The last return clamp's enable therefore falls at most
+3 x 0.943 ns + 0.925 ns - 0.535 ns + 0.034 ns = 3.25 ns after the port's fall at the slow
+corner (three periods, plus the latest enable, less the earliest first-stage latency, plus the
+port's wire), 3.14 ns at typical and 3.07 ns at fast. ``pm_sw_power_good`` must fall at least
+that long, plus the first stage's setup time and the clamp's own delay, before ``VDD_SW`` leaves
+its range. The eight ``scan_out`` clamps matter only in ``scan_mode``. They follow the
+synchronizer's second stage, and their enable falls 1.098 ns after the ``clk`` edge at the slow
+corner.
 
 
 Scan
@@ -406,9 +525,13 @@ Points for chip integration:
   enable flops have another threshold voltage than after synthesis, because placement repair
   runs before they are kept.
 * ``upf/palila_lpm.upf`` names the RTL's clamp-enable registers and ``scan_clamp_open``. No UPF
-  reader has parsed it in full (OpenROAD's stops at its supply commands, and the router's accepts
-  names it does not resolve), and no power-aware simulation has used it. The four-state
-  power-down run (``make netlist-power-x``) models the rail in the testbench.
-* The mode SDCs take their port budgets from the sign-off installation's ``at_mean_arrival``
-  with ``::clock_tree_built`` set to 1. Without them the budgets count from the ideal clock
-  edge. Constraints with the offsets resolved are not yet part of the hand-off.
+  reader has parsed it in full against the netlist, and no power-aware simulation has used it.
+  The hand-off's own check fails on 21 always-on repair buffers between a switched output and its
+  clamp, and on ``scan_clamp_open``, which the netlist does not keep by name (see the hand-off
+  section). The four-state power-down run (``make netlist-power-x``) models the rail in the
+  testbench.
+* The hand-off's resolved constraints were written from the current constraint files, but the
+  top's ``shift`` constraints changed after its last sign-off run (every output at 6 fF), so the
+  hand-off fails until the top is signed off again.
+* With the 16 um pad that the grid is spaced for, the eight ``VSS`` bumps of the west column reach
+  1.92 um past the die.

@@ -1,7 +1,222 @@
 Hand-off views
 ==============
 
-``make handoff`` builds the views for chip integration in ``build/handoff`` from the routed top of
+``make handoff`` builds the views for chip integration in ``build/handoff`` from the layouts that
+the two sign-off runs judged, reads each view back with the kind of tool that uses it and lists
+every file in ``MANIFEST.csv``. This record covers two runs. The first, on the layout of run T10,
+built the folder. The second, on the layout after the post-freeze changes, added resolved
+constraints, a check of the UPF against the netlist, the bump and scan-chain lists and the timing
+of the clamp enables for the power manager.
+
+
+Second run, after the post-freeze changes
+-----------------------------------------
+
+We ran ``make handoff`` and ``make handoff-fault`` at ``THREADS=4`` on commit 3a79169, with the
+new hand-off files not yet committed, on a copy of a complete ``make signoff`` build: the
+partition at SIGNOFF PASS and the top at SIGNOFF FAIL on the record check alone (setup
++58.8 ps, hold +20.2 ps). Synthesis, layout and sign-off were not run again. A few constraint
+comments and scripts have changed since that build, so make was given the layouts, the
+partition's abstract and its views with ``-o`` and ran only the hand-off's own steps. From an
+empty folder the hand-off took 10 min 30 s, and the faults 4 min 18 s.
+
+The hand-off did not complete. Three checks fail on this build, each on the design or its
+sources, not on the hand-off's own steps:
+
+=====================  ==========================================================================
+check                  failure
+=====================  ==========================================================================
+manifest               ``constraints/palila_lpm_shift.sdc`` is not the file that the top's
+                       sign-off run judged. Commit 6041200 gave every output 6 fF in shift after
+                       that run, so the top must be signed off again on the current constraints.
+UPF against netlist    21 outputs of ``u_bank4``, ``u_bank6`` and ``u_bank7`` pass an always-on
+                       buffer before their clamp, and ``scan_clamp_open`` is no net of the netlist.
+bumps                  8 ``VSS`` bumps at x = 6.080 um reach 1.92 um past the die's west edge with
+                       a 16 um pad.
+=====================  ==========================================================================
+
+Because the UPF and bump targets failed, make did not reach the manifest, and
+``make handoff-fault``, which needs the manifest, stopped at the same two targets. With
+``-o build/stamps/handoff-faults`` it ran every fault on the files that had been written, and
+each of the eleven failed its check. The manifest script, run by hand on the folder, failed on
+the shift constraints and on the files that the two failed checks left out. The folder held 56
+files and the two failed checks' partial reports, 667 MB.
+
+Resolved constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The router read each mode's constraints on the DEF that sign-off judged, with sign-off's slow and
+fast parasitics, both corners of the layout flow and ``::clock_tree_built`` set to 1, as after
+the clock tree, and wrote them again (``flow/handoff_sdc.tcl``). The written file holds every
+budget as a number against a fixed ``-reference_pin`` and sources nothing, so it reads without
+``/opt/signoff/sdc.tcl``. The router names the slow library in every ``set_driving_cell``, which
+a session of the fast corner alone does not hold, so the written file names the cell alone, as
+the source files do.
+
+The timer then read each level's netlist at both corners twice, once with the source files in
+``sdc/source`` and once with the written one, and wrote what it held each time
+(``scripts/sdc_readback.tcl``, ``scripts/sdc_compare.py``):
+
+==============  =============  ===========================  =============  ===========================
+level           mode           port delays                  other lines    reference register of clk
+==============  =============  ===========================  =============  ===========================
+``palila_lpm``  ``func``       425 at 214 ports, the same   227, the same  0.29 and 0.39 ps apart
+``palila_lpm``  ``banks_off``  425 at 214 ports, the same   615, the same  0.15 and 0.24 ps apart
+``palila_lpm``  ``shift``      425 at 214 ports, the same   227, the same  0.29 and 0.39 ps apart
+``lpm_bank``    ``func``       522 at 261 ports, the same   273, the same  the same register
+``lpm_bank``    ``shift``      522 at 261 ports, the same   273, the same  the same register
+==============  =============  ===========================  =============  ===========================
+
+The clocks were the same in every mode. The source files ask for the register nearest the mean
+clock arrival, and at the top the router and the timer each find their own nearest one for
+``clk`` (``u_arbiter.g_column[3].prefix[21]`` and ``u_arbiter.g_column[0].prefix[25]`` in func),
+0.15 to 0.39 ps apart at the slow and the fast corner. The check allows 1 ps between the two.
+``hclk`` and the partition got the same register from both.
+
+In shift the first read-back failed. The kit's sequential Liberty conditions the clock arc of
+every clock gate on its test pin, so with ``scan_mode`` high the timer left the registers behind
+the gates unclocked, while the router clocks them and took one of them as the reference. The
+read-back now reads the sequential libraries without that condition, as sign-off and flat
+timing do.
+
+UPF readers
+~~~~~~~~~~~
+
+Two UPF readers exist on this machine, OpenROAD's ``read_upf`` and the router's. Each read
+``upf/palila_lpm.upf`` on the routed top's netlist, once as a whole and once command by command
+(``scripts/upf_read.tcl``, ``checks/upf_readers.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - reader
+     - whole file
+     - command by command
+   * - OpenROAD
+     - stops at line 1, since ``upf_version`` is no command
+     - It has no ``upf_version``, supply ports, port states, supply nets or sets, ``create_pst``
+       or ``add_pst_state``. It refuses ``create_power_domain -supply`` and
+       ``set_isolation -elements`` (STA-0562) and accepts ``use_interface_cell`` and
+       ``set_level_shifter``. It holds no domain.
+   * - router
+     - reads every command, loops included
+     - It accepts all 71 commands and holds both domains, the four switched instances and 25
+       isolation strategies. None of the 25 isolation signals is a net of the netlist, and the
+       reader says nothing of that.
+
+No reader parses the whole UPF and resolves its names in the netlist.
+
+UPF against the netlist
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/upf_check.tcl`` runs the UPF with each command recording its call, which unrolls the
+loops, and checks every strategy in the routed top's netlist. All 384 element pins were found as
+outputs of ``u_bank4`` to ``u_bank7``, and every output of those banks is in a strategy. All 24
+``clamp_enable_q`` registers were found (as ``g_return[b].g_switched.clamp_enable_q[k]$_DFF_P_``),
+and 355 return clamps take their enable from the register that their strategy names, through its
+inverted output, an inverter and buffers. It failed on two faults of the layout:
+
+- 21 partition outputs reach their clamp through a buffer that timing repair put on the top's
+  always-on rows: 15 of ``u_bank4`` (``rsp_rdata`` bits 4 to 63), ``rsp_rdata[34]`` of ``u_bank6``
+  (``hold16497``) and 5 of ``u_bank7`` (``rsp_done``, ``rsp_status[2:1]``, ``rsp_rdata[55]`` and
+  ``[60]``). While ``VDD_SW`` is off these buffers have a floating input on ``VDD``. The clamp
+  still holds the output at 0, but the first always-on cell is no longer the isolation cell.
+- ``scan_clamp_open`` has no net of that name. The eight scan-out clamps take their enable from
+  ``_17988_`` (``AND2x4``), whose output net ``_06435_`` carries it.
+
+The enables of the 21 clamps behind the buffers were not traced.
+
+The check also writes the UPF with its loops unrolled and each isolation signal named as the net
+that carries it (a register's inverted output, with the opposite sense). That file stays in
+``build/handoff_work/upf`` and joins the hand-off only once the check passes.
+
+Bumps and scan chains
+~~~~~~~~~~~~~~~~~~~~~
+
+The bump list holds 195 bumps (52 ``VDD``, 39 ``VDD_SW``, 104 ``VSS``), each with its five feed
+points of sign-off's drop analysis under its pad, which accounts for all 975 feed points, and
+the committed feed points equal those that the grid script wrote. With the 16 um pad for which
+the grid script spaces its rows, the eight ``VSS`` bumps of the west column (x = 6.080 um) reach
+past the die, so the list was not handed off.
+
+The scan-chain list was traced in a flat link of both netlists. It holds 20 chains and 29,461
+flops, exactly the netlist's scan flops, each once, and every chain's length equals the one that
+the stitch logged:
+
+==========  =====  ===========================  ====================================
+chains      clock  flops                        note
+==========  =====  ===========================  ====================================
+0 to 15     clk    1,564 (even), 1,563 (odd)    chain 2b+c runs through chain c of
+                                                ``u_bank`` b
+16 to 18    clk    1,348, 1,348, 1,346          the top's ``clk`` flops
+19          hclk   403                          the top's ``hclk`` flops
+==========  =====  ===========================  ====================================
+
+No chain inverts from ``scan_in`` to ``scan_out``.
+
+Clamp enables
+~~~~~~~~~~~~~
+
+``scripts/clamp_timing.tcl`` times, one corner a session, the routed top with sign-off's
+parasitics and the resolved functional constraints (ns from the ``clk`` edge at the port):
+
+========  ==============  ==========  =========  ==========  ===============  ===================
+corner    latest return   enable      clock to   inverter,   latest scan-out  power-good first
+          clamp enable    flop        output     buffers,    clamp enable     stage latency,
+                          latency                wire        (shift)          early to late
+========  ==============  ==========  =========  ==========  ===============  ===================
+slow      0.925           0.602       0.060      0.263       1.098            0.535 to 0.612
+typical   0.681           0.443       0.042      0.195       0.808            0.395 to 0.451
+fast      0.542           0.364       0.039      0.138       0.637            0.315 to 0.358
+========  ==============  ==========  =========  ==========  ===============  ===================
+
+The latest enable at the slow corner reaches ``g_return[5].g_switched.u_clamp.g_bit[38].u_and``
+from ``clamp_enable_q[2]`` of bank 5. Power good takes 0.034 ns from its port to the first
+stage's data input at the slow corner. A fall that just misses one edge of the first stage is
+taken on the next, and the enables load two edges later, so the last return clamp's enable falls
+at most 3 x 0.943 + 0.925 - 0.535 + 0.034 = 3.25 ns after power good falls at the port (3.14 ns
+typical, 3.07 ns fast), plus the first stage's setup time.
+
+Faults
+~~~~~~
+
+=============  ======================================================  ==================================
+fault          planted                                                 failure
+=============  ======================================================  ==================================
+constraints    the top's resolved func file gives ``res_hit`` 471 ps   ``port delays: 1 of the source's
+               for 470                                                 425 delays ... missing or changed``
+isolation      the top's netlist names bank 5's enable flop of group   ``iso_return_5_2: ... isolation
+               2 ``clamp_enable_r[2]``                                 signal ... is no register or net``
+clamp timing   the same netlist                                        ``found 23 of 24 enable flops``
+bumps          the first ``VDD`` bump moved 1 um east                  ``1 bumps without 5 feed points
+                                                                       under the pad``
+chains         the stitch's log gives chain 17 one flop less           ``stitch: chain 17 holds 1348
+                                                                       flops, the stitch logged 1347``
+=============  ======================================================  ==================================
+
+The six faults of the first run failed as before.
+
+Failed or not checked
+~~~~~~~~~~~~~~~~~~~~~
+
+- The hand-off failed on this build, for the three causes above. The top needs another sign-off
+  run on the current constraints, and the layout needs the 21 buffers moved behind the clamps (or
+  into the switched rows), a kept net named ``scan_clamp_open`` or a netlist UPF that names
+  ``_06435_``, and a west ``VSS`` bump column at least 8 um from the die edge.
+- The expanded UPF was written but not handed off. No UPF reader resolved the UPF's names, and
+  no power-aware simulation has used it.
+- The clamp figures stop at the clamps' B pins. The clamps' own delay, the first stage's setup
+  time and its settling time are not counted.
+- The 16 um pad is the grid script's spacing figure, not a bump specification from the package.
+- The ``inverted`` column of the scan-chain list was not checked in simulation. The shift
+  simulation checks each chain's length and end-to-end inversion only.
+
+
+First run, on T10
+-----------------
+
+The first run built the views from the routed top of
 run T10, the partition of run P3 and the sign-off runs that judged them, whose reports give
 SIGNOFF PASS at both levels (the top's is T11's). We ran it at ``THREADS=4`` on commit b2bdfb9
 with the hand-off files not yet committed, so the manifest records the tree as modified. From an
@@ -14,7 +229,7 @@ top's three timing views were written by the router from the DEF. The parasitics
 own extraction, copied.
 
 Read-back
----------
+~~~~~~~~~
 
 ==========================  ========  ==========================================================
 view                        reader    result
@@ -31,7 +246,7 @@ Liberty and SPEF            sta       all six views and six SPEF read, each netl
 ==========================  ========  ==========================================================
 
 Views against the layouts
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each level was timed in ``sta`` twice at every corner, under the constraints its views were
 written from: once as its routed netlist with sign-off's parasitics, and once as one cell of its
@@ -82,7 +297,7 @@ every input, left the written view unchanged, byte for byte, at the slow corner.
 still written without one.
 
 Faults
-------
+~~~~~~
 
 ``make handoff-fault`` plants each fault in a copy, and each check failed on it:
 
@@ -102,13 +317,13 @@ signed-off   another hash for the top's GDS in its report      ``build/palila_lp
                                                                that ... judged``
 ===========  ================================================  ==================================================
 
-Not checked
------------
+Left unchecked on T10
+~~~~~~~~~~~~~~~~~~~~~
 
-- The UPF was not read by any tool. OpenROAD's ``read_upf`` stops at ``upf_version``. Only its
-  switched domain is held against the netlist with supplies.
-- The mode constraints are the files that sign-off read, checked by hash, and were not read
-  again here. They need ``/opt/signoff/sdc.tcl`` for their port budgets.
+- The UPF was not read by any tool, and only its switched domain was held against the netlist
+  with supplies. The second run reads it and checks it (above).
+- The mode constraints were the files that sign-off read, checked by hash, and were not read
+  again. The second run resolves and reads them (above).
 - The timing views cover ``func`` with every bank on. No view was written for ``banks_off`` or
   ``shift``.
 - The IR files are sign-off's reports as they are, and their sum passes (1.54% ``VDD``,

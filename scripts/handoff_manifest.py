@@ -83,14 +83,14 @@ tree = "clean" if not changes else f"modified ({len(changes)} paths)"
 rows = []
 
 
-def add(path, kind, level, condition, source, run, copied=False):
+def add(path, kind, level, condition, source, run, copied=False, notes=""):
     full = os.path.join(args.handoff, path)
     if not os.path.isfile(full) or os.path.getsize(full) == 0:
         failures.append(f"{full} is missing or empty")
         return
     if copied:
         same(full, source)
-    rows.append([path, kind, level, condition, source, run])
+    rows.append([path, kind, level, condition, source, run, notes])
 
 
 top_def = f"build/{TOP}/final.def"
@@ -128,7 +128,12 @@ for level, design in ((TOP, top_def), (PARTITION, partition_def)):
     add(f"netlist/{level}.pg.v", "Verilog netlist with supplies", level, "", f"written from {design}", run)
 
 # CONSTRAINTS
-# Each mode's files as the sign-off configuration names them, and the files that they source beside them.
+# Each mode's files as the sign-off configuration names them, and the files that they source beside them, go
+# to sdc/source. The file that a receiver reads is the resolved one of each mode in sdc/.
+SOURCE_NOTE = ("as sign-off read it, kept for reference; its port budgets need the sign-off installation's "
+               "/opt/signoff/sdc.tcl, so read sdc/LEVEL_MODE.sdc instead")
+RESOLVED_NOTE = ("read this one: budgets written as numbers against a fixed reference register, so it reads without "
+                 "/opt/signoff/sdc.tcl; read back in the timer against the source files (checks/sdc.txt)")
 for level in (TOP, PARTITION):
     with open(f"signoff/{level}.toml", "rb") as configuration:
         modes = tomllib.load(configuration).get("mode", [])
@@ -146,15 +151,24 @@ for level in (TOP, PARTITION):
     for source, names in sorted(used.items()):
         run = signed_off(source, level) if any(source in report.get("inputs", {}) for report in reports.values()) \
             else runs[level]
-        add(f"sdc/{os.path.basename(source)}", "SDC", level, "modes " + " ".join(sorted(names)), source, run,
-            copied=True)
+        add(f"sdc/source/{os.path.basename(source)}", "SDC, source", level, "modes " + " ".join(sorted(names)),
+            source, run, copied=True, notes=SOURCE_NOTE)
+    design = top_def if level == TOP else partition_def
+    for mode in modes:
+        add(f"sdc/{level}_{mode['name']}.sdc", "SDC, port budgets resolved", level, f"mode {mode['name']}",
+            f"written from {design} and {' '.join(mode['sdc'])}", top_run if level == TOP else partition_run,
+            notes=RESOLVED_NOTE)
 add(f"sdc/{TOP}_views.sdc", "SDC of the timing views", TOP, "mode func", f"constraints/{TOP}_views.sdc", "",
     copied=True)
 add(f"sdc/{PARTITION}_views.sdc", "SDC of the timing views", PARTITION, "mode func",
     f"constraints/{PARTITION}_views.sdc", "", copied=True)
 
 # POWER INTENT AND DROP
-add(f"upf/{TOP}.upf", "UPF", TOP, "", f"upf/{TOP}.upf", "", copied=True)
+add(f"upf/{TOP}.upf", "UPF", TOP, "", f"upf/{TOP}.upf", "", copied=True,
+    notes="names the RTL's signals and runs Tcl loops; checked against the netlist in checks/upf.txt")
+add(f"upf/{TOP}.netlist.upf", "UPF, loops unrolled, names of the netlist", TOP, "",
+    f"written by scripts/upf_check.tcl from upf/{TOP}.upf and netlist/{TOP}.v", top_run,
+    notes="each isolation signal is the net that carries it in netlist/palila_lpm.v")
 for level in (TOP, PARTITION):
     rails = [item["name"][len("drop/"):] for item in reports[level].get("checks", {}).get("ir", {}).get("items", [])
              if item["name"].startswith("drop/")]
@@ -167,11 +181,28 @@ for level in (TOP, PARTITION):
 add("ir/ir_total.txt", "static IR of both levels summed at 1.25 times peak", "both", "",
     "scripts/ir_total.py", f"{runs[TOP]}, {runs[PARTITION]}")
 
+# BUMPS, SCAN CHAINS AND CLAMP TIMING
+add(f"bumps/{TOP}_bumps.csv", "bump list: net, centre, layer, pad size", TOP, "",
+    f"build/{TOP}/bumps.txt and signoff/{TOP}.bumps.toml", top_run,
+    notes="each bump holds its five feed points of sign-off's drop analysis under its pad (checks/bumps.txt)")
+add(f"scan/{TOP}_chains.csv", "scan chains: ports, clock, length, flops in shift order", TOP, "mode shift",
+    f"traced in netlist/{TOP}.v and netlist/{PARTITION}.v", top_run,
+    notes="position 1 is next to scan_in; inverted marks a flop that holds the complement of the bit shifted in")
+add("reports/clamp_enable_timing.tsv", "clamp enable timing of banks 4 to 7, each corner", TOP,
+    "slow typical fast, mode func", f"netlist/{TOP}.v, sign-off's parasitics, sdc/{TOP}_func.sdc", top_run,
+    notes="ns from the clk edge at the port: latest clamp enable input, its flop's latency and clock to output, "
+          "and the power-good synchronizer's first stage")
+
 # CHECKS
 for name, kind in (("gds.txt", "read-back of the GDS"), ("placer.txt", "read-back of LEF and netlists"),
                    ("timing.txt", "read-back of Liberty and SPEF"),
                    ("liberty_vs_layout.txt", "timing views against the layouts' own port timing, worst of each kind"),
-                   ("liberty_vs_layout.csv", "timing views against the layouts' own port timing, every port")):
+                   ("liberty_vs_layout.csv", "timing views against the layouts' own port timing, every port"),
+                   ("sdc.txt", "resolved constraints against the source constraints, in the timer"),
+                   ("upf.txt", "UPF strategies against the routed top's netlist"),
+                   ("upf_readers.txt", "what the available UPF readers accept of the UPF"),
+                   ("bumps.txt", "bump list against sign-off's feed points and the die"),
+                   ("scan_chains.txt", "scan chains against the netlist's scan flops and the stitch")):
     add(f"checks/{name}", kind, "both", "", "make handoff", "")
 
 # UNLISTED FILES
@@ -184,8 +215,8 @@ for folder, _, files in os.walk(args.handoff):
 
 with open(args.out, "w", newline="") as out:
     writer = csv.writer(out)
-    writer.writerow(["file", "kind", "level", "corner or mode", "source", "sign-off run", "commit", "tree",
-                     "bytes", "sha256"])
+    writer.writerow(["file", "kind", "level", "corner or mode", "source", "sign-off run", "notes", "commit",
+                     "tree", "bytes", "sha256"])
     for row in rows:
         full = os.path.join(args.handoff, row[0])
         writer.writerow(row + [commit, tree, os.path.getsize(full), digest(full)])
