@@ -30,7 +30,10 @@ $(HANDOFF)/lef/lpm_bank.lef: build/lpm_bank/lpm_bank.lef
 $(HANDOFF)/lib/lpm_bank_%.lib: build/lpm_bank/lpm_bank_%.lib
 	$(HANDOFF_COPY)
 
-$(HANDOFF)/sdc/%.sdc: constraints/%.sdc
+$(HANDOFF)/sdc/source/%.sdc: constraints/%.sdc
+	$(HANDOFF_COPY)
+
+$(HANDOFF)/sdc/%_views.sdc: constraints/%_views.sdc
 	$(HANDOFF_COPY)
 
 $(HANDOFF)/upf/%.upf: upf/%.upf
@@ -41,11 +44,13 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(H
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(HANDOFF)/ir/$(level)_%: $(HANDOFF_SIGNOFF_$(level))/ir/% ; $$(HANDOFF_COPY)))
 
+HANDOFF_SOURCE_SDC = $(filter-out %_views.sdc,$(wildcard constraints/palila_lpm_*.sdc constraints/lpm_bank_*.sdc))
 HANDOFF_RAILS_palila_lpm = $(basename $(notdir $(wildcard $(HANDOFF_TOP_SIGNOFF)/ir/*.log)))
 HANDOFF_RAILS_lpm_bank = $(basename $(notdir $(wildcard $(HANDOFF_BANK_SIGNOFF)/ir/*.log)))
 HANDOFF_COPIES = $(HANDOFF)/gds/palila_lpm.gds $(HANDOFF)/gds/lpm_bank.gds $(HANDOFF)/lef/lpm_bank.lef \
 	$(HANDOFF_CORNERS:%=$(HANDOFF)/lib/lpm_bank_%.lib) $(HANDOFF)/upf/palila_lpm.upf \
-	$(patsubst constraints/%,$(HANDOFF)/sdc/%,$(wildcard constraints/palila_lpm_*.sdc constraints/lpm_bank_*.sdc)) \
+	$(patsubst constraints/%,$(HANDOFF)/sdc/source/%,$(HANDOFF_SOURCE_SDC)) \
+	$(HANDOFF_LEVELS:%=$(HANDOFF)/sdc/%_views.sdc) \
 	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CORNERS:%=$(HANDOFF)/spef/$(level)_%.spef) \
 	$(foreach rail,$(HANDOFF_RAILS_$(level)),$(addprefix $(HANDOFF)/ir/$(level)_$(rail),.log .voltage.csv)))
 
@@ -95,7 +100,8 @@ $(HANDOFF_WORK)/%_wrapper.v: $(HANDOFF)/netlist/%.v scripts/handoff_wrapper.py
 # PLACER READ-BACK
 # The placer links each netlist on the abstracts, and each abstract in its wrapper. The netlist with supplies
 # must give every cell its supplies, and the switched rail to exactly the UPF's switched partitions.
-HANDOFF_READBACK = openroad -no_init -no_splash -threads 1 -exit scripts/placer_readback.tcl
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
+HANDOFF_READBACK = $(HANDOFF_OPENROAD) scripts/placer_readback.tcl
 HANDOFF_CELL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 HANDOFF_SWITCHED = VDD_SW $(shell sed -n 's/^create_power_domain PD_SWITCHED -elements {\([^}]*\)}.*/\1/p' \
@@ -225,10 +231,211 @@ $(HANDOFF)/ir/ir_total.txt: $(HANDOFF_TOP_SIGNOFF)/report.json $(HANDOFF_BANK_SI
 	@grep -q '^ir_total: \(PASS\|FAIL\),' $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 
+# RESOLVED CONSTRAINTS
+# Each mode's constraints are read on the layout that sign-off judged, with sign-off's parasitics, both corners
+# of the layout flow and the tree marked built, as after the clock tree in the flow, and written out again.
+# The written file holds every budget as a number against a fixed reference register, so it reads without the
+# sign-off helper that the source files need.
+HANDOFF_MODES_palila_lpm = func banks_off shift
+HANDOFF_MODES_lpm_bank = func shift
+HANDOFF_RESOLVE = LAYOUT_THREADS=$(THREADS) $(LAYOUT) flow/handoff_sdc.tcl
+HANDOFF_RESOLVE_palila_lpm = HANDOFF_DEF=build/palila_lpm/final.def HANDOFF_BLOCK_LEFS=build/lpm_bank/lpm_bank.lef \
+	HANDOFF_BLOCK_LIB_SLOW=build/lpm_bank/lpm_bank_slow.lib HANDOFF_BLOCK_LIB_FAST=build/lpm_bank/lpm_bank_fast.lib \
+	HANDOFF_SPEF_SLOW=$(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef \
+	HANDOFF_SPEF_FAST=$(HANDOFF_TOP_SIGNOFF)/parasitics/FF.spef
+HANDOFF_RESOLVE_lpm_bank = HANDOFF_DEF=build/lpm_bank/final.def HANDOFF_BLOCK_LEFS=$(PLATFORM)/lef/fakeram_256x128.lef \
+	HANDOFF_BLOCK_LIB_SLOW=$(MACRO_LIB) HANDOFF_BLOCK_LIB_FAST=$(MACRO_LIB) \
+	HANDOFF_SPEF_SLOW=$(HANDOFF_BANK_SIGNOFF)/parasitics/SS.spef \
+	HANDOFF_SPEF_FAST=$(HANDOFF_BANK_SIGNOFF)/parasitics/FF.spef
+HANDOFF_RESOLVE_INPUTS_palila_lpm = build/palila_lpm/final.def build/lpm_bank/lpm_bank.lef \
+	build/lpm_bank/lpm_bank_slow.lib build/lpm_bank/lpm_bank_fast.lib $(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef \
+	$(HANDOFF_TOP_SIGNOFF)/parasitics/FF.spef
+HANDOFF_RESOLVE_INPUTS_lpm_bank = build/lpm_bank/final.def $(HANDOFF_BANK_SIGNOFF)/parasitics/SS.spef \
+	$(HANDOFF_BANK_SIGNOFF)/parasitics/FF.spef
+HANDOFF_LEVEL_MODES = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_MODES_$(level):%=$(level)_%))
+HANDOFF_RESOLVED = $(HANDOFF_LEVEL_MODES:%=$(HANDOFF)/sdc/%.sdc)
+
+define handoff_resolve
+$(STAMPS)/handoff-sdc-$(1)_$(2): $(HANDOFF_RESOLVE_INPUTS_$(1)) $(filter constraints/$(1)_%,$(HANDOFF_SOURCE_SDC)) \
+	flow/handoff_sdc.tcl
+
+$(HANDOFF)/sdc/$(1)_$(2).sdc: $(STAMPS)/handoff-sdc-$(1)_$(2)
+	@mkdir -p $(HANDOFF_WORK)/sdc
+	$(HANDOFF_RESOLVE_$(1)) HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_SDC_OUT=$$@ $(HANDOFF_RESOLVE) \
+		> $(HANDOFF_WORK)/sdc/$(1)_$(2).log 2>&1 || { grep -E 'ERROR|Error' $(HANDOFF_WORK)/sdc/$(1)_$(2).log; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)), \
+	$(eval $(call handoff_resolve,$(level),$(mode)))))
+
+# RESOLVED CONSTRAINTS READ BACK
+# The timer reads each level's netlist at both corners, once with the source constraints as sign-off read them
+# and once with the resolved file, and writes what it holds each time. Clocks, port delays and every other
+# constraint must be the same. The reference register of a clock may differ by the tolerance below, because the
+# source constraints ask for the register nearest the mean clock arrival, and the router and the timer each
+# pick their own nearest one.
+HANDOFF_ANCHOR_TOLERANCE = 1.0
+
+# The sequential libraries are read as sign-off and flat timing read them, without the condition on the clock
+# gates' arcs (tools/flat.mk), so that in shift the timer clocks the registers behind the gates as the router
+# does.
+HANDOFF_SDC_SEQUENTIAL = $(foreach corner,SS FF,$(foreach vt,RVT LVT SLVT, \
+	$(FLAT_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+handoff_sdc_libraries = $(filter-out %_SEQ_RVT_$(1)_nldm_220123.lib %_SEQ_LVT_$(1)_nldm_220123.lib \
+	%_SEQ_SLVT_$(1)_nldm_220123.lib,$(call handoff_libraries,$(1))) \
+	$(filter %_$(1)_nldm_220123.lib,$(HANDOFF_SDC_SEQUENTIAL))
+HANDOFF_SDC_CHECK = $(HANDOFF_WORK)/sdc_check
+HANDOFF_SDC_READBACK = sta -no_splash -threads 1 -exit scripts/sdc_readback.tcl
+HANDOFF_SDC_BLOCK_SLOW_palila_lpm = $(HANDOFF)/lib/lpm_bank_slow.lib
+HANDOFF_SDC_BLOCK_FAST_palila_lpm = $(HANDOFF)/lib/lpm_bank_fast.lib
+HANDOFF_SDC_BLOCK_SLOW_lpm_bank = $(MACRO_LIB)
+HANDOFF_SDC_BLOCK_FAST_lpm_bank = $(MACRO_LIB)
+handoff_sdc_session = SDC_TOP=$(1) SDC_NETLIST=$(HANDOFF)/netlist/$(1).v \
+	SDC_LIBERTY_SLOW="$(call handoff_sdc_libraries,SS) $(HANDOFF_SDC_BLOCK_SLOW_$(1))" \
+	SDC_LIBERTY_FAST="$(call handoff_sdc_libraries,FF) $(HANDOFF_SDC_BLOCK_FAST_$(1))" \
+	SDC_SPEF_SLOW=$(HANDOFF)/spef/$(1)_slow.spef SDC_SPEF_FAST=$(HANDOFF)/spef/$(1)_fast.spef
+handoff_sdc_run = '$(call handoff_sdc_session,$(1)) SDC_FILE=$(2) SDC_OUT=$(HANDOFF_SDC_CHECK)/$(3).sdc \
+	SDC_ANCHORS=$(HANDOFF_SDC_CHECK)/$(3).tsv $(HANDOFF_SDC_READBACK) > $(HANDOFF_SDC_CHECK)/$(3).log 2>&1'
+handoff_sdc_compare = $(PYTHON) scripts/sdc_compare.py --name "$(1) $(2)" \
+	--source $(HANDOFF_SDC_CHECK)/$(1)_$(2)-source.sdc $(HANDOFF_SDC_CHECK)/$(1)_$(2)-source.tsv \
+	--written $(3).sdc $(3).tsv --anchor-tolerance $(HANDOFF_ANCHOR_TOLERANCE)
+
+$(STAMPS)/handoff-sdc-check: $(HANDOFF_RESOLVED) \
+	$(patsubst constraints/%,$(HANDOFF)/sdc/source/%,$(HANDOFF_SOURCE_SDC)) \
+	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/netlist/$(level).v $(HANDOFF)/spef/$(level)_slow.spef \
+	$(HANDOFF)/spef/$(level)_fast.spef) $(HANDOFF)/lib/lpm_bank_slow.lib $(HANDOFF)/lib/lpm_bank_fast.lib \
+	$(HANDOFF_SDC_SEQUENTIAL) scripts/sdc_readback.tcl scripts/sdc_compare.py tools/handoff.mk
+
+$(HANDOFF)/checks/sdc.txt: $(STAMPS)/handoff-sdc-check
+	@mkdir -p $(@D)
+	rm -rf $(HANDOFF_SDC_CHECK) $@.part && mkdir -p $(HANDOFF_SDC_CHECK)
+	@printf '%s\n' $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)), \
+		$(call handoff_sdc_run,$(level),$(HANDOFF)/sdc/source/$(level)_$(mode).sdc,$(level)_$(mode)-source) \
+		$(call handoff_sdc_run,$(level),$(HANDOFF)/sdc/$(level)_$(mode).sdc,$(level)_$(mode)-written))) \
+		> $(HANDOFF_SDC_CHECK)/sessions.sh
+	tr '\n' '\0' < $(HANDOFF_SDC_CHECK)/sessions.sh | xargs -0 -n 1 -P $(THREADS) sh -c || true
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)),$(foreach side,source written, \
+		grep -E '^(FAIL|clocks:|sdc read-back)' $(HANDOFF_SDC_CHECK)/$(level)_$(mode)-$(side).log \
+		| sed 's/^/$(level) $(mode) $(side): /' >> $@.part;) \
+		$(call handoff_sdc_compare,$(level),$(mode),$(HANDOFF_SDC_CHECK)/$(level)_$(mode)-written) >> $@.part;))
+	@cat $@.part
+	! grep -q 'FAIL' $@.part
+	[ $$(grep -c 'sdc compare: .* PASS' $@.part) -eq $(words $(HANDOFF_LEVEL_MODES)) ]
+	mv $@.part $@
+
+# POWER INTENT
+# The UPF readers that this machine has, OpenROAD's and the router's, each read the UPF on the routed top's
+# netlist, once as a whole and once command by command. What they accept or refuse is recorded and fails
+# nothing, unless a reader cannot run.
+HANDOFF_UPF = UPF_FILE=upf/palila_lpm.upf UPF_TOP=palila_lpm UPF_NETLIST=$(HANDOFF)/netlist/palila_lpm.v \
+	UPF_LEFS="$(HANDOFF_CELL_LEFS) $(HANDOFF)/lef/lpm_bank.lef"
+HANDOFF_UPF_READERS = openroad router
+HANDOFF_UPF_READER_openroad = $(HANDOFF_OPENROAD)
+HANDOFF_UPF_READER_router = laypnr -threads 1 -exit
+
+$(STAMPS)/handoff-upf: $(HANDOFF)/netlist/palila_lpm.v $(HANDOFF)/lef/lpm_bank.lef upf/palila_lpm.upf \
+	scripts/upf_read.tcl scripts/upf_check.tcl tools/handoff.mk
+
+$(HANDOFF)/checks/upf_readers.txt: $(STAMPS)/handoff-upf
+	@mkdir -p $(@D) $(HANDOFF_WORK)/upf
+	rm -f $@.part
+	$(foreach reader,$(HANDOFF_UPF_READERS),$(foreach statements,0 1, \
+		$(HANDOFF_UPF) UPF_STATEMENTS=$(statements) $(HANDOFF_UPF_READER_$(reader)) scripts/upf_read.tcl \
+		> $(HANDOFF_WORK)/upf/$(reader)_$(statements).log 2>&1; \
+		grep -E '^(read_upf|accepted|rejected|held)' $(HANDOFF_WORK)/upf/$(reader)_$(statements).log \
+		| sed 's/^/$(reader): /' >> $@.part; \
+		grep -E '^\[ERROR' $(HANDOFF_WORK)/upf/$(reader)_$(statements).log | sort | uniq -c \
+		| sed 's/^ */$(reader): /' >> $@.part;))
+	@cat $@.part
+	[ $$(grep -c ': held: ' $@.part) -eq 4 ]
+	mv $@.part $@
+
+# The check expands the UPF's strategies and finds each element pin and isolation signal in the routed netlist,
+# and every load on an element, which must be the data input of a clamp whose enable comes from the strategy's
+# signal. It also writes the UPF with its loops unrolled and the netlist's names, which joins the hand-off once
+# the check passes.
+$(HANDOFF)/checks/upf.txt $(HANDOFF)/upf/palila_lpm.netlist.upf &: $(STAMPS)/handoff-upf
+	@mkdir -p $(HANDOFF)/checks $(HANDOFF)/upf $(HANDOFF_WORK)/upf
+	$(HANDOFF_UPF) UPF_EXPANDED=$(HANDOFF_WORK)/upf/palila_lpm.netlist.upf $(HANDOFF_OPENROAD) scripts/upf_check.tcl \
+		> $(HANDOFF_WORK)/upf/check.log 2>&1 || true
+	grep -E '^(FAIL|upf|iso_|  )' $(HANDOFF_WORK)/upf/check.log > $(HANDOFF)/checks/upf.txt.part
+	@cat $(HANDOFF)/checks/upf.txt.part
+	grep -q '^upf check: PASS' $(HANDOFF)/checks/upf.txt.part
+	cp $(HANDOFF_WORK)/upf/palila_lpm.netlist.upf $(HANDOFF)/upf/palila_lpm.netlist.upf
+	mv $(HANDOFF)/checks/upf.txt.part $(HANDOFF)/checks/upf.txt
+
+# BUMPS AND SCAN CHAINS
+# The bump list comes from the grid script's bumps, each with the five feed points that sign-off takes under its
+# pad. The pad is 16 um, the size for which the grid script spaces the rows of the three rails.
+HANDOFF_BUMP_SIZE = 16
+HANDOFF_BUMP_CHECK = $(PYTHON) scripts/handoff_bumps.py --sources signoff/palila_lpm.bumps.toml \
+	--flow-sources build/palila_lpm/bump_sources.toml --lef $(HANDOFF)/lef/palila_lpm.lef --size $(HANDOFF_BUMP_SIZE)
+
+$(STAMPS)/handoff-bumps: build/palila_lpm/bumps.txt build/palila_lpm/bump_sources.toml signoff/palila_lpm.bumps.toml \
+	$(HANDOFF)/lef/palila_lpm.lef scripts/handoff_bumps.py tools/handoff.mk
+
+$(HANDOFF)/bumps/palila_lpm_bumps.csv $(HANDOFF)/checks/bumps.txt &: $(STAMPS)/handoff-bumps
+	@mkdir -p $(HANDOFF)/bumps $(HANDOFF)/checks
+	$(HANDOFF_BUMP_CHECK) --bumps build/palila_lpm/bumps.txt --out $(HANDOFF)/bumps/palila_lpm_bumps.csv \
+		> $(HANDOFF)/checks/bumps.txt.part || { cat $(HANDOFF)/checks/bumps.txt.part; exit 1; }
+	@cat $(HANDOFF)/checks/bumps.txt.part
+	mv $(HANDOFF)/checks/bumps.txt.part $(HANDOFF)/checks/bumps.txt
+
+# The chains are traced in the placer's flat link of both netlists, from each scan output back to its scan
+# input, and checked against every scan flop of the netlist and against the lengths that the stitch logged.
+HANDOFF_CHAINS = CHAINS_TOP=palila_lpm CHAINS_LEFS="$(HANDOFF_CELL_LEFS) $(PLATFORM)/lef/fakeram_256x128.lef" \
+	CHAINS_NETLISTS="$(HANDOFF)/netlist/lpm_bank.v $(HANDOFF)/netlist/palila_lpm.v" \
+	CHAINS_STITCH_LOGS="top build/palila_lpm/place.log partition build/lpm_bank/layout.log"
+
+$(STAMPS)/handoff-chains: $(HANDOFF)/netlist/palila_lpm.v $(HANDOFF)/netlist/lpm_bank.v build/palila_lpm/place.log \
+	build/lpm_bank/layout.log scripts/handoff_chains.tcl tools/handoff.mk
+
+$(HANDOFF)/scan/palila_lpm_chains.csv $(HANDOFF)/checks/scan_chains.txt &: $(STAMPS)/handoff-chains
+	@mkdir -p $(HANDOFF)/scan $(HANDOFF)/checks $(HANDOFF_WORK)
+	$(HANDOFF_CHAINS) CHAINS_OUT=$(HANDOFF)/scan/palila_lpm_chains.csv $(HANDOFF_OPENROAD) scripts/handoff_chains.tcl \
+		> $(HANDOFF_WORK)/chains.log 2>&1 || true
+	grep -E '^(FAIL|chain|flops|scan chains)' $(HANDOFF_WORK)/chains.log > $(HANDOFF)/checks/scan_chains.txt.part
+	@cat $(HANDOFF)/checks/scan_chains.txt.part
+	grep -q '^scan chains: PASS' $(HANDOFF)/checks/scan_chains.txt.part
+	mv $(HANDOFF)/checks/scan_chains.txt.part $(HANDOFF)/checks/scan_chains.txt
+
+# CLAMP ENABLE TIMING
+# For the power manager: the time from the clk edge that loads the clamp-enable flops of banks 4 to 7 to the
+# last clamp's enable input, at each corner on the routed top with sign-off's parasitics and the resolved
+# functional constraints, and the clock latency of the first stage of the power-good synchronizer.
+HANDOFF_CLAMPS = $(HANDOFF_WORK)/clamps
+HANDOFF_CLAMP_TIMER = sta -no_splash -threads 1 -exit scripts/clamp_timing.tcl
+handoff_clamp_session = CLAMP_CORNER=$(1) CLAMP_NETLIST=$(HANDOFF)/netlist/palila_lpm.v \
+	CLAMP_LIBERTY="$(call handoff_libraries,$(HANDOFF_PROCESS_$(1))) $(HANDOFF)/lib/lpm_bank_$(1).lib" \
+	CLAMP_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_PROCESS_$(1)).spef CLAMP_SDC=$(HANDOFF)/sdc/palila_lpm_func.sdc
+HANDOFF_CLAMP_COLUMNS = corner return_clamp_enable_ns enable_flop_clock_latency_ns enable_flop_clock_to_output_ns \
+	inverter_buffers_wire_ns scan_out_clamp_enable_ns power_good_first_stage_latency_early_ns \
+	power_good_first_stage_latency_late_ns power_good_port_to_first_stage_ns enable_flop clamp
+
+$(STAMPS)/handoff-clamps: $(HANDOFF)/netlist/palila_lpm.v $(HANDOFF)/sdc/palila_lpm_func.sdc \
+	$(HANDOFF_CORNERS:%=$(HANDOFF)/lib/lpm_bank_%.lib) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_PROCESS_$(corner)).spef) \
+	scripts/clamp_timing.tcl tools/handoff.mk
+
+$(HANDOFF)/reports/clamp_enable_timing.tsv: $(STAMPS)/handoff-clamps
+	@mkdir -p $(@D)
+	rm -rf $(HANDOFF_CLAMPS) $@.part && mkdir -p $(HANDOFF_CLAMPS)
+	@printf '%s\n' $(foreach corner,$(HANDOFF_CORNERS),'$(call handoff_clamp_session,$(corner)) \
+		CLAMP_OUT=$(HANDOFF_CLAMPS)/$(corner).tsv $(HANDOFF_CLAMP_TIMER) > $(HANDOFF_CLAMPS)/$(corner).log 2>&1') \
+		> $(HANDOFF_CLAMPS)/sessions.sh
+	tr '\n' '\0' < $(HANDOFF_CLAMPS)/sessions.sh | xargs -0 -n 1 -P $(THREADS) sh -c || true
+	grep -h -E '^(FAIL|clamp timing)' $(HANDOFF_CLAMPS)/*.log
+	! grep -q -E '^FAIL' $(HANDOFF_CLAMPS)/*.log
+	printf '%s\n' '$(HANDOFF_CLAMP_COLUMNS)' | tr ' ' '\t' > $@.part
+	cat $(HANDOFF_CORNERS:%=$(HANDOFF_CLAMPS)/%.tsv) >> $@.part
+	[ $$(wc -l < $@.part) -eq $$(($(words $(HANDOFF_CORNERS)) + 1)) ]
+	mv $@.part $@
+
 # MANIFEST
 # Rewritten on every call, because it records the checkout's commit and state.
-HANDOFF_FILES = $(HANDOFF_COPIES) $(HANDOFF_WRITTEN) $(HANDOFF)/ir/ir_total.txt \
-	$(addprefix $(HANDOFF)/checks/,gds.txt placer.txt timing.txt liberty_vs_layout.txt liberty_vs_layout.csv)
+HANDOFF_FILES = $(HANDOFF_COPIES) $(HANDOFF_WRITTEN) $(HANDOFF_RESOLVED) $(HANDOFF)/ir/ir_total.txt \
+	$(HANDOFF)/upf/palila_lpm.netlist.upf $(HANDOFF)/bumps/palila_lpm_bumps.csv $(HANDOFF)/scan/palila_lpm_chains.csv \
+	$(HANDOFF)/reports/clamp_enable_timing.tsv $(addprefix $(HANDOFF)/checks/,gds.txt placer.txt timing.txt \
+	liberty_vs_layout.txt liberty_vs_layout.csv sdc.txt upf.txt upf_readers.txt bumps.txt scan_chains.txt)
 HANDOFF_MANIFEST = $(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF)
 
 $(HANDOFF)/MANIFEST.csv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
@@ -244,10 +451,16 @@ $(HANDOFF)/MANIFEST.csv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 #   parasitics   the top's slow parasitics lose their first net
 #   view         the top's slow view is written from constraints without the derates
 #   signed-off   the top's sign-off report holds another hash for the top's GDS
+#   constraints  the top's resolved functional constraints give res_hit an output delay of 471 ps, not 470
+#   isolation    the top's netlist calls the clamp-enable flop of group 2 of bank 5 clamp_enable_r[2]
+#   clamp timing the same netlist, in which only 23 clamp-enable flops are found
+#   bumps        the first VDD bump of the grid script's list moves 1 um east, off its feed points
+#   chains       the stitch's log gives chain 17 one flop less than it holds
 HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
 
 $(STAMPS)/handoff-faults: $(HANDOFF)/MANIFEST.csv $(STAMPS)/handoff-timing $(STAMPS)/handoff-placer \
-	$(STAMPS)/handoff-gds scripts/handoff_compare.py scripts/handoff_manifest.py
+	$(STAMPS)/handoff-gds $(STAMPS)/handoff-sdc-check $(STAMPS)/handoff-upf $(STAMPS)/handoff-bumps \
+	$(STAMPS)/handoff-chains $(STAMPS)/handoff-clamps scripts/handoff_compare.py scripts/handoff_manifest.py
 
 $(HANDOFF_FAULTS)/faults.log: $(STAMPS)/handoff-faults
 	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/signoff
@@ -289,7 +502,35 @@ $(HANDOFF_FAULTS)/faults.log: $(STAMPS)/handoff-faults
 		--out $(HANDOFF_FAULTS)/MANIFEST.csv > $(HANDOFF_FAULTS)/signed_off.log
 	grep -m 1 'FAIL  build/palila_lpm/final.gds is not the content' $(HANDOFF_FAULTS)/signed_off.log \
 		| sed 's/^/signed-off: /' >> $@.part
-	[ $$(wc -l < $@.part) -eq 6 ]
+	sed '/\[get_ports {res_hit}\]$$/s/^set_output_delay 470\.000000 /set_output_delay 471.000000 /' \
+		$(HANDOFF)/sdc/palila_lpm_func.sdc > $(HANDOFF_FAULTS)/palila_lpm_func.sdc
+	! cmp -s $(HANDOFF)/sdc/palila_lpm_func.sdc $(HANDOFF_FAULTS)/palila_lpm_func.sdc
+	$(call handoff_sdc_session,palila_lpm) SDC_FILE=$(HANDOFF_FAULTS)/palila_lpm_func.sdc \
+		SDC_OUT=$(HANDOFF_FAULTS)/constraints.sdc SDC_ANCHORS=$(HANDOFF_FAULTS)/constraints.tsv $(HANDOFF_SDC_READBACK) \
+		> $(HANDOFF_FAULTS)/constraints_readback.log 2>&1
+	! $(call handoff_sdc_compare,palila_lpm,func,$(HANDOFF_FAULTS)/constraints) > $(HANDOFF_FAULTS)/constraints.log
+	grep -m 1 'FAIL  palila_lpm func port delays' $(HANDOFF_FAULTS)/constraints.log \
+		| sed 's/^/constraints: /' >> $@.part
+	sed 's/g_return\[5\]\.g_switched\.clamp_enable_q\[2\]/g_return[5].g_switched.clamp_enable_r[2]/' \
+		$(HANDOFF)/netlist/palila_lpm.v > $(HANDOFF_FAULTS)/palila_lpm_renamed.v
+	! $(HANDOFF_UPF) UPF_NETLIST=$(HANDOFF_FAULTS)/palila_lpm_renamed.v $(HANDOFF_OPENROAD) scripts/upf_check.tcl \
+		> $(HANDOFF_FAULTS)/isolation.log 2>&1
+	grep -m 1 'FAIL  iso_return_5_2: .*isolation signal g_return\[5\]/g_switched/clamp_enable_q\[2\] is no' \
+		$(HANDOFF_FAULTS)/isolation.log | sed 's/^/isolation: /' >> $@.part
+	! $(call handoff_clamp_session,slow) CLAMP_NETLIST=$(HANDOFF_FAULTS)/palila_lpm_renamed.v \
+		CLAMP_OUT=$(HANDOFF_FAULTS)/clamps.tsv $(HANDOFF_CLAMP_TIMER) > $(HANDOFF_FAULTS)/clamps.log 2>&1
+	grep -m 1 'FAIL  found 23 of 24 enable flops' $(HANDOFF_FAULTS)/clamps.log | sed 's/^/clamp timing: /' >> $@.part
+	awk '!moved && $$1 == "VDD" { $$3 = sprintf("%.3f", $$3 + 1); moved = 1 } { print }' build/palila_lpm/bumps.txt \
+		> $(HANDOFF_FAULTS)/bumps.txt
+	! $(HANDOFF_BUMP_CHECK) --bumps $(HANDOFF_FAULTS)/bumps.txt --out $(HANDOFF_FAULTS)/bumps.csv \
+		> $(HANDOFF_FAULTS)/bumps.log
+	grep -m 1 'FAIL  1 bumps without 5 feed points' $(HANDOFF_FAULTS)/bumps.log | sed 's/^/bumps: /' >> $@.part
+	awk '/^scan: chain 17 holds/ { $$5 = $$5 - 1 } { print }' build/palila_lpm/place.log > $(HANDOFF_FAULTS)/place.log
+	! $(HANDOFF_CHAINS) CHAINS_STITCH_LOGS="top $(HANDOFF_FAULTS)/place.log partition build/lpm_bank/layout.log" \
+		CHAINS_OUT=$(HANDOFF_FAULTS)/chains.csv $(HANDOFF_OPENROAD) scripts/handoff_chains.tcl \
+		> $(HANDOFF_FAULTS)/chains.log 2>&1
+	grep -m 1 'FAIL  stitch: chain 17 holds' $(HANDOFF_FAULTS)/chains.log | sed 's/^/chains: /' >> $@.part
+	[ $$(wc -l < $@.part) -eq 11 ]
 	mv $@.part $@
 
 # TARGETS
@@ -298,11 +539,14 @@ $(HANDOFF_FAULTS)/faults.log: $(STAMPS)/handoff-faults
 handoff: $(HANDOFF)/MANIFEST.csv
 	@cat $(HANDOFF)/checks/liberty_vs_layout.txt
 	@tail -n 1 $(HANDOFF)/ir/ir_total.txt
+	@grep -h -E 'sdc compare|upf check|^bumps|scan chains' $(addprefix $(HANDOFF)/checks/,sdc.txt upf.txt bumps.txt \
+		scan_chains.txt)
+	@cut -f 1-9 $(HANDOFF)/reports/clamp_enable_timing.tsv | column -t
 	@echo "handoff: $$(($$(wc -l < $<) - 1)) files in $(HANDOFF), listed in $<"
 
 handoff-fault: $(HANDOFF_FAULTS)/faults.log
 	@cat $<
-	@echo "handoff-fault: each of the six planted faults failed its check"
+	@echo "handoff-fault: each of the eleven planted faults failed its check"
 
 # The including Makefile chooses the default goal.
 .DEFAULT_GOAL :=
