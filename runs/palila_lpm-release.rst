@@ -88,3 +88,27 @@ Run R3
 Run R3 is the same ``make signoff`` in a fresh clone of commit a1fc9cb. Its top layout after the
 ECO is byte for byte R2's (``final.def`` compared). It was still in the top's sign-off run when
 the state was committed, so it is not on record here.
+
+Run R4
+------
+
+Run R4 is ``make signoff THREADS=8 SIGNOFF_THREADS=14 RELEASE=1`` in a fresh clone of commit
+3a79169 with an empty build folder, which runs both levels under sign-off's release bars. The
+layouts of both levels came out byte for byte as in R2 (``7_route.def`` of the top and
+``final.def`` of the partition compared), and both levels gave SIGNOFF PASS, the top with the
+renewed record::
+
+    SIGNOFF PASS lpm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS palila_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The fifteen own checks on the layout passed, the four-state run and its fault included. The run
+was stopped after the top's sign-off, before flat timing, idle power and the summed drop with
+their faults, because the hand-off's new UPF check had found 21 repair buffers between the outputs
+of banks 4, 6 and 7 and their clamps in this layout (``rebuffer1676`` to ``rebuffer1686``,
+``rebuffer6329`` to ``rebuffer6331``, ``rebuffer7527``, ``rebuffer8536``, ``rebuffer10526``,
+``rebuffer10764``, ``rebuffer11020``, ``rebuffer11021`` and ``hold16497``). Such a buffer stands
+on the always-on rail with a floating input while its bank is off. Sign-off passed it, and the
+routed floorplan check did too, because it traced a clamp's input back through buffers. The check
+now requires each output to drive its clamp alone and fails on R2's layout, and placement keeps
+those nets from the start. R4's layout is therefore not the one to release.

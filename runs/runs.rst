@@ -269,6 +269,16 @@ the run was made from, or the working tree before the named commit.
      - -
      - 16,501
      - palila_lpm-release.rst
+   * - R4
+     - 3a79169
+     - clean make signoff RELEASE=1, both levels SIGNOFF PASS, stopped before the last six own checks
+     - +58.8
+     - 0
+     - +20.2
+     - 0
+     - 0
+     - 16,501
+     - palila_lpm-release.rst
 
 P3 has two rows, because the same routed partition was first timed by sign-off and later judged by the whole sign-off run. Cells are the synthesized netlist's, buffers and ties included (a dash where the run's netlist was not kept). For runs stopped in drc, DRC counts
 the raw markers of rules beyond a stock block's in the windows checked so far; the finished check of
