@@ -63,8 +63,66 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# STRONGER DRIVERS
+# CLAMP INPUTS
+# Repair at placement can put buffers between a switched bank's output and its clamp, where they would stand on
+# the always-on rail with a floating input while the bank is off. Each such chain moves behind its clamp, the
+# same cells in the same order, so that the path keeps its delay, and the bank's output net is kept.
 remove_fillers
+set clamps {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_return\[[4-7]\]\.g_switched\.u_(scan_)?clamp\.g_bit\[\d+\]\.u_and$} \
+      [string map {\\ {}} [$inst getName]]]} {
+    lappend clamps $inst
+  }
+}
+set clamp_nets [dict create]
+foreach inst $clamps {
+  set clamp [string map {\\ {}} [$inst getName]]
+  set chain {}
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clamp $clamp has no driver"
+    }
+    set source [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$source getMaster] getName]]} break
+    set chain [linsert $chain 0 $source]
+    set net [[$source findITerm A] getNet]
+  }
+  if {![string match u_bank* [$source getName]]} {
+    error "clamp $clamp is not driven by a partition"
+  }
+  if {[llength $chain]} {
+    set masters [lmap buffer $chain {[$buffer getMaster] getName}]
+    set names [lmap buffer $chain {$buffer getName}]
+    unset_dont_touch [get_cells [$inst getName]]
+    remove_buffers {*}$names
+    # Each buffer goes between the clamp's output net and its loads, so the last one inserted ends up nearest
+    # the loads.
+    set output [[$inst findITerm Y] getNet]
+    foreach master $masters name $names {
+      insert_buffer -net [sta::find_net [$output getName]] -buffer_cell $master -buffer_name ${name}_clamped \
+        -net_name ${name}_clamped_in
+    }
+    set net [[$inst findITerm Y] getNet]
+    foreach master $masters {
+      set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else continue }]
+      if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] getName] ne $master} {
+        error "clamp $clamp: its output does not pass [join $masters {, }] in that order"
+      }
+      set net [[[lindex $loads 0] findITerm Y] getNet]
+    }
+    set_dont_touch [get_cells [$inst getName]]
+    puts "clamp eco: $names moved behind $clamp"
+  }
+  set input [[$inst findITerm A] getNet]
+  set_dont_touch [get_nets [$input getName]]
+  dict set clamp_nets [$input getName] $input
+}
+puts "clamp eco: [dict size $clamp_nets] clamp inputs driven by their partition alone"
+
+# STRONGER DRIVERS
 set driven [dict create]
 foreach pin [dict keys $pins] {
   set sta_pin [get_pins -quiet $pin]
@@ -118,6 +176,9 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set touched [$net getName] $net
   }
+}
+foreach name [dict keys $clamp_nets] {
+  dict set touched $name [dict get $clamp_nets $name]
 }
 dict for {name net} $touched {
   set wire [$net getWire]

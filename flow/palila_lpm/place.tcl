@@ -220,21 +220,6 @@ dict for {index gates} $clamps {
 }
 puts "isolation: $kept_clamps clamps kept"
 
-# A buffer between a bank's output and its clamp would sit on the always-on rail with a floating input
-# while the bank is off. Repair put 21 there in a placement without this keep, so the nets are kept too.
-set kept_nets 0
-dict for {index gates} $clamps {
-  foreach inst $gates {
-    set net [[$inst findITerm A] getNet]
-    if {[[$net getFirstOutput] getInst] ne [dict get $banks $index]} {
-      error "clamp [$inst getName] is not driven by its partition"
-    }
-    set_dont_touch [get_nets [$net getName]]
-    incr kept_nets
-  }
-}
-puts "isolation: $kept_nets clamp input nets kept"
-
 # The chains' inverters and the scan_en buffers are new cells, and get their supplies only from the
 # connection rules applied again.
 global_connect
