@@ -126,21 +126,21 @@ output through an inverter. Once the check passes, ``upf/palila_lpm.netlist.upf`
 hand-off, the same UPF with its loops unrolled and each isolation signal named as the netlist's
 net that carries it.
 
-On the current layout the check fails, so the netlist UPF is not handed off:
-
-* 21 outputs of ``u_bank4``, ``u_bank6`` and ``u_bank7`` reach their clamp through a repair
-  buffer on the always-on rows, whose input floats while ``VDD_SW`` is off.
-* ``scan_clamp_open`` is combinational in the RTL and has no net of its name in the netlist. Its
-  value is the net ``_06435_``, the output of ``_17988_``.
+Timing repair at placement put 23 buffers between 21 switched outputs and their clamps in run R4's
+layout, where they stood on the always-on rows with a floating input while ``VDD_SW`` was off.
+The ECO stage (``flow/palila_lpm/eco.tcl``) now moves every such buffer behind its clamp, the same
+cells in the same order, and keeps the clamp input nets, so each switched output drives its clamp
+alone. ``scan_clamp_open`` is a gate's output in the RTL and has no net of its name in the netlist.
+The check takes it as the one net that drives all eight scan-out clamps from a gate, and the
+netlist UPF names that net.
 
 Bumps and scan chains
 ~~~~~~~~~~~~~~~~~~~~~
 
-``bumps/palila_lpm_bumps.csv`` lists the 195 bumps, 52 on ``VDD``, 39 on ``VDD_SW`` and 104 on
+``bumps/palila_lpm_bumps.csv`` lists the 187 bumps, 52 on ``VDD``, 39 on ``VDD_SW`` and 96 on
 ``VSS``, by their centre on M9 and a 16 um pad. Each has its five feed points of sign-off's drop
-analysis under its pad. The list is handed off only when every pad lies inside the die. On the
-current layout the eight ``VSS`` bumps at x = 6.080 um reach 1.92 um past the west edge, so the
-list is withheld.
+analysis under its pad. The list is handed off only when every pad lies inside the die, which is
+why the west ``VSS`` strap at x = 6.08 um carries no bump.
 
 ``scan/palila_lpm_chains.csv`` has one row for each flop: chain, ``scan_in`` and ``scan_out``
 port, clock, chain length, the flop's position counted from ``scan_in`` (1 is the first flop to
