@@ -71,7 +71,7 @@ floorplan-check-top: build/palila_lpm/4_place.def build/lpm_bank/lpm_bank.lef
 # The routed top must still hold every clamp of banks 4 to 7 under its RTL name.
 floorplan-check-routed: build/palila_lpm/final.def build/lpm_bank/lpm_bank.lef
 	$(PYTHON) scripts/check_floorplan.py top build/palila_lpm/final.def --flow-script flow/palila_lpm/place.tcl \
-		--lef build/lpm_bank/lpm_bank.lef --chains
+		--lef build/lpm_bank/lpm_bank.lef --chains --clamp-inputs-alone
 
 # A clamp renamed, as timing repair renamed some before they were kept, must fail the check, and so must a
 # buffer between a bank's output and its clamp.
@@ -85,7 +85,7 @@ floorplan-check-clamp-fault: build/palila_lpm/final.def build/lpm_bank/lpm_bank.
 		-e '/^NETS [0-9]* ;/a\    - fault_net ( fault_buffer Y ) ( g_return\\[5\\].g_switched.u_clamp.g_bit\\[17\\].u_and A ) ;' \
 		-e '/^NETS/,$$s/( g_return\\\[5\\\]\.g_switched\.u_clamp\.g_bit\\\[17\\\]\.u_and A )/( fault_buffer A )/' \
 		build/palila_lpm/final.def > build/palila_lpm/fault_clamp_buffer.def
-	! $(PYTHON) scripts/check_floorplan.py top build/palila_lpm/fault_clamp_buffer.def \
+	! $(PYTHON) scripts/check_floorplan.py top build/palila_lpm/fault_clamp_buffer.def --clamp-inputs-alone \
 		--flow-script flow/palila_lpm/place.tcl --lef build/lpm_bank/lpm_bank.lef > build/palila_lpm/fault_clamp_buffer.log
 	grep -q "FAIL  clamps u_bank5: .*takes A from ('fault_buffer', 'Y')" build/palila_lpm/fault_clamp_buffer.log
 

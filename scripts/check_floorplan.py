@@ -248,7 +248,7 @@ def trace_back(design, pins, driver, net_of, net):
     return None, inverted
 
 
-def check_clamps(design, pins, report):
+def check_clamps(design, pins, report, alone):
     net_of = {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
@@ -277,12 +277,17 @@ def check_clamps(design, pins, report):
             if not master.startswith("AND2x"):
                 faults.append(f"{name} is {master}")
                 continue
-            # The bank's output must reach its clamp alone, since any other cell on that net sits on the
-            # always-on rail with a floating input while the bank is off.
+            # After the ECO stage the bank's output must reach its clamp alone, since any other cell on that
+            # net sits on the always-on rail with a floating input while the bank is off. Before it, repair
+            # buffers may stand there, and the clamp is traced back through them.
             input_net = net_of.get((name, "A"))
-            source = driver.get(input_net)
-            loads = [unescape(instance) for instance, pin in design["nets"].get(input_net, [])
-                     if (unescape(instance), pin) != (name, "A") and unescape(instance) != partition]
+            if alone:
+                source = driver.get(input_net)
+                loads = [unescape(instance) for instance, pin in design["nets"].get(input_net, [])
+                         if (unescape(instance), pin) != (name, "A") and unescape(instance) != partition]
+            else:
+                source, inverted = trace_back(design, pins, driver, net_of, input_net)
+                loads = [] if inverted % 2 == 0 else ["an odd number of inverters"]
             if source is None or source[0] != partition or source[1] not in outputs:
                 faults.append(f"{name} takes A from {source}")
             elif loads:
@@ -420,7 +425,7 @@ def check_top(args, report, sizes, pins):
     layer = top_layer(args.flow_script)
     report.item("routing layers", layer == TOP_TOP_LAYER, f"signal layers up to {layer} (at most {TOP_TOP_LAYER})")
 
-    check_clamps(design, pins, report)
+    check_clamps(design, pins, report, args.clamp_inputs_alone)
 
     if args.chains:
         trace_chains(design, pins, report)
@@ -434,6 +439,8 @@ def main():
     parser.add_argument("--flow-script", required=True, help="the script that sets the routing layers")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF, such as the partition's abstract")
     parser.add_argument("--chains", action="store_true", help="trace the scan chains")
+    parser.add_argument("--clamp-inputs-alone", action="store_true",
+                        help="each switched output must drive its clamp with no cell between")
     args = parser.parse_args()
 
     lefs = sorted(glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
