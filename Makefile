@@ -116,8 +116,10 @@ bumps-check: build/palila_lpm/2_pdn.odb
 		|| { echo "bumps-check: signoff/palila_lpm.bumps.toml differs from build/palila_lpm/bump_sources.toml"; exit 1; }
 
 bumps-check-fault: build/palila_lpm/2_pdn.odb
-	sed '/^#/d; /^\[power\]$$/d; s/18.580/18.590/' signoff/palila_lpm.bumps.toml > build/palila_lpm/fault_bumps.toml
-	! cmp -s build/palila_lpm/fault_bumps.toml build/palila_lpm/bump_sources.toml
+	sed '/^#/d; /^\[power\]$$/d; s/\["M9", 12.330, 18.000\]/["M9", 12.340, 18.000]/' signoff/palila_lpm.bumps.toml \
+		> build/palila_lpm/fault_bumps.toml
+	grep -q '"M9", 12.340, 18.000' build/palila_lpm/fault_bumps.toml
+	! cmp build/palila_lpm/fault_bumps.toml build/palila_lpm/bump_sources.toml
 
 # SIGN-OFF
 # Both levels go to GDS and through the whole sign-off command, and the project's own checks run on them.

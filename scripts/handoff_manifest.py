@@ -46,6 +46,9 @@ def report(folder):
 reports = {TOP: report(args.top_signoff), PARTITION: report(args.partition_signoff)}
 folders = {TOP: args.top_signoff, PARTITION: args.partition_signoff}
 runs = {level: f"{folders[level]} (SIGNOFF {reports[level].get('verdict', 'unknown')})" for level in reports}
+for level in reports:
+    if reports[level].get("verdict") != "PASS":
+        failures.append(f"{folders[level]} did not give SIGNOFF PASS")
 
 
 def signed_off(path, level=TOP):
@@ -99,22 +102,26 @@ top_run = signed_off(top_def)
 partition_run = signed_off(partition_def, PARTITION)
 
 # LAYOUT AND ABSTRACTS
+MACRO_NOTE = ("fakeram_256x128 is an empty cell of its abstract's name: the platform has no layout of the SRAM, "
+              "so the macro's own GDS must be merged before tape-out")
 add(f"gds/{TOP}.gds", "GDS, partitions merged", TOP, "", f"build/{TOP}/final.gds",
-    signed_off(f"build/{TOP}/final.gds"), copied=True)
+    signed_off(f"build/{TOP}/final.gds"), copied=True, notes=MACRO_NOTE)
 add(f"gds/{PARTITION}.gds", "GDS", PARTITION, "", f"build/{PARTITION}/final.gds",
-    signed_off(f"build/{PARTITION}/final.gds", PARTITION), copied=True)
+    signed_off(f"build/{PARTITION}/final.gds", PARTITION), copied=True, notes=MACRO_NOTE)
 add(f"lef/{TOP}.lef", "LEF abstract", TOP, "", f"written from {top_def}", top_run)
 add(f"lef/{PARTITION}.lef", "LEF abstract", PARTITION, "", f"build/{PARTITION}/{PARTITION}.lef",
     signed_off(f"build/{PARTITION}/{PARTITION}.lef", PARTITION), copied=True)
 
 # TIMING VIEWS AND PARASITICS
+SUPPLY_NOTE = "every pin related to VDD and VSS (checks/liberty_supplies.txt)"
 for corner, process in PROCESS.items():
     spef = os.path.join(args.top_signoff, "parasitics", f"{process}.spef")
     add(f"lib/{TOP}_{corner}.lib", "Liberty timing view", TOP, f"{corner} ({process}), mode func",
-        f"written from {top_def} and {spef}", top_run)
+        f"written from {top_def} and {spef}", top_run, notes=SUPPLY_NOTE + ", VDD_SW a supply pin of its own")
     source = f"build/{PARTITION}/{PARTITION}_{corner}.lib"
     add(f"lib/{PARTITION}_{corner}.lib", "Liberty timing view", PARTITION, f"{corner} ({process}), mode func",
-        source, signed_off(source, PARTITION), copied=True)
+        source, signed_off(source, PARTITION),
+        notes=SUPPLY_NOTE + "; the view that the top was built and signed off on, from the router's extraction")
 for level in (TOP, PARTITION):
     for corner, process in PROCESS.items():
         source = os.path.join(folders[level], "parasitics", f"{process}.spef")
@@ -198,6 +205,7 @@ for name, kind in (("gds.txt", "read-back of the GDS"), ("placer.txt", "read-bac
                    ("timing.txt", "read-back of Liberty and SPEF"),
                    ("liberty_vs_layout.txt", "timing views against the layouts' own port timing, worst of each kind"),
                    ("liberty_vs_layout.csv", "timing views against the layouts' own port timing, every port"),
+                   ("liberty_supplies.txt", "supply pins and pin relations added to the timing views"),
                    ("sdc.txt", "resolved constraints against the source constraints, in the timer"),
                    ("upf.txt", "UPF strategies against the routed top's netlist"),
                    ("upf_readers.txt", "what the available UPF readers accept of the UPF"),
