@@ -27,8 +27,6 @@ $(HANDOFF)/gds/lpm_bank.gds: build/lpm_bank/final.gds
 $(HANDOFF)/lef/lpm_bank.lef: build/lpm_bank/lpm_bank.lef
 	$(HANDOFF_COPY)
 
-$(HANDOFF)/lib/lpm_bank_%.lib: build/lpm_bank/lpm_bank_%.lib
-	$(HANDOFF_COPY)
 
 $(HANDOFF)/sdc/source/%.sdc: constraints/%.sdc
 	$(HANDOFF_COPY)
@@ -48,7 +46,7 @@ HANDOFF_SOURCE_SDC = $(filter-out %_views.sdc,$(wildcard constraints/palila_lpm_
 HANDOFF_RAILS_palila_lpm = $(basename $(notdir $(wildcard $(HANDOFF_TOP_SIGNOFF)/ir/*.log)))
 HANDOFF_RAILS_lpm_bank = $(basename $(notdir $(wildcard $(HANDOFF_BANK_SIGNOFF)/ir/*.log)))
 HANDOFF_COPIES = $(HANDOFF)/gds/palila_lpm.gds $(HANDOFF)/gds/lpm_bank.gds $(HANDOFF)/lef/lpm_bank.lef \
-	$(HANDOFF_CORNERS:%=$(HANDOFF)/lib/lpm_bank_%.lib) $(HANDOFF)/upf/palila_lpm.upf \
+	$(HANDOFF)/upf/palila_lpm.upf \
 	$(patsubst constraints/%,$(HANDOFF)/sdc/source/%,$(HANDOFF_SOURCE_SDC)) \
 	$(HANDOFF_LEVELS:%=$(HANDOFF)/sdc/%_views.sdc) \
 	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CORNERS:%=$(HANDOFF)/spef/$(level)_%.spef) \
@@ -84,13 +82,36 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(STAMPS)/handoff-view-$(corner): bui
 	$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_PROCESS_$(corner)).spef flow/palila_lpm/views.tcl \
 	constraints/palila_lpm_views.sdc))
 
-$(HANDOFF)/lib/palila_lpm_%.lib: $(STAMPS)/handoff-view-%
-	@mkdir -p $(@D) $(HANDOFF_WORK)
+$(HANDOFF_WORK)/lib/palila_lpm_%.lib: $(STAMPS)/handoff-view-%
+	@mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_SDC=constraints/palila_lpm_views.sdc VIEW_LIB=$@ \
 		VIEW_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_PROCESS_$*).spef $(HANDOFF_VIEW) \
 		> $(HANDOFF_WORK)/views_$*.log 2>&1 || { grep -E 'ERROR|Error' $(HANDOFF_WORK)/views_$*.log; exit 1; }
 
-HANDOFF_WRITTEN = $(HANDOFF_TOP_WRITTEN) $(HANDOFF_BANK_WRITTEN) $(HANDOFF_CORNERS:%=$(HANDOFF)/lib/palila_lpm_%.lib)
+# SUPPLIES OF THE TIMING VIEWS
+# Both levels' views get every signal pin related to the always-on supplies, and the top's the switched rail as a
+# supply pin of its own, so that a power-aware flow can connect it.
+HANDOFF_SUPPLIES = $(PYTHON) scripts/liberty_pg.py --related-power VDD --related-ground VSS --ground VSS
+HANDOFF_SUPPLIES_palila_lpm = --cell palila_lpm --power VDD --power VDD_SW
+HANDOFF_SUPPLIES_lpm_bank = --cell lpm_bank --power VDD
+HANDOFF_VIEW_SOURCE_palila_lpm = $(HANDOFF_WORK)/lib/palila_lpm_%.lib
+HANDOFF_VIEW_SOURCE_lpm_bank = build/lpm_bank/lpm_bank_%.lib
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(HANDOFF)/lib/$(level)_%.lib: $(HANDOFF_VIEW_SOURCE_$(level)) \
+	scripts/liberty_pg.py ; @mkdir -p $$(@D) $(HANDOFF_WORK)/lib && $$(HANDOFF_SUPPLIES) $$(HANDOFF_SUPPLIES_$(level)) \
+	--lib $$< --out $$@ > $(HANDOFF_WORK)/lib/$(level)_$$*.supplies.txt))
+
+HANDOFF_VIEWS = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CORNERS:%=$(HANDOFF)/lib/$(level)_%.lib))
+.SECONDARY: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/lib/palila_lpm_%.lib)
+
+$(HANDOFF)/checks/liberty_supplies.txt: $(HANDOFF_VIEWS)
+	@mkdir -p $(@D)
+	cat $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/lib/$(level)_%.supplies.txt)) > $@.part
+	@cat $@.part
+	[ $$(grep -c '^liberty supplies: ' $@.part) -eq $(words $(HANDOFF_VIEWS)) ]
+	mv $@.part $@
+
+HANDOFF_WRITTEN = $(HANDOFF_TOP_WRITTEN) $(HANDOFF_BANK_WRITTEN) $(HANDOFF_VIEWS)
 
 # WRAPPERS
 # Each level as one cell of its abstract or its view, port for port.
@@ -335,18 +356,23 @@ HANDOFF_UPF_READER_router = laypnr -threads 1 -exit
 $(STAMPS)/handoff-upf: $(HANDOFF)/netlist/palila_lpm.v $(HANDOFF)/lef/lpm_bank.lef upf/palila_lpm.upf \
 	scripts/upf_read.tcl scripts/upf_check.tcl tools/handoff.mk
 
-$(HANDOFF)/checks/upf_readers.txt: $(STAMPS)/handoff-upf
+# The UPF as written and the netlist UPF that the check below writes are both read.
+HANDOFF_UPF_FILES = source netlist
+HANDOFF_UPF_FILE_source = upf/palila_lpm.upf
+HANDOFF_UPF_FILE_netlist = $(HANDOFF)/upf/palila_lpm.netlist.upf
+
+$(HANDOFF)/checks/upf_readers.txt: $(STAMPS)/handoff-upf $(HANDOFF)/upf/palila_lpm.netlist.upf
 	@mkdir -p $(@D) $(HANDOFF_WORK)/upf
 	rm -f $@.part
-	$(foreach reader,$(HANDOFF_UPF_READERS),$(foreach statements,0 1, \
-		$(HANDOFF_UPF) UPF_STATEMENTS=$(statements) $(HANDOFF_UPF_READER_$(reader)) scripts/upf_read.tcl \
-		> $(HANDOFF_WORK)/upf/$(reader)_$(statements).log 2>&1; \
-		grep -E '^(read_upf|accepted|rejected|held)' $(HANDOFF_WORK)/upf/$(reader)_$(statements).log \
-		| sed 's/^/$(reader): /' >> $@.part; \
-		grep -E '^\[ERROR' $(HANDOFF_WORK)/upf/$(reader)_$(statements).log | sort | uniq -c \
-		| sed 's/^ */$(reader): /' >> $@.part;))
+	$(foreach file,$(HANDOFF_UPF_FILES),$(foreach reader,$(HANDOFF_UPF_READERS),$(foreach statements,0 1, \
+		$(HANDOFF_UPF) UPF_FILE=$(HANDOFF_UPF_FILE_$(file)) UPF_STATEMENTS=$(statements) \
+		$(HANDOFF_UPF_READER_$(reader)) scripts/upf_read.tcl > $(HANDOFF_WORK)/upf/$(reader)_$(file)_$(statements).log 2>&1; \
+		grep -E '^(read_upf|accepted|rejected|held)' $(HANDOFF_WORK)/upf/$(reader)_$(file)_$(statements).log \
+		| sed 's/^/$(reader) $(file): /' >> $@.part; \
+		grep -E '^\[ERROR' $(HANDOFF_WORK)/upf/$(reader)_$(file)_$(statements).log | sort | uniq -c \
+		| sed 's/^ */$(reader) $(file): /' >> $@.part;)))
 	@cat $@.part
-	[ $$(grep -c ': held: ' $@.part) -eq 4 ]
+	[ $$(grep -c ': held: ' $@.part) -eq 8 ]
 	mv $@.part $@
 
 # The check expands the UPF's strategies and finds each element pin and isolation signal in the routed netlist,
@@ -435,7 +461,8 @@ $(HANDOFF)/reports/clamp_enable_timing.tsv: $(STAMPS)/handoff-clamps
 HANDOFF_FILES = $(HANDOFF_COPIES) $(HANDOFF_WRITTEN) $(HANDOFF_RESOLVED) $(HANDOFF)/ir/ir_total.txt \
 	$(HANDOFF)/upf/palila_lpm.netlist.upf $(HANDOFF)/bumps/palila_lpm_bumps.csv $(HANDOFF)/scan/palila_lpm_chains.csv \
 	$(HANDOFF)/reports/clamp_enable_timing.tsv $(addprefix $(HANDOFF)/checks/,gds.txt placer.txt timing.txt \
-	liberty_vs_layout.txt liberty_vs_layout.csv sdc.txt upf.txt upf_readers.txt bumps.txt scan_chains.txt)
+	liberty_vs_layout.txt liberty_vs_layout.csv liberty_supplies.txt sdc.txt upf.txt upf_readers.txt bumps.txt \
+	scan_chains.txt)
 HANDOFF_MANIFEST = $(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF)
 
 $(HANDOFF)/MANIFEST.csv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
@@ -456,11 +483,14 @@ $(HANDOFF)/MANIFEST.csv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 #   clamp timing the same netlist, in which only 23 clamp-enable flops are found
 #   bumps        the first VDD bump of the grid script's list moves 1 um east, off its feed points
 #   chains       the stitch's log gives chain 17 one flop less than it holds
+#   view supplies the top's slow view loses its nominal voltage
+#   bumps check  sign-off's committed feed points move one point 10 nm east of the grid script's
 HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
 
 $(STAMPS)/handoff-faults: $(HANDOFF)/MANIFEST.csv $(STAMPS)/handoff-timing $(STAMPS)/handoff-placer \
 	$(STAMPS)/handoff-gds $(STAMPS)/handoff-sdc-check $(STAMPS)/handoff-upf $(STAMPS)/handoff-bumps \
-	$(STAMPS)/handoff-chains $(STAMPS)/handoff-clamps scripts/handoff_compare.py scripts/handoff_manifest.py
+	$(STAMPS)/handoff-chains $(STAMPS)/handoff-clamps scripts/handoff_compare.py scripts/handoff_manifest.py \
+	scripts/liberty_pg.py
 
 $(HANDOFF_FAULTS)/faults.log: $(STAMPS)/handoff-faults
 	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)/signoff
@@ -530,7 +560,13 @@ $(HANDOFF_FAULTS)/faults.log: $(STAMPS)/handoff-faults
 		CHAINS_OUT=$(HANDOFF_FAULTS)/chains.csv $(HANDOFF_OPENROAD) scripts/handoff_chains.tcl \
 		> $(HANDOFF_FAULTS)/chains.log 2>&1
 	grep -m 1 'FAIL  stitch: chain 17 holds' $(HANDOFF_FAULTS)/chains.log | sed 's/^/chains: /' >> $@.part
-	[ $$(wc -l < $@.part) -eq 11 ]
+	sed '/nom_voltage/d' $(HANDOFF_WORK)/lib/palila_lpm_slow.lib > $(HANDOFF_FAULTS)/palila_lpm_slow_nominal.lib
+	! $(HANDOFF_SUPPLIES) $(HANDOFF_SUPPLIES_palila_lpm) --lib $(HANDOFF_FAULTS)/palila_lpm_slow_nominal.lib \
+		--out $(HANDOFF_FAULTS)/palila_lpm_slow_supplies.lib > $(HANDOFF_FAULTS)/view_supplies.log 2>&1
+	grep -m 1 'FAIL  .*: 0 nom_voltage lines' $(HANDOFF_FAULTS)/view_supplies.log | sed 's/^/view supplies: /' >> $@.part
+	$(MAKE) --no-print-directory bumps-check-fault > $(HANDOFF_FAULTS)/bumps_check.log 2>&1
+	grep -m 1 'fault_bumps.toml .* differ: ' $(HANDOFF_FAULTS)/bumps_check.log | sed 's/^/bumps check: /' >> $@.part
+	[ $$(wc -l < $@.part) -eq 13 ]
 	mv $@.part $@
 
 # TARGETS
@@ -546,7 +582,7 @@ handoff: $(HANDOFF)/MANIFEST.csv
 
 handoff-fault: $(HANDOFF_FAULTS)/faults.log
 	@cat $<
-	@echo "handoff-fault: each of the eleven planted faults failed its check"
+	@echo "handoff-fault: each of the thirteen planted faults failed its check"
 
 # The including Makefile chooses the default goal.
 .DEFAULT_GOAL :=
