@@ -36,7 +36,7 @@ source differs from the content that its sign-off run judged, or if any check be
    * - ``lib/``
      - ``palila_lpm_slow.lib``, ``_typical``, ``_fast``, and the same for ``lpm_bank``
      - the top's written one corner a session on sign-off's parasitics, the partition's as the top
-       was built on them
+       was built on them, both with their pins related to the supplies
    * - ``netlist/``
      - ``palila_lpm.v``, ``palila_lpm.pg.v`` (with supplies), ``lpm_bank.v``, ``lpm_bank.pg.v``
      - written from each level's routed DEF, fillers and taps left out
@@ -73,13 +73,21 @@ source differs from the content that its sign-off run judged, or if any check be
 
 The GDS reads back with one top cell of the abstract's size that places exactly the cells of
 the netlist. The SRAM macro stays an empty cell in both GDS because the platform has no layout
-of the macro. The netlists link on the abstracts in OpenROAD, and in the netlist with supplies
+of the macro, so the macro's own GDS must be merged before tape-out. The netlists link on the abstracts in OpenROAD, and in the netlist with supplies
 exactly ``u_bank4`` to ``u_bank7`` draw from ``VDD_SW``, as the UPF's switched domain says. The
 Liberty views and the SPEF read in ``sta`` on the linked netlists, with every loaded net
 annotated.
 
+The views as written carry the supply pins ``VDD`` and ``VSS`` but relate no pin to them.
+``scripts/liberty_pg.py`` relates every signal pin of both levels to ``VDD`` and ``VSS``, since
+all of them are served by the always-on rows, and gives the top's views ``VDD_SW`` as a supply
+pin of its own, so that a power-aware flow can connect the switched rail. ``checks/liberty_supplies.txt``
+lists what it added to each view.
+
 The timing views are of ``func`` with every bank on, at the clock ports, so the clock insertion
-is inside every arc. Their setup and hold figures include the level's 5% derates (and the 10%
+is inside every arc. ``banks_off`` only holds the switched clamps closed and stops the clocks of
+banks 4 to 7, which removes paths and adds none, so the ``func`` views bound it. No view is
+written for ``shift``: a test flow reads ``sdc/palila_lpm_shift.sdc`` on the netlist. Their setup and hold figures include the level's 5% derates (and the 10%
 on the macro's typical-only view), but their clock-to-output arcs do not. A chip flow gives the
 block's cell the same 5% cell derates, as the top does for each partition. At every port and
 corner the top's views are within 15 ps of the routed top's own timing, and at most 3.1 ps
@@ -218,8 +226,10 @@ leaves intact.
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the block's port registers, so clock insertion
-is inside the block and the chip side gets the budget below as its own. Inputs are
+Budgets count from the mean clock arrival at the top's own flip-flops at each corner (the
+partitions' flops are not counted), and the resolved constraints name the flop nearest that mean
+as the reference. Clock insertion is therefore inside the block, and the chip side gets the
+budget below as its own. Inputs are
 characterized with a ``BUFx2_ASAP7_75t_R`` driver.
 
 .. list-table::
@@ -258,8 +268,8 @@ characterized with a ``BUFx2_ASAP7_75t_R`` driver.
      - asynchronous, see above
      -
 
-In ``shift`` every port has 3.0 ns in and out against the 10 ns clocks, and every output
-drives 6 fF.
+In ``shift`` every port has 3.0 ns in and out against the 10 ns clocks, and every output is
+characterized at 6 fF, as the port limits ask for that mode, whatever its load in ``func``.
 
 
 Power domains and the power manager
@@ -338,10 +348,20 @@ high):
 
 The power manager must guarantee the following.
 
-* ``VDD_SW`` is switched off only while ``pm_sw_off_req`` is high.
+* ``VDD_SW`` is switched off on purpose only while ``pm_sw_off_req`` is high. A loss without a
+  request is covered below.
 * ``pm_sw_power_good`` is high only while ``VDD_SW`` is within its operating range, and is a
-  clean level. A fall in any powered state drops banks 4 to 7 at once with their contents, and
-  they come up again by themselves, empty, when it rises while the off request is low.
+  clean level that holds each value for at least two ``clk`` cycles (1.9 ns). The synchronizer
+  samples it on ``clk`` edges, so a shorter low pulse may be missed, and banks 4 to 7 then go on
+  with whatever the rail left in them. A fall in any powered state drops banks 4 to 7 at once
+  with their contents, and they come up again by themselves, empty, when it rises while the off
+  request is low.
+* ``pm_sw_power_good`` may rise while ``pm_sw_off_req`` is still high. The sequencer then stays
+  off until the POWER_UP command, which drops the request and starts the power-up at once.
+* ``pm_sw_off_req`` is defined only once ``rst_n`` has been low for four ``clk`` cycles, as the
+  reset section asks, and three ``hclk`` edges have passed after that (6 ns at 2.0 ns). Until
+  then the power manager must ignore it. ``rst_n`` clears the off request, so a core reset during a power-down
+  asks for ``VDD_SW`` to come back, and the banks then come up empty.
 * When the rail is lost without a request, ``pm_sw_power_good`` falls early enough that the
   clamps close before the rail leaves its range. The enables of the return clamps fall after the
   third ``clk`` edge that follows the fall, at most 3.25 ns after it at the slow corner (see
@@ -428,15 +448,22 @@ running, the wait for probes in flight to banks 4 to 7. The bench's power manage
      - 263
      - 124
 
-The power manager may switch ``VDD_SW`` off once ``pm_sw_off_req`` has risen, which is at least
-14 ns after the POWER_DOWN write and at most 22 ns after it with lookups running. Lookups to
-banks 4 to 7 that are in flight while the clamps close can still return unknown data, which is
-the three-cycle window of the specification. The four-state power-down run on the routed
-netlists prints the same steps (``make netlist-power-x``, run record
-``runs/palila_lpm-four-state.rst``).
+The figures are the least and greatest times seen in those 18 runs, not bounds. A step that
+starts at an edge of ``pm_sw_power_good`` varies by the one ``clk`` cycle of the synchronizer's
+sampling, and a step that ends at ``pm_sw_off_req`` by one ``hclk`` cycle, and the measured
+ranges span those cycles. The wait after POWER_DOWN with lookups running depends on the traffic:
+the sequencer waits until the lookup in issue uses the four-bank map and no probe or update to
+banks 4 to 7 is in flight, so 22 ns is the bench's workload, not a bound. The power manager may
+switch ``VDD_SW`` off once ``pm_sw_off_req`` has risen, which was at least 14 ns after the
+POWER_DOWN write. The four-state power-down run on the routed netlists prints the same steps
+(``make netlist-power-x``, run record ``runs/palila_lpm-four-state.rst``).
 
 Unrequested loss
 ~~~~~~~~~~~~~~~~
+
+A requested power-down waits for every probe to banks 4 to 7 to return before the clamps close.
+A loss without a request does not, so lookups to those banks that are in flight while the clamps
+close can return unknown data, which is the three-cycle window of the specification.
 
 The cycle counts above come from the RTL. On the routed top, ``make handoff`` times the path
 from the ``clk`` edge at the port that loads the 24 clamp-enable flops

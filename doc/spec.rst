@@ -1035,8 +1035,8 @@ top's logic.
   the south row has no repeater on it.
 * Inside a partition the eight macros stand in four columns of two, with each sub-bank's
   logic in the column between its two macro columns. Macro pins (left edge, M4) face that
-  column. The outer columns are flush with the partition edge, and the two middle columns
-  stand back to back.
+  column. The outer columns are flush with the core edge, 1.08 um inside the partition edge, and
+  the two middle columns stand back to back.
 * Partitions route on M1 to M6. The top routes signals on M2 to M7, and over a partition only
   on M7, which is vertical. M8 and M9 carry power only.
 * The die is 635.850 x 412.290 um and a partition 148.122 x 180.360 um, as derived below.
@@ -1124,9 +1124,10 @@ pin.
 Port budgets
 ~~~~~~~~~~~~
 
-Port budgets count from the mean clock arrival at the block's registers. Clock insertion is
-therefore outside the budget, and what the tree must hold is the skew of the port registers
-to that mean.
+Port budgets count from the mean clock arrival at the level's own flip-flops, at each corner
+(at the top the partitions' flops, behind their timing views, are not counted). The reference
+is the flop nearest that mean. Clock insertion is therefore outside the budget, and what the
+tree must hold is the skew of the port registers to that mean.
 
 .. list-table::
    :header-rows: 1
@@ -1143,12 +1144,16 @@ to that mean.
    * - ``res_`` out
      - 470 ps
      - 943 - 470 - 30 = 443 ps, S11 flop to pin
-   * - AHB-Lite and ``pm_`` in and out
+   * - AHB-Lite in and out, ``pm_sw_off_req`` out
      - 900 ps
      - 2,000 - 900 - 60 = 1,040 ps
    * - ``scan_`` in and out
      - 30% of the period
      - 3.0 ns in ``shift``
+
+``rst_n``, ``hresetn`` and ``pm_sw_power_good`` fall under the same rows of the port limits
+as their neighbours, but as asynchronous inputs they take no budget. Each is launched at the edge
+of the clock that takes it, with no external delay, and bounded to that clock's period.
 
 Every partition port is registered at the pin, in and out, with no logic between pin and
 flop except the macro address path that the input flops drive. The partition's own
