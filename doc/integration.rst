@@ -371,8 +371,9 @@ The power manager must guarantee the following.
 Power-step timing
 ~~~~~~~~~~~~~~~~~
 
-The times below were measured in the bench's power run with its step monitor (``make
-power-steps``: 18 runs, ``hclk`` at nine phases against ``clk`` and two seeds, commit 8038887),
+The times below were measured in the bench's power run with its step monitor (run PS1, ``make
+power-steps``: 18 runs, ``hclk`` at nine phases against ``clk`` and two seeds, commit 315db2a,
+record ``runs/palila_lpm-power-steps.rst``),
 from the AHB write that starts a command, or from an edge of ``pm_sw_power_good`` at the port, to
 the step. The spread is the synchronizers' uncertainty and, after POWER_DOWN with lookups
 running, the wait for probes in flight to banks 4 to 7. The bench's power manager answers after

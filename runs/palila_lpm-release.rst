@@ -102,13 +102,16 @@ renewed record::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS palila_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The fifteen own checks on the layout passed, the four-state run and its fault included. The run
+The project's own checks on the layout passed, the four-state run and its fault included. The run
 was stopped after the top's sign-off, before flat timing, idle power and the summed drop with
 their faults, because the hand-off's new UPF check had found 21 repair buffers between the outputs
 of banks 4, 6 and 7 and their clamps in this layout (``rebuffer1676`` to ``rebuffer1686``,
 ``rebuffer6329`` to ``rebuffer6331``, ``rebuffer7527``, ``rebuffer8536``, ``rebuffer10526``,
 ``rebuffer10764``, ``rebuffer11020``, ``rebuffer11021`` and ``hold16497``). Such a buffer stands
 on the always-on rail with a floating input while its bank is off. Sign-off passed it, and the
-routed floorplan check did too, because it traced a clamp's input back through buffers. The check
-now requires each output to drive its clamp alone and fails on R2's layout, and placement keeps
-those nets from the start. R4's layout is therefore not the one to release.
+routed floorplan check did too, because it traced a clamp's input back through buffers. The routed
+check now requires each output to drive its clamp alone and fails on R2's layout. Keeping those
+nets from placement on changed the placement and stalled the router, so the ECO stage
+(``flow/palila_lpm/eco.tcl``) now moves each such buffer behind its clamp instead. On R4's
+routed top it moved 23 buffers from 21 clamp inputs (two inputs had two in series), and the
+routed check passed. R4's layout is therefore not the one to release.
