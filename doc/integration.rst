@@ -73,16 +73,16 @@ source differs from the content that its sign-off run judged, or if any check be
 
 The GDS reads back with one top cell of the abstract's size that places exactly the cells of
 the netlist. The SRAM macro stays an empty cell in both GDS because the platform has no layout
-of the macro, so the macro's own GDS must be merged before tape-out. The netlists link on the abstracts in OpenROAD, and in the netlist with supplies
-exactly ``u_bank4`` to ``u_bank7`` draw from ``VDD_SW``, as the UPF's switched domain says. The
-Liberty views and the SPEF read in ``sta`` on the linked netlists, with every loaded net
-annotated.
+of the macro, so the macro's own GDS must be merged before tape-out. The netlists link on the
+abstracts in OpenROAD, and in the netlist with supplies exactly ``u_bank4`` to ``u_bank7`` draw
+from ``VDD_SW``, as the UPF's switched domain says. The Liberty views and the SPEF read in
+``sta`` on the linked netlists, with every loaded net annotated.
 
-The views as written carry the supply pins ``VDD`` and ``VSS`` but relate no pin to them.
-``scripts/liberty_pg.py`` relates every signal pin of both levels to ``VDD`` and ``VSS``, since
-all of them are served by the always-on rows, and gives the top's views ``VDD_SW`` as a supply
-pin of its own, so that a power-aware flow can connect the switched rail. ``checks/liberty_supplies.txt``
-lists what it added to each view.
+The views as written carry their supply pins (``VDD`` and ``VSS``, and ``VDD_SW`` at the top)
+but relate no signal pin to them. ``scripts/liberty_pg.py`` relates every signal pin of both
+levels to ``VDD`` and ``VSS``, since all of them are served by the always-on rows, and would add
+a supply pin or voltage that a view lacked. ``checks/liberty_supplies.txt`` lists what it did to
+each view.
 
 The timing views are of ``func`` with every bank on, at the clock ports, so the clock insertion
 is inside every arc. ``banks_off`` only holds the switched clamps closed and stops the clocks of

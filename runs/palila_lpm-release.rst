@@ -115,3 +115,45 @@ nets from placement on changed the placement and stalled the router, so the ECO 
 (``flow/palila_lpm/eco.tcl``) now moves each such buffer behind its clamp instead. On R4's
 routed top it moved 23 buffers from 21 clamp inputs (two inputs had two in series), and the
 routed check passed. R4's layout is therefore not the one to release.
+
+Run R5
+------
+
+Run R5 is ``make signoff THREADS=8 SIGNOFF_THREADS=14 RELEASE=1`` in a fresh clone of commit
+b0d807e with an empty build folder, the first clean run with the ECO stage's clamp-input moves.
+It took 112 minutes, the last 36 of them beside run R6 on the same machine. R5 is not a clean
+record: while its sign-off runs were reading the layouts, a command meant to test the floorplan
+check's fault in a copy ran the whole build chain in R5's build folder at ``THREADS=4`` (from
+13:31 to 13:46), which wrote both levels' layouts again, up to the top's ECO stage but not its
+GDS. The rewritten top ``final.def`` is byte for byte R6's, and so are both levels' layouts, so
+the figures below stand, but the release rests on R6. The ECO stage moved 23 repair
+buffers from 21 clamp inputs of banks 4 and 7 (two inputs had two buffers in series) and the two
+slew drivers, and routed 449 nets again with no violation::
+
+    clamp eco: rebuffer8536 rebuffer8811 moved behind g_return[4].g_switched.u_clamp.g_bit[57].u_and
+    clamp eco: hold16497 moved behind g_return[6].g_switched.u_clamp.g_bit[63].u_and
+    clamp eco: 384 clamp inputs driven by their partition alone
+    slew eco: 449 nets routed again
+    [INFO DRT-9903] check_drc: 0 violations.
+
+Both levels gave SIGNOFF PASS under the release bars, and the top's figures equal R2's (setup
++58.8 ps, hold +20.2 ps, worst slew 311 ps, drop 1.15, 1.25 and 1.31%). The partition's lock
+check had no locked limits beside that clone to compare with and was not applicable::
+
+    SIGNOFF PASS lpm_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS palila_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Eighteen of the nineteen own checks passed. The placed top's floorplan check failed, because it
+required each switched output to drive its clamp alone already at placement, where the ECO stage
+has not yet moved the repair buffers::
+
+    FAIL  clamps u_bank4: 96 of 96 clamps by name (94 return, 2 scan-out), 6 enable flops of at
+          most 16 clamps, wrong: g_return[4].g_switched.u_clamp.g_bit[33].u_and takes A from
+          ('rebuffer1676', 'Y'); ...
+    make signoff: not signed off
+
+The placed check now traces a clamp's input back through buffers as before, and only the routed
+check after the ECO stage requires the output alone (commit d5bb522). On R5's placed top the
+relaxed check passed all four banks, and with the requirement it failed banks 4 and 7 as above.
+The planted buffer between a bank output and its clamp still fails the routed check.
