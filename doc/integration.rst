@@ -85,15 +85,18 @@ a supply pin or voltage that a view lacked. ``checks/liberty_supplies.txt`` list
 each view.
 
 The timing views are of ``func`` with every bank on, at the clock ports, so the clock insertion
-is inside every arc. ``banks_off`` only holds the switched clamps closed and stops the clocks of
-banks 4 to 7, which removes paths and adds none, so the ``func`` views bound it. No view is
-written for ``shift``: a test flow reads ``sdc/palila_lpm_shift.sdc`` on the netlist. Their setup and hold figures include the level's 5% derates (and the 10%
+is inside every arc. Their setup and hold figures include the level's 5% derates (and the 10%
 on the macro's typical-only view), but their clock-to-output arcs do not. A chip flow gives the
-block's cell the same 5% cell derates, as the top does for each partition. At every port and
-corner the top's views are within 15 ps of the routed top's own timing, and at most 3.1 ps
-optimistic. The partition's views were written on the router's extraction, and against
-sign-off's parasitics they are up to 9.2 ps optimistic (setup at ``req_slot[1]``, slow
-corner). Figures that rest on the macro are estimates.
+block's cell the same 5% cell derates, as the top does for each partition. ``banks_off`` only
+holds the switched clamps closed and stops the clocks of banks 4 to 7, which removes paths and
+adds none, so the ``func`` views bound it. No view is written for ``shift``: a test flow reads
+``sdc/palila_lpm_shift.sdc`` on the netlist.
+
+In run H3, at every port and corner, the top's views were within 14.5 ps of the routed top's own
+timing and at most 3.1 ps optimistic (``checks/liberty_vs_layout.txt``). The partition's views
+were written on the router's extraction, and against sign-off's parasitics they were up to
+9.2 ps optimistic (setup at ``req_slot[1]``, slow corner). Figures that rest on the macro are
+estimates.
 
 Constraints
 ~~~~~~~~~~~
@@ -109,7 +112,7 @@ clocks. ``sdc/source`` keeps the files that sign-off read, for reference.
 ``checks/sdc.txt`` holds the read-back: the timer read each level's netlist with the source files
 and with the resolved one, and the clocks, port delays and all other constraints it held were the
 same in every mode. Only the reference register of ``clk`` at the top differs, since each tool
-finds its own nearest register, and the two lie within 0.4 ps.
+finds its own nearest register, and in run H3 the two lay within 0.5 ps of each other.
 
 In ``shift`` the scan enable holds the test pin of every clock gate high. The kit's sequential
 Liberty makes the gates' clock arcs conditional on that pin, and OpenSTA then stops the clock at
@@ -123,7 +126,9 @@ Power intent
 reader on the build machine reads all of it against the netlist. OpenROAD's ``read_upf`` stops at
 ``upf_version`` and, taken command by command, accepts only ``use_interface_cell`` and
 ``set_level_shifter``. The router's reader accepts every command but resolves none of the 25
-isolation signals. ``checks/upf_readers.txt`` lists what each accepted and refused.
+isolation signals. Both readers also read the netlist UPF below, and there the router's reader
+finds all 25 isolation signals as nets of the routed netlist (run H3). ``checks/upf_readers.txt``
+lists what each accepted and refused.
 
 ``scripts/upf_check.tcl`` unrolls the strategies and checks them in the routed top's netlist:
 every element pin and isolation signal must be found, every load of an element must be the data
@@ -153,8 +158,8 @@ why the west ``VSS`` strap at x = 6.08 um carries no bump.
 ``scan/palila_lpm_chains.csv`` has one row for each flop: chain, ``scan_in`` and ``scan_out``
 port, clock, chain length, the flop's position counted from ``scan_in`` (1 is the first flop to
 load) and whether it holds the complement of the bit shifted in. Partition flops carry their
-instance (``u_bank4/...``). The trace must find exactly the netlist's 29,461 scan flops, each once,
-and the chain lengths that the stitch logged.
+instance (``u_bank4/...``). The trace must find exactly the netlist's 29,461 scan flops, each once
+(run H3), and the chain lengths that the stitch logged.
 
 
 Floorplan and pins
@@ -214,6 +219,12 @@ Clocks and resets
    * - ``hresetn``
      - Active low, asserted asynchronously, released inside through two ``hclk`` flops.
        Bounded to 2.0 ns with no hold check.
+
+The mean clock arrival at the top's own flops, which is the reference of every port budget, was
+567.8 ps for ``clk`` and 155.7 ps for ``hclk`` at the slow corner, 419.3 and 113.9 ps at
+typical and 334.4 and 89.9 ps at fast, in every mode (run R6, sign-off's figures). A chip clock
+tree that clocks the block's neighbours that much after the block's clock port keeps the
+budgets as given.
 
 In ``shift`` both clocks run at 10 ns. Each reset needs its clock running while it is low.
 Behind the synchronizer the core reset reaches the partitions through the top's bank-reset
@@ -360,12 +371,12 @@ The power manager must guarantee the following.
   off until the POWER_UP command, which drops the request and starts the power-up at once.
 * ``pm_sw_off_req`` is defined only once ``rst_n`` has been low for four ``clk`` cycles, as the
   reset section asks, and three ``hclk`` edges have passed after that (6 ns at 2.0 ns). Until
-  then the power manager must ignore it. ``rst_n`` clears the off request, so a core reset during a power-down
-  asks for ``VDD_SW`` to come back, and the banks then come up empty.
+  then the power manager must ignore it. ``rst_n`` clears the off request, so a core reset
+  during a power-down asks for ``VDD_SW`` to come back, and the banks then come up empty.
 * When the rail is lost without a request, ``pm_sw_power_good`` falls early enough that the
   clamps close before the rail leaves its range. The enables of the return clamps fall after the
-  third ``clk`` edge that follows the fall, at most 3.25 ns after it at the slow corner (see
-  below), and the ``scan_out`` clamps close one edge sooner.
+  third ``clk`` edge that follows the fall, at most 3.25 ns after it at the slow corner (run
+  H3, see below), and the ``scan_out`` clamps close one edge sooner.
 * ``pm_sw_off_req`` means nothing in ``scan_mode``, where it is held low.
 
 Power-step timing
@@ -466,8 +477,8 @@ A requested power-down waits for every probe to banks 4 to 7 to return before th
 A loss without a request does not, so lookups to those banks that are in flight while the clamps
 close can return unknown data, which is the three-cycle window of the specification.
 
-The cycle counts above come from the RTL. On the routed top, ``make handoff`` times the path
-from the ``clk`` edge at the port that loads the 24 clamp-enable flops
+The cycle counts above come from the RTL. On the routed top, ``make handoff`` (run H3) times the
+path from the ``clk`` edge at the port that loads the 24 clamp-enable flops
 (``g_return[b].g_switched.clamp_enable_q[k]``) to the enable inputs (B pins) of the 376 return
 clamps, with sign-off's parasitics and derates, and writes it to
 ``reports/clamp_enable_timing.tsv`` (ns):
@@ -488,7 +499,7 @@ clamps, with sign-off's parasitics and derates, and writes it to
      - 0.263
      - 0.535 to 0.612
    * - typical
-     - 0.681
+     - 0.680
      - 0.443
      - 0.042
      - 0.195
@@ -525,41 +536,53 @@ enable flops, the power-good synchronizer and the reset synchronizers stay off t
 
 The partitions' chains are swapped and stitched by ``flow/lpm_bank/scan.tcl``, and the top's
 own by ``flow/palila_lpm/scan.tcl``, after the first placement. The top's chains hold 1,348,
-1,348, 1,346 and 403 flops (run R2) and each ends in an AND with ``scan_mode``, so ``scan_out[19:16]``
+1,348, 1,346 and 403 flops (run R6) and each ends in an AND with ``scan_mode``, so ``scan_out[19:16]``
 read 0 outside test. The partitions' chains hold 1,564 and 1,563 flops. Chains 8 to 15 read 0
 while power good is low. ``make palila_lpm-scan-sim`` shifts through all 20 chains of the routed
 netlists.
 
 
-What is not signed off
-----------------------
+What is signed off and what is not
+----------------------------------
 
-The block is not signed off yet. In run R2, one ``make signoff`` from a clean checkout, the
-partition gave SIGNOFF PASS and the top passed every check but the record check, whose figures
-predated the post-freeze changes and were renewed afterwards. The README lists what is open.
-Points for chip integration:
+Run R6, one ``make signoff RELEASE=1`` from a clean checkout of commit c5a1660, gave SIGNOFF PASS
+on both levels under the sign-off command's release bars, in every mode, and every one of the
+project's own checks passed. Hand-off run H3 built the views in the same checkout. Points for chip
+integration, each with what was not checked:
 
+* The SRAM is the platform's placeholder macro. It has a typical timing view only (figures that
+  rest on it carry a 10% derate and are estimates), no layout (an empty cell in both GDS) and only
+  Liberty power. The real macro's views and GDS must replace it, and the timing, power and drop
+  figures must then be taken again.
+* The kit has no DRC sign-off deck beyond the flow's. Sign-off ran that deck on 538 of the top's
+  2,688 windows and 57 of the partition's 285, and judged no rule beyond those that stock blocks
+  break (run R6).
 * Hold at the fast corner is +20.2 ps at the top's sign-off and +16.8 ps in flat timing of the
-  whole hierarchy (``make flat-timing``, inside the partitions), both in run R2. Timed flat, the
-  port budgets' reference is the mean clock arrival over every register, the partitions'
-  included, so a chip flow that times the block flat should expect the port figures to shift.
+  whole hierarchy (``make flat-timing``, inside the partitions), both in run R6. Timed flat, the
+  budgets' reference is the mean clock arrival over every flop, the partitions' included, so a
+  chip flow that times the block flat should expect the port figures to shift.
 * The worst slew after the slew ECO is 311 ps against 320 ps, on a wire that crosses the south
-  row on M7 (run R2). Such wires cannot take a repeater over the partitions.
+  row on M7 (run R6). Such wires cannot take a repeater over the partitions.
 * The 384 clamps (``g_return[b].g_switched.u_clamp.g_bit[i].u_and`` and
   ``u_scan_clamp.g_bit[i].u_and``, b = 4 to 7) and their 24 enable flops keep their RTL names
-  and cells in the routed netlist. They are marked don't-touch in the layout database, and
-  ``make floorplan-check-routed`` finds every one by name and traces it to its partition pin
-  and enable flop. A chip flow that resizes or restructures cells must keep that mark. Some
-  enable flops have another threshold voltage than after synthesis, because placement repair
-  runs before they are kept.
-* ``upf/palila_lpm.upf`` names the RTL's clamp-enable registers and ``scan_clamp_open``. No UPF
-  reader has parsed it in full against the netlist, and no power-aware simulation has used it.
-  The hand-off's own check fails on 21 always-on repair buffers between a switched output and its
-  clamp, and on ``scan_clamp_open``, which the netlist does not keep by name (see the hand-off
-  section). The four-state power-down run (``make netlist-power-x``) models the rail in the
-  testbench.
-* The hand-off's resolved constraints were written from the current constraint files, but the
-  top's ``shift`` constraints changed after its last sign-off run (every output at 6 fF), so the
-  hand-off fails until the top is signed off again.
-* With the 16 um pad that the grid is spaced for, the eight ``VSS`` bumps of the west column reach
-  1.92 um past the die.
+  and cells in the routed netlist, and each switched output drives its clamp with nothing between.
+  They are marked don't-touch in the layout database only. No hand-off file carries that mark,
+  although ``upf/palila_lpm.netlist.upf`` names every clamp's element pin and enable net, so the
+  block must be used as a hard macro, or a chip flow that resizes or restructures cells must set
+  the mark again. Some enable flops have another threshold voltage than after synthesis, because
+  placement repair runs before they are kept.
+* No UPF reader on the build machine reads ``upf/palila_lpm.upf`` and resolves its RTL names.
+  The router's reader reads the netlist UPF whole and finds all 25 isolation signals as nets of
+  the routed netlist (run H3). No power-aware simulation has used either file. The four-state
+  power-down run (``make netlist-power-x``) models the rail in the testbench.
+* The partition's timing views are those the top was built and signed off on, written on the
+  router's extraction. Against sign-off's parasitics they are up to 9.2 ps optimistic (setup at
+  ``req_slot[1]``, slow corner, run H3). The top's views are within 14.5 ps of the top's own
+  timing at every port and corner, and at most 3.1 ps optimistic.
+* The resolved constraints name the top's reference flop of ``clk`` as the router picked it,
+  which lies within 0.5 ps of the one that sign-off's helper picks (run H3).
+* Each rail's bumps stand 50 um apart on the M9 straps of that rail, which is how the
+  specification reads its 50 um bump pitch. Bumps of different rails interleave, and the nearest
+  pair (``VDD`` at 62.33, 25 um and ``VSS`` at 56.08, 50 um) lies 25.8 um apart, centre to centre,
+  with 16 um pads. The package's bump rule must allow that, or the bumps must move to one common
+  grid and the drop be taken again.

@@ -1048,7 +1048,9 @@ Power grid and bumps
 * A partition has M1 and M2 rails and M5 and M6 straps, with M5 over the macros' M4 supply
   pins and its own supply pins on M6.
 * The top has M7 straps onto the partitions' M6 pins, an M8 and M9 mesh, and bumps on M9 at
-  a 50 um pitch.
+  a 50 um pitch. The pitch holds for each rail's own bumps, which stand on that rail's straps.
+  The three rails' grids interleave, so bumps of different rails stand at least 25.8 um apart,
+  centre to centre.
 * ``VDD_SW`` bumps and straps cover only the north row. ``VDD`` covers the south row and the
   strip, and ``VSS`` the whole die. A switched partition draws only from its own rail's bumps.
 

@@ -3,10 +3,61 @@ Hand-off views
 
 ``make handoff`` builds the views for chip integration in ``build/handoff`` from the layouts that
 the two sign-off runs judged, reads each view back with the kind of tool that uses it and lists
-every file in ``MANIFEST.csv``. This record covers two runs. The first, on the layout of run T10,
-built the folder. The second, on the layout after the post-freeze changes, added resolved
-constraints, a check of the UPF against the netlist, the bump and scan-chain lists and the timing
-of the clamp enables for the power manager.
+every file in ``MANIFEST.csv``. This record covers three runs. H1, on the layout of run T10,
+built the folder. H2, on the layout after the post-freeze changes, added resolved constraints, a
+check of the UPF against the netlist, the bump and scan-chain lists and the timing of the clamp
+enables for the power manager, and did not complete. H3 is the hand-off of release 1.0, on the
+layouts of run R6.
+
+
+Run H3, release 1.0
+-------------------
+
+We ran ``make handoff THREADS=8`` and then ``make handoff-fault THREADS=8`` in run R6's clean
+checkout of commit c5a1660, right after its ``make signoff``, so make redid no stage of synthesis,
+layout or sign-off. The hand-off took 7 min 1 s and the faults 3 min 39 s. The folder holds 61
+files and the manifest, 668 MB, and the manifest records the commit, a clean tree and SIGNOFF
+PASS for both sign-off runs::
+
+    handoff_manifest: 61 files, commit c5a1660d1a0b, tree clean, palila_lpm PASS, lpm_bank PASS
+    upf check: 384 element pins, 384 clamps traced to their enables
+    upf check: PASS
+    flops: 29461 on 20 chains, 29461 scan flops in the netlist
+    bumps: 187 (52 VDD, 39 VDD_SW, 96 VSS), 935 feed points, die 635.850 x 412.290 um: PASS
+    sdc compare: palila_lpm func PASS
+    liberty supplies: palila_lpm 216 pins related to VDD and VSS; supply pins VDD VDD_SW VSS, 0 added, 0 voltages added
+    router netlist: held: 2 power domains, 4 of 4 elements found as instances, 25 isolation
+        strategies, 25 of their signals found as nets, 1 level shifter strategies
+    handoff-fault: each of the thirteen planted faults failed its check
+
+Every check that failed in H2 passes here. The ECO stage left no buffer between a switched output
+and its clamp, the netlist UPF names ``scan_clamp_open`` as the net that enables the eight
+scan-out clamps, and no bump reaches past the die. Every resolved constraint file read back the
+same as its source in the timer, the reference register of the top's ``clk`` aside, which lay
+0.42 ps from sign-off's choice at the fast corner.
+
+The top's views against its own port timing, worst of each kind (``checks/liberty_vs_layout.txt``):
+
+=======  =====  ===================  ========================  ======================
+corner   clock  check                largest difference (ps)   most optimistic (ps)
+=======  =====  ===================  ========================  ======================
+slow     clk    setup                +0.74 ``lkup_valid``      0.18
+slow     hclk   clock_to_output_max  +8.26 ``hrdata[4]``       2.92 ``pm_sw_off_req``
+slow     hclk   clock_to_output_min  -14.48 ``hrdata[6]``      none
+typical  hclk   clock_to_output_max  +5.30 ``hrdata[3]``       3.07 ``pm_sw_off_req``
+fast     hclk   clock_to_output_min  -7.94 ``hrdata[6]``       none
+=======  =====  ===================  ========================  ======================
+
+The partition's views, which the top was signed off on, were up to 9.23 ps optimistic against
+sign-off's parasitics (setup at ``req_slot[1]``, slow corner), inside the 10 ps that the check
+allows. The clamp enables' timing equals what the integration notes give: the latest return
+clamp enable 0.925, 0.680 and 0.542 ns after the ``clk`` edge at the slow, typical and fast
+corners.
+
+The two new faults failed as they should: the top's slow view without its nominal voltage stops
+the supply script, and sign-off's feed points with one point moved 10 nm no longer equal the grid
+script's list. What was not checked: no UPF reader resolved the RTL-named UPF, no power-aware
+simulation read either UPF, and the views were not read by a chip-level flow.
 
 
 Second run, after the post-freeze changes
@@ -328,3 +379,72 @@ Left unchecked on T10
   ``shift``.
 - The IR files are sign-off's reports as they are, and their sum passes (1.54% ``VDD``,
   1.66% ``VDD_SW``, 1.74% ``VSS`` against 3%).
+
+
+Hand-off reading before the release
+-----------------------------------
+
+A reader with no part in the work took a clean checkout of commit b0d807e as a chip integration
+lead would and read the README, the integration notes, the run records, the constraints, the
+sign-off configurations, the floorplan and grid scripts and the hand-off's make rules and
+manifest script. Nothing was built for the reading. It read the specification, the interface
+document, the design review, the UPF and the ECO script only in part, and the RTL and testbench
+not at all. It found 27 points (1 blocking, 15 should fix, 11 minor). What followed each:
+
+==  ==========================================================  =====================================
+#   finding                                                     disposition
+==  ==========================================================  =====================================
+1   Bumps of different rails stand 25.8 um apart, not 50 um.    Listed. The specification now says
+                                                                the pitch holds for each rail's own
+                                                                bumps, and the README and the notes
+                                                                name the package rule as open.
+2   The notes' "What is not signed off" contradicted the rest.  Rewritten for runs R6 and H3.
+3   The README's status was stale.                              Rewritten from R6 and H3.
+4   The DRC window count was labelled with the wrong run.       Taken from R6's report.
+5   Utilization and instance counts named no record.            In R6's record.
+6   The mixed table's figures differed from the spec's.         4,620 routes in 10,445 entries.
+7   A closure target stood as the specification's, the CI       Relabelled; the CI time names its
+    time named no run, a collision figure had no source.        commit; the model's test replaces the
+                                                                figure.
+8   R4's record said placement keeps the clamp inputs.          Corrected: the ECO stage moves the
+                                                                buffers.
+9   21 buffers in one place, 23 in another.                     23 buffers on 21 clamp inputs, from
+                                                                the ECO log of R5.
+10  R4's count of own checks did not add up.                    Count removed.
+11  Hand-off, power-step and ECO trial runs had no row.         Rows H1, H2, E1, PS1 and H3.
+12  The power-step figures named no run.                        Run PS1 with its record.
+13  Step ranges read as bounds; 22 ns as a guarantee.           Stated as measured ranges; 22 ns as
+                                                                the bench's workload. 11.2 cycles
+                                                                stands (10.53 ns).
+14  Unknown data while the clamps close sat under the           Moved to the unrequested loss.
+    requested power-down.
+15  The power manager's guarantees lacked items.                Pulse width of power good, a rise
+                                                                under a held request, the off
+                                                                request's undefined start, and the
+                                                                core reset's effect added.
+16  Clamp timing, the 3.25 ns margin and other figures          Each names run H3.
+    named no run.
+17  Three definitions of the budgets' reference; no clock      One definition; the mean clock
+    insertion figure.                                           arrivals of R6 in the notes.
+18  The manifest's run column and a FAIL verdict.               The manifest now fails unless both
+                                                                runs gave SIGNOFF PASS. Its run column
+                                                                stays the run folder and verdict.
+19  Views without supply relations, the partition's views on    Pins related by
+    the router's extraction, the netlist UPF never read back.   ``scripts/liberty_pg.py``; the netlist
+                                                                UPF read by both readers; the
+                                                                partition's views listed as open.
+20  Views for func only.                                        The notes say why they bound
+                                                                banks_off and that shift has none.
+21  ``bumps-check-fault`` planted nothing.                      Fixed; it runs among the hand-off's
+                                                                faults.
+22  The README did not say that the hand-off needs a finished   Both said.
+    sign-off, nor where the flow finds the kit.
+23  The asynchronous inputs' exception comment names no check; The specification now says why they
+    the spec's port table gave pm_ inputs 900 ps.               take no budget. The constraint comment
+                                                                stays as signed off and is listed.
+24  The shift loads differ from the func loads.                 The notes say the outputs are
+                                                                characterized at 6 fF in shift.
+25  The clamps' don't-touch mark is in no hand-off file.        Listed: the block is used hard.
+26  "Flush with the partition edge" against 1.08 um inside.     Corrected in the specification.
+27  The GDS rows did not say that the SRAM cell is empty.       The manifest notes it on both rows.
+==  ==========================================================  =====================================

@@ -1,6 +1,9 @@
 Clean sign-off runs
 ===================
 
+Each run here is one ``make signoff`` from a clean checkout. Run R6, the last, is the release run
+of release 1.0: SIGNOFF PASS on both levels under the release bars and every own check passed.
+
 Run R2 is one ``make signoff THREADS=8 SIGNOFF_THREADS=14`` in a fresh clone of commit dfd192f with
 an empty build folder. It built the partition and the top from the RTL to GDS, ran the top's slew
 ECO, the whole sign-off command on both levels and the project's own scripts. It took about
@@ -157,3 +160,72 @@ The placed check now traces a clamp's input back through buffers as before, and 
 check after the ECO stage requires the output alone (commit d5bb522). On R5's placed top the
 relaxed check passed all four banks, and with the requirement it failed banks 4 and 7 as above.
 The planted buffer between a bank output and its clamp still fails the routed check.
+
+Run R6, release 1.0
+-------------------
+
+Run R6 is ``make signoff THREADS=8 SIGNOFF_THREADS=14 RELEASE=1`` in a fresh clone of commit
+c5a1660 with an empty build folder, with the locked limits beside the clone so that both levels'
+lock checks compared them. Nothing else ran in its build folder. It took 118 minutes,
+beside run R5's last checks and a CI run for part of the time. Both levels' layouts came out byte
+for byte as R5's (``final.def`` of both levels and the top's ``7_route.def`` compared), and the
+ECO stage moved the same 23 buffers and two slew drivers.
+
+Both levels gave SIGNOFF PASS under the release bars, in every mode, with the locked limits
+compared and the top's figures within the recorded ones::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PASS lpm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 3696 s
+            note: the deck ran on 538 of the die's 2688 windows; --seed draws others
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS palila_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure of both sign-off reports equals R5's but the bench's run time. Against R2, the last
+run before the ECO stage moved the clamp inputs' buffers:
+
+============================  =====================  =====================
+figure                        R2                     R6
+============================  =====================  =====================
+partition setup, hold         +98.1 ps, +11.6 ps     +98.1 ps, +11.6 ps
+top setup, slow corner        +58.8 ps               +58.8 ps
+top hold, fast corner         +20.2 ps               +20.2 ps
+worst slew                    311 ps                 311 ps
+IR, the three rails           1.15/1.25/1.31%        1.15/1.25/1.31%
+partition IR                  0.065/0.063%           0.065/0.063%
+top power at the workload     227.2 mW               227.2 mW
+wire length                   613 mm                 613 mm
+coverage, top                 99.1% / 98.7%          99.1% / 98.7%
+mutants, top                  28/30, 18/20           28/30, 18/20
+buffers before a clamp        23                     0
+============================  =====================  =====================
+
+Instances, from the routed DEFs with fill left out: 25,156 in a partition (3,322 taps, 8 macros)
+and 31,278 at the top (2,254 taps, the 8 partitions), 232,518 leaf instances in all. The
+partition's floorplan check read a starting utilization of 53.8% and channels of 10.26 to
+10.42 um at the top.
+
+Own scripts
+~~~~~~~~~~~
+
+All nineteen of the project's own checks passed in R6, each with its fault seen to fail where it
+has one:
+
+=============================  ================================================================
+check                          R6
+=============================  ================================================================
+floorplan and scan, placed     every clamp traced through the repair buffers to its output
+floorplan and scan, routed     384 of 384 clamps by name, each driven by its output alone,
+                               24 enable flops; chains 1,348, 1,348, 1,346 and 403 flops
+SLVT share                     partition 0%, top 10.4% of 29,016 cells
+scan shift simulation          all 20 chains of the top, both of the partition
+four-state power-down          20,701 lookups, 0 unknown over 163,065 clock edges at 9,379
+                               always-on flops and 92 outputs, 8,128 qualified flops
+flat timing                    setup +58.8 ps, hold +16.8 ps, every mode at both corners
+idle power                     3.64 mW against 30.29 mW, 12.0%
+summed IR at 1.25 times peak   1.52% VDD, 1.64% VDD_SW, 1.72% VSS
+=============================  ================================================================
+
+The hand-off was then built in the same checkout (run H3, ``runs/palila_lpm-handoff.rst``).
+Release 1.0 is commit c5a1660.

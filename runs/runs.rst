@@ -279,6 +279,76 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 16,501
      - palila_lpm-release.rst
+   * - H1
+     - b2bdfb9 (uncommitted hand-off)
+     - make handoff on T10's layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - palila_lpm-handoff.rst
+   * - H2
+     - 3a79169 (uncommitted hand-off)
+     - make handoff on R2's layout: not complete, three checks failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - palila_lpm-handoff.rst
+   * - E1
+     - before df121b2
+     - ECO stage on R4's routed top: 23 buffers moved, routed check passes
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - palila_lpm-release.rst
+   * - R5
+     - b0d807e
+     - clean make signoff RELEASE=1, both levels SIGNOFF PASS, placed clamp check failed
+     - +58.8
+     - 0
+     - +20.2
+     - 0
+     - 0
+     - 16,501
+     - palila_lpm-release.rst
+   * - PS1
+     - 315db2a
+     - make power-steps, 18 bench runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - palila_lpm-power-steps.rst
+   * - R6
+     - c5a1660
+     - clean make signoff RELEASE=1: release 1.0
+     - +58.8
+     - 0
+     - +20.2
+     - 0
+     - 0
+     - 16,501
+     - palila_lpm-release.rst
+   * - H3
+     - c5a1660
+     - make handoff and make handoff-fault on R6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - palila_lpm-handoff.rst
 
 P3 has two rows, because the same routed partition was first timed by sign-off and later judged by the whole sign-off run. Cells are the synthesized netlist's, buffers and ties included (a dash where the run's netlist was not kept). For runs stopped in drc, DRC counts
 the raw markers of rules beyond a stock block's in the windows checked so far; the finished check of
