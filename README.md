@@ -84,8 +84,9 @@ Closed:
 - `make handoff` (run H3): every view read back, the top's views against its own port
   timing, resolved constraints for every mode, the UPF checked against the routed netlist, bump
   and scan-chain lists, and thirteen planted faults that each fail their check.
-- CI (`make ci`) runs its 17 steps in two lanes; the CI service ran it in 14 min 32 s at commit
-  a48c108.
+- CI (`.ci/run`, which calls `make ci`) runs its 17 steps in two lanes. It passed all 17 in
+  13 min 6 s on a clean clone of commit d5081fd with no HOME, on the 15-core build machine with
+  nothing else running.
 
 Open, and to be known by chip integration:
 
@@ -150,7 +151,8 @@ on needs a reason from a report, a review or a failing test, named in its commit
 
 ## Hand-off
 
-`make handoff`, after `make signoff` in the same checkout, puts the views for chip integration in
+`make handoff`, called on its own after `make signoff` has finished in the same checkout (it reads
+the sign-off runs' reports when make starts), puts the views for chip integration in
 `build/handoff` and lists each file with its level, corner or mode, source and sign-off run in
 `build/handoff/MANIFEST.csv`. The integration notes describe every folder.
 
@@ -185,10 +187,10 @@ ASAP7 platform of OpenROAD-flow-scripts from `FLOW_HOME` (by default `/opt/orfs/
 | `make handoff-fault` | the hand-off's planted faults, each of which must fail its check |
 | `make power-steps` | the bench's power run at nine clock phases, with each power step's least and greatest time |
 
-Release 1.0 was built with `make signoff THREADS=8 SIGNOFF_THREADS=14 RELEASE=1`, then
-`make handoff THREADS=8` and `make handoff-fault THREADS=8` in the same checkout. `THREADS` (default 4) pins the
-thread count of every layout run, so a run repeats exactly; `SIGNOFF_THREADS` sets the sign-off
-runs' share in `make signoff`. Each stage is redone when the content of its inputs changes.
+Release 1.0 was built with `make signoff THREADS=8 SIGNOFF_THREADS=14 RELEASE=1`, then `make
+handoff THREADS=8` and `make handoff-fault THREADS=8` in the same checkout. `THREADS` (default 4)
+pins the thread count of every layout run, so a run repeats exactly; `SIGNOFF_THREADS` sets the
+sign-off runs' share in `make signoff`. Each stage is redone when the content of its inputs changes.
 Results go to `build/`, which is never committed.
 
 ## Layout of the repository
