@@ -6,8 +6,7 @@ ordinary operation (O), limits, errors and mode changes (L), and the budgets (B)
 review (S) covered the refinements that followed. After RTL freeze, the changes for capacity,
 the broadcast registers and the isolation cells were reviewed (F), and the new hash was
 reviewed again on its own (H). Each row gives the case, its severity, the
-fix or the reason for none, and the test or run that covers it. A cell marked planned names a
-test that is not yet written.
+fix or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1

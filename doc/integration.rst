@@ -139,8 +139,9 @@ output through an inverter. Once the check passes, ``upf/palila_lpm.netlist.upf`
 hand-off, the same UPF with its loops unrolled and each isolation signal named as the netlist's
 net that carries it.
 
-Timing repair at placement put 23 buffers between 21 switched outputs and their clamps in run R4's
-layout, where they stood on the always-on rows with a floating input while ``VDD_SW`` was off.
+Timing repair put 23 buffers between 21 switched outputs and their clamps (18 at placement, 4
+after the clock tree and one hold buffer at routing, in run R6's layout before its ECO stage, as
+in R4's). There they stood on the always-on rows with a floating input while ``VDD_SW`` was off.
 The ECO stage (``flow/palila_lpm/eco.tcl``) now moves every such buffer behind its clamp, the same
 cells in the same order, and keeps the clamp input nets, so each switched output drives its clamp
 alone. ``scan_clamp_open`` is a gate's output in the RTL and has no net of its name in the netlist.
@@ -467,8 +468,8 @@ ranges span those cycles. The wait after POWER_DOWN with lookups running depends
 the sequencer waits until the lookup in issue uses the four-bank map and no probe or update to
 banks 4 to 7 is in flight, so 22 ns is the bench's workload, not a bound. The power manager may
 switch ``VDD_SW`` off once ``pm_sw_off_req`` has risen, which was at least 14 ns after the
-POWER_DOWN write. The four-state power-down run on the routed netlists prints the same steps
-(``make netlist-power-x``, run record ``runs/palila_lpm-four-state.rst``).
+POWER_DOWN write. The four-state power-down run on the routed netlists prints the same steps in
+``clk`` edges (``make netlist-power-x``, run R6, record ``runs/palila_lpm-four-state.rst``).
 
 Unrequested loss
 ~~~~~~~~~~~~~~~~
@@ -556,7 +557,12 @@ integration, each with what was not checked:
   figures must then be taken again.
 * The kit has no DRC sign-off deck beyond the flow's. Sign-off ran that deck on 538 of the top's
   2,688 windows and 57 of the partition's 285, and judged no rule beyond those that stock blocks
-  break (run R6).
+  break (run R6). It has no LVS deck either: sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device, and at the top it did not look inside the partitions.
+* Sign-off proved each level equal to its RTL with ``scan_en`` and ``scan_mode`` low and the scan
+  outputs left out, and 20 of the partition's 10,587 compare points rest on 20,000 random cycles
+  rather than a proof. Its crossing check covers the structure only, and its power leaves glitch
+  power out (run R6).
 * Hold at the fast corner is +20.2 ps at the top's sign-off and +16.8 ps in flat timing of the
   whole hierarchy (``make flat-timing``, inside the partitions), both in run R6. Timed flat, the
   budgets' reference is the mean clock arrival over every flop, the partitions' included, so a

@@ -5,7 +5,8 @@ The four-state run (``make netlist-power-x``) simulates the bench's power test o
 with the routed partition in all eight places. Banks 4 to 7 lose their flops and rows while their
 rail is off and drive unknowns at their pins. The run must show that no unknown reaches an
 always-on flop or a top output, and the bench's scoreboard checks every result against its
-brute-force longest match. This record covers the run on the layout of run T10.
+brute-force longest match. This record covers the run on the layout of run T10, and the same
+run on the release layout of run R6 at its end.
 
 Cause
 -----
@@ -174,8 +175,6 @@ and it falls whenever the queue is full, so its return is only timed from a rele
 Not checked
 -----------
 
-- The run is on the layout of run T10. The top with broadcast register copies, split clamp
-  enables and the new hash has not been run.
 - The reset, the sweep and the first 200 lookups of the cold start are not checked, since they
   give the flops their state.
 - A rail that collapses without an off request is not modelled, as before.
@@ -184,3 +183,22 @@ Not checked
   and the clamp enables by ``clamp_enable`` in their names. A renamed register is checked at
   every edge and would be reported unknown, and a renamed qualifier or enable stops the lists.
 - The steps are timed in a netlist without delays, on the bench's clocks and power manager.
+
+Run R6, the release layout
+--------------------------
+
+``make netlist-power-x`` ran in ``make signoff`` of run R6 on the routed netlists of both levels,
+after the post-freeze changes (broadcast register copies, split clamp enables, the new hash) and
+the ECO stage. It passed in 482 s, and so did its faults::
+
+    lookups 20701, results 20693, hits 14818, exact latency 1125, uncontended 59, across a change 18
+    rail off 6 times for 4445 ns, 163176 flop states made unknown; 1299 lookups taken while off
+    checks from 1008 ns after 200 results: 163065 clock edges over 9379 always-on flops and 92
+        output bits, 8128 qualified flops checked 70064965 times (66350877 in banks 0 to 3),
+        20493 results checked, 0 unknown
+    NETSIM PASS
+
+The steps are printed in ``clk`` edges, where the bench's power-step run (PS1) divides the time
+in ns by the period: 264 edges from the release of ``rst_n`` to ``lkup_ready`` (248.2 ns, 263.2
+periods) and 278 edges from a rise of power good to init done (261.4 ns). What is not checked is
+as listed above for T10.

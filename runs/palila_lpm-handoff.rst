@@ -385,11 +385,11 @@ Hand-off reading before the release
 -----------------------------------
 
 A reader with no part in the work took a clean checkout of commit b0d807e as a chip integration
-lead would and read the README, the integration notes, the run records, the constraints, the
+lead would and read the README, the integration notes, the main run records, the constraints, the
 sign-off configurations, the floorplan and grid scripts and the hand-off's make rules and
 manifest script. Nothing was built for the reading. It read the specification, the interface
 document, the design review, the UPF and the ECO script only in part, and the RTL and testbench
-not at all. It found 27 points (1 blocking, 15 should fix, 11 minor). What followed each:
+not at all. It found 27 points (1 blocking, 14 should fix, 12 minor). What followed each:
 
 ==  ==========================================================  =====================================
 #   finding                                                     disposition
@@ -448,3 +448,13 @@ not at all. It found 27 points (1 blocking, 15 should fix, 11 minor). What follo
 26  "Flush with the partition edge" against 1.08 um inside.     Corrected in the specification.
 27  The GDS rows did not say that the SRAM cell is empty.       The manifest notes it on both rows.
 ==  ==========================================================  =====================================
+
+After the release documents were written, a second reader with no part in the work checked every
+figure of the README, the integration notes and the R5, R6 and H3 records against R6's and H3's
+reports and logs, read-only. Every figure of the README's table matched. It found 12 points: two
+wrong counts in the records (the reading's severities, the banks of R5's moved buffers), R5's
+run time, where repair placed the 23 buffers, sign-off's own notes on LVS, equivalence, crossings
+and power that the documents left out, a stale passage in the four-state record and one in the
+design review, the instance wording, three open items without their run, the partition's SLVT
+check reading the placed DEF, and no area column in the run table. All were fixed in the
+documents or listed in the README, in the commit after the release documents.

@@ -124,13 +124,13 @@ Run R5
 
 Run R5 is ``make signoff THREADS=8 SIGNOFF_THREADS=14 RELEASE=1`` in a fresh clone of commit
 b0d807e with an empty build folder, the first clean run with the ECO stage's clamp-input moves.
-It took 112 minutes, the last 36 of them beside run R6 on the same machine. R5 is not a clean
+It took 110 minutes, the last 33 of them beside run R6 on the same machine. R5 is not a clean
 record: while its sign-off runs were reading the layouts, a command meant to test the floorplan
 check's fault in a copy ran the whole build chain in R5's build folder at ``THREADS=4`` (from
 13:31 to 13:46), which wrote both levels' layouts again, up to the top's ECO stage but not its
 GDS. The rewritten top ``final.def`` is byte for byte R6's, and so are both levels' layouts, so
 the figures below stand, but the release rests on R6. The ECO stage moved 23 repair
-buffers from 21 clamp inputs of banks 4 and 7 (two inputs had two buffers in series) and the two
+buffers from 21 clamp inputs of banks 4, 6 and 7 (two inputs had two buffers in series) and the two
 slew drivers, and routed 449 nets again with no violation::
 
     clamp eco: rebuffer8536 rebuffer8811 moved behind g_return[4].g_switched.u_clamp.g_bit[57].u_and

@@ -7,7 +7,7 @@ the run was made from, or the working tree before the named commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 16 12 9 9 9 9 8 13 13
+   :widths: 6 15 12 8 8 8 8 7 11 8 13
 
    * - run
      - tree
@@ -18,6 +18,7 @@ the run was made from, or the working tree before the named commit.
      - overflow
      - DRC
      - cells
+     - cell area
      - record
    * - P0
      - before 7693be7
@@ -28,6 +29,7 @@ the run was made from, or the working tree before the named commit.
      - -
      - -
      - 17,480
+     - -
      - lpm_bank-placement.rst
    * - P1
      - before 7693be7
@@ -38,6 +40,7 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 4
      - 17,480
+     - -
      - lpm_bank-route.rst
    * - P2
      - 169bd0e
@@ -48,6 +51,7 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 0
      - 16,504
+     - -
      - lpm_bank-route.rst
    * - T0
      - 2e8f050
@@ -58,11 +62,13 @@ the run was made from, or the working tree before the named commit.
      - -
      - -
      - 15,653
+     - -
      - palila_lpm-synthesis.rst
    * - T1
      - a1d87a4
      - synthesis
      - -8.8
+     - -
      - -
      - -
      - -
@@ -78,6 +84,7 @@ the run was made from, or the working tree before the named commit.
      - 0
      - -
      - -
+     - -
      - palila_lpm-placement.rst
    * - P3
      - 409d7ae
@@ -88,6 +95,7 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 0
      - -
+     - 3,195
      - lpm_bank-route.rst
    * - T3
      - 5b24d52
@@ -98,6 +106,7 @@ the run was made from, or the working tree before the named commit.
      - 0
      - -
      - -
+     - -
      - palila_lpm-placement-repair.rst
    * - T4
      - 8db7eb0
@@ -105,6 +114,7 @@ the run was made from, or the working tree before the named commit.
      - +19.8
      - 0
      - +25.0
+     - -
      - -
      - -
      - -
@@ -118,6 +128,7 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 0
      - -
+     - -
      - palila_lpm-route.rst
    * - P3
      - 4188a42
@@ -128,6 +139,7 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 0
      - 16,947
+     - 3,195
      - lpm_bank-signoff.rst
    * - T6
      - 8799ebb
@@ -137,6 +149,7 @@ the run was made from, or the working tree before the named commit.
      - +11.8
      - 0
      - 0
+     - -
      - -
      - palila_lpm-route.rst
    * - T7
@@ -148,6 +161,7 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 15,973
      - 16,672
+     - -
      - palila_lpm-signoff.rst
    * - T8
      - ed629a2
@@ -158,6 +172,7 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 154
      - 16,672
+     - -
      - palila_lpm-signoff.rst
    * - T9
      - c5efb96
@@ -168,6 +183,7 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 128
      - 13,451
+     - -
      - palila_lpm-signoff.rst
    * - T10
      - 4375e98
@@ -178,6 +194,7 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 0
      - 13,451
+     - -
      - palila_lpm-signoff.rst
    * - T11
      - 10b1ab6
@@ -188,6 +205,7 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 0
      - 13,451
+     - -
      - palila_lpm-signoff.rst
    * - C1
      - before 80daf71
@@ -197,6 +215,7 @@ the run was made from, or the working tree before the named commit.
      - +9.7
      - 0
      - 0
+     - -
      - -
      - palila_lpm-closure.rst
    * - C2
@@ -208,6 +227,7 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 0
      - -
+     - -
      - palila_lpm-closure.rst
    * - C3
      - 80daf71
@@ -218,6 +238,7 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 0
      - 16,509
+     - -
      - palila_lpm-closure.rst
    * - C4
      - before dfd192f
@@ -228,6 +249,7 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 425
      - 16,509
+     - -
      - palila_lpm-closure.rst
    * - C5
      - before dfd192f
@@ -238,6 +260,7 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 0
      - 16,509
+     - -
      - palila_lpm-closure.rst
    * - C5E
      - before dfd192f
@@ -248,6 +271,7 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 0
      - 16,509
+     - -
      - palila_lpm-closure.rst
    * - R2
      - dfd192f
@@ -258,6 +282,7 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 0
      - 16,501
+     - 4,260
      - palila_lpm-release.rst
    * - R3
      - a1fc9cb
@@ -268,6 +293,7 @@ the run was made from, or the working tree before the named commit.
      - -
      - -
      - 16,501
+     - -
      - palila_lpm-release.rst
    * - R4
      - 3a79169
@@ -278,10 +304,12 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 0
      - 16,501
+     - 4,260
      - palila_lpm-release.rst
    * - H1
      - b2bdfb9 (uncommitted hand-off)
      - make handoff on T10's layout
+     - -
      - -
      - -
      - -
@@ -298,6 +326,7 @@ the run was made from, or the working tree before the named commit.
      - -
      - -
      - -
+     - -
      - palila_lpm-handoff.rst
    * - E1
      - before df121b2
@@ -307,6 +336,7 @@ the run was made from, or the working tree before the named commit.
      - -
      - -
      - 0
+     - -
      - -
      - palila_lpm-release.rst
    * - R5
@@ -318,10 +348,12 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 0
      - 16,501
+     - 4,260
      - palila_lpm-release.rst
    * - PS1
      - 315db2a
      - make power-steps, 18 bench runs
+     - -
      - -
      - -
      - -
@@ -338,6 +370,7 @@ the run was made from, or the working tree before the named commit.
      - 0
      - 0
      - 16,501
+     - 4,260
      - palila_lpm-release.rst
    * - H3
      - c5a1660
@@ -348,9 +381,10 @@ the run was made from, or the working tree before the named commit.
      - -
      - -
      - -
+     - -
      - palila_lpm-handoff.rst
 
-P3 has two rows, because the same routed partition was first timed by sign-off and later judged by the whole sign-off run. Cells are the synthesized netlist's, buffers and ties included (a dash where the run's netlist was not kept). For runs stopped in drc, DRC counts
+P3 has two rows, because the same routed partition was first timed by sign-off and later judged by the whole sign-off run. Cell area is the standard-cell area in um2 from sign-off's report (the top's own cells in T and R rows), given for the runs whose report it was taken from, and a dash elsewhere. Cells are the synthesized netlist's, buffers and ties included (a dash where the run's netlist was not kept). For runs stopped in drc, DRC counts
 the raw markers of rules beyond a stock block's in the windows checked so far; the finished check of
 T10 counted none of that kind. Partition runs time the partition
 alone. The top's runs time its own logic against the partition's slow view.

@@ -43,12 +43,12 @@ as the sign-off command ran it in R6. The runs are listed in [runs/runs.rst](run
 | starting utilization | 53% | 53.8% of the partition's core | R6 |
 | channels | at most 12 um | 10.26 to 10.42 um | R6 |
 | die | about 670 x 410 um, at most 262,156 um2 from RTL freeze | 635.850 x 412.290 um (262,155 um2) | R6 |
-| SLVT share | at most 28% of cells | partition 0%, top 10.4% of 29,016 routed cells | R6 |
+| SLVT share | at most 28% of cells | partition 0% of 18,224 placed cells (and none of its 21,826 routed cells), top 10.4% of 29,016 routed cells | R6 |
 | static IR, partition's share | 0.6% | 0.065% `VDD`, 0.063% `VSS` with ideal supplies at its M6 pins | R6 |
 | static IR, top from its bumps | 1.8% | 1.15% `VDD`, 1.25% `VDD_SW`, 1.31% `VSS`, each rail from its own bumps 50 um apart | R6 |
 | static IR, both levels at 1.25 times peak | 3% a rail | 1.52% `VDD`, 1.64% `VDD_SW`, 1.72% `VSS` | R6, make ir-total |
 | idle standard-cell power | at most 15% of full load | 3.64 mW against 30.29 mW, 12.0% | R6, make idle-power |
-| instances | about 218,000 | 232,518: 25,156 a partition and 31,278 at the top (taps, macros and partitions included, fill left out) | R6 |
+| instances | about 218,000 | 232,518 leaf instances: 25,156 in each partition (3,322 taps and 8 macros included) and 31,270 in the top's own logic (2,254 taps included), fill left out | R6 |
 | capacity at 8 entries, 1% refused inserts | about 10,000 routes (at least 9,500) | random /24 10,500, clustered /24 10,441, host pools 10,231, strided hosts 10,375, second-octet /24 10,317; mixed table 4,620 routes in 10,445 entries; `banks_off` 5,260 to 5,820 | model/capacity.py, 1,000 tables, seed 1 |
 | isolation clamps by name | every output of banks 4 to 7 | 384 of 384 clamps, 24 enable flops of at most 16 clamps, each switched output driving its clamp alone | R6, make floorplan-check-routed |
 | four-state power-down run | no unknown at always-on flops or outputs | 0 unknown over 163,065 clock edges at 9,379 always-on flops and 92 outputs, 8,128 payload and macro-fed flops checked when loaded, 20,701 lookups | R6, make netlist-power-x |
@@ -56,7 +56,7 @@ as the sign-off command ran it in R6. The runs are listed in [runs/runs.rst](run
 | mutants, top | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | R6 |
 | coverage | 90% lines and branches | partition 99.0% and 98.6%; top 99.1% and 98.7% | R6 |
 | DRC | no class beyond a stock block's | none beyond a stock block's: partition on 57 of 285 windows, top on 538 of 2,688 | R6 |
-| LVS, routing | no marker | both levels pass | R6 |
+| LVS, routing | no marker | both levels pass (metal and vias traced to the cells' pins, no device extracted, since the kit has no LVS deck) | R6 |
 
 ## Release 1.0
 
@@ -97,13 +97,15 @@ and what is not".
   Liberty power, so figures that rest on it are estimates, and its own GDS must be merged before
   tape-out.
 - DRC ran the flow's deck, the only one the kit has, on 538 of the top's 2,688 windows and 57 of
-  the partition's 285.
+  the partition's 285 (run R6). LVS traced metal to the cells' pins, with no device extracted.
+  Equivalence was proved with the scan inputs low and the scan outputs left out, and 20 of the
+  partition's 10,587 compare points rest on 20,000 random cycles.
 - No UPF reader on the build machine resolves the UPF's RTL names. The netlist UPF that the
   hand-off writes reads whole in the router with all 25 isolation signals found. No power-aware
   simulation has run.
 - The clamps' don't-touch mark is in the layout database only, so the block must be used hard.
 - The partition's timing views, on which the top was signed off, are up to 9.2 ps optimistic
-  against sign-off's parasitics.
+  against sign-off's parasitics (run H3).
 - Each rail's bumps stand 50 um apart, but bumps of different rails interleave at 25.8 um,
   which the package's bump rule must allow.
 
@@ -112,7 +114,7 @@ Weaknesses that pass their checks:
 - The router's own extraction reads the wires across the south row far below sign-off's (113 ps
   of slew against 381 ps on one pin, run R2), so the route stage cannot see those slews. The
   slew ECO takes them from sign-off's electrical check of the routed top instead, which adds a
-  sign-off run to the flow. The worst slew after it is 311 ps against 320 ps.
+  sign-off run to the flow. The worst slew after it is 311 ps against 320 ps (run R6).
 - A rail that collapses without a power-down, while lookups to banks 4 to 7 are in flight, can
   put unknown returns on `res_` for the three cycles that power good takes to reach the clamps
   (integration notes, unrequested loss).
@@ -131,6 +133,8 @@ Weaknesses that pass their checks:
   only inside its probe mask, update target and sweep wait.
 - The asynchronous inputs' hold false paths in the constraints give their reason, but the
   comment does not name the crossing entries of the sign-off configuration that cover them.
+- The partition's SLVT check reads its placed DEF, not the routed one. The routed partition has
+  no SLVT cell either (run R6).
 
 ## RTL freeze
 
