@@ -15,7 +15,8 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_db $out/final.odb
 read_sdc constraints/lpm_bank_views.sdc
-read_spef $out/final.spef
+read_spef $::env(VIEW_SPEF)
+report_parasitic_annotation
 
 # TIMING VIEW
 write_timing_model -library_name lpm_bank_$corner -cell_name lpm_bank $out/lpm_bank_$corner.lib
