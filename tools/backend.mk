@@ -34,14 +34,34 @@ $(BANK_FINAL) &: $(STAMPS)/lpm_bank-finish
 	LAYOUT_STAGES=finish $(BACKEND_LAYOUT) $(BANK_BACKEND) > build/lpm_bank/finish.log 2>&1 \
 		|| { grep -E 'ERROR|Error' build/lpm_bank/finish.log; exit 1; }
 
+# PARASITICS FOR THE VIEWS
+# The router's extraction leaves out the vias' resistance, and views written on it were up to 9.2 ps
+# optimistic at the top's ports (run H3). The views are written on sign-off's own extraction of the
+# finished partition instead, which its parasitics check leaves in a folder of its own.
+BANK_VIEW_SIGNOFF = build/signoff/lpm_bank.views
+BANK_VIEW_SPEF = $(foreach process,SS TT FF,$(BANK_VIEW_SIGNOFF)/parasitics/$(process).spef)
+
+$(STAMPS)/lpm_bank-view-parasitics: build/lpm_bank/final.def build/lpm_bank/synth.v signoff/lpm_bank.toml \
+	signoff/lpm_bank.limits.toml designs/lpm_bank.json $(BANK_CONSTRAINTS)
+
+$(BANK_VIEW_SPEF) &: $(STAMPS)/lpm_bank-view-parasitics
+	signoff run -j $(THREADS) signoff/lpm_bank.toml --only parasitics --out $(BANK_VIEW_SIGNOFF) \
+		> build/lpm_bank/view_parasitics.log 2>&1 || { tail -n 5 build/lpm_bank/view_parasitics.log; exit 1; }
+	grep -q '^PASS  parasitics' build/lpm_bank/view_parasitics.log
+
 # TIMING VIEWS
 BANK_VIEWS = slow typical fast
+BANK_VIEW_PROCESS_slow = SS
+BANK_VIEW_PROCESS_typical = TT
+BANK_VIEW_PROCESS_fast = FF
 
 $(foreach corner,$(BANK_VIEWS),$(eval $(STAMPS)/lpm_bank-view-$(corner): build/lpm_bank/final.def \
-	build/lpm_bank/final.spef flow/lpm_bank/views.tcl constraints/lpm_bank_views.sdc))
+	$(BANK_VIEW_SIGNOFF)/parasitics/$(BANK_VIEW_PROCESS_$(corner)).spef flow/lpm_bank/views.tcl \
+	constraints/lpm_bank_views.sdc))
 
 build/lpm_bank/lpm_bank_%.lib: $(STAMPS)/lpm_bank-view-%
-	VIEW_CORNER=$* LAYOUT_OUT=build/lpm_bank LAYOUT_THREADS=$(THREADS) $(LAYOUT) flow/lpm_bank/views.tcl \
+	VIEW_CORNER=$* VIEW_SPEF=$(BANK_VIEW_SIGNOFF)/parasitics/$(BANK_VIEW_PROCESS_$*).spef LAYOUT_OUT=build/lpm_bank \
+		LAYOUT_THREADS=$(THREADS) $(LAYOUT) flow/lpm_bank/views.tcl \
 		> build/lpm_bank/views_$*.log 2>&1 || { grep -E 'ERROR|Error' build/lpm_bank/views_$*.log; exit 1; }
 
 # GDS
