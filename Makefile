@@ -10,7 +10,7 @@ include tools/handoff.mk
 PYTHON ?= python3
 SIGNOFF = signoff run -j $(THREADS)
 
-.PHONY: ir-total ir-total-fault bumps-check bumps-check-fault vt-share-top
+.PHONY: ir-total ir-total-fault bumps-check bumps-check-fault vt-share-top vt-share-routed
 .PHONY: all ci model-test function-bank function-top mutants-bank mutants-top vt-share vt-share-fault doc-pictures floorplan-check floorplan-check-top floorplan-check-fault signoff
 .PHONY: floorplan-check-routed floorplan-check-clamp-fault
 
@@ -40,6 +40,9 @@ mutants-top:
 # THRESHOLD VOLTAGE MIX
 vt-share: build/lpm_bank/4_place.def
 	$(PYTHON) scripts/vt_share.py build/lpm_bank/4_place.def
+
+vt-share-routed: build/lpm_bank/final.def
+	$(PYTHON) scripts/vt_share.py build/lpm_bank/final.def
 
 vt-share-top: build/palila_lpm/final.def
 	$(PYTHON) scripts/vt_share.py build/palila_lpm/final.def

@@ -35,7 +35,9 @@ set_load 10 [get_ports res_*]
 # ASYNCHRONOUS INPUTS
 # Each reset is asserted at once and released through its own synchronizer, and the power-good level is
 # synchronized into clk. They get no budget: each is launched at the edge of the clock that takes it, and its
-# paths are bounded to that clock's period with no hold check.
+# paths are bounded to that clock's period with no hold check. Sign-off's crossings check covers the three
+# inputs by the reset entries for rst_n and hresetn and the synchronizer entry for pm_sw_power_good in
+# signoff/palila_lpm.toml, and the bench's resets and power tests drive them.
 set_input_delay -clock clk 0 [get_ports {rst_n pm_sw_power_good}]
 set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n pm_sw_power_good}]

@@ -38,7 +38,7 @@ levels=$!
 # OWN CHECKS ON THE LAYOUT
 # Each check comes with the bad input that it must fail on.
 layout_checks="floorplan-check floorplan-check-top floorplan-check-routed floorplan-check-clamp-fault \
-vt-share vt-share-top unit-sim lpm_bank-scan-sim lpm_bank-scan-sim-fault palila_lpm-scan-sim \
+vt-share vt-share-routed vt-share-top unit-sim lpm_bank-scan-sim lpm_bank-scan-sim-fault palila_lpm-scan-sim \
 palila_lpm-scan-sim-fault netlist-power-x netlist-power-x-fault"
 for target in $layout_checks; do
     own_check "$target"
