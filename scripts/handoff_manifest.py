@@ -169,6 +169,9 @@ add(f"sdc/{TOP}_views.sdc", "SDC of the timing views", TOP, "mode func", f"const
     copied=True)
 add(f"sdc/{PARTITION}_views.sdc", "SDC of the timing views", PARTITION, "mode func",
     f"constraints/{PARTITION}_views.sdc", "", copied=True)
+add(f"sdc/{TOP}_dont_touch.tcl", "dont-touch list of the isolation clamps of banks 4 to 7 and their enable flops",
+    TOP, "", f"written by scripts/handoff_dont_touch.py from netlist/{TOP}.v", top_run,
+    notes="every line marks one instance of the netlist in the placer (checks/placer.txt)")
 
 # POWER INTENT AND DROP
 add(f"upf/{TOP}.upf", "UPF", TOP, "", f"upf/{TOP}.upf", "", copied=True,

@@ -144,6 +144,27 @@ if {$::env(READBACK_ABSTRACT) ne ""} {
     }
 }
 
+# DONT-TOUCH LIST
+# Each line of the list must mark exactly one instance of the netlist.
+if {[info exists ::env(READBACK_DONT_TOUCH)] && $::env(READBACK_DONT_TOUCH) ne ""} {
+    set listed 0
+    set list [open $::env(READBACK_DONT_TOUCH)]
+    foreach line [split [read $list] "\n"] {
+        if {[string match "set_dont_touch *" $line]} {
+            incr listed
+        }
+    }
+    close $list
+    step "source [file tail $::env(READBACK_DONT_TOUCH)]" {
+        source $::env(READBACK_DONT_TOUCH)
+    }
+    set kept [llength [lmap inst $instances { if {![$inst isDoNotTouch]} continue; set inst }]]
+    puts "dont-touch: $kept instances kept, $listed listed"
+    if {!$listed || $kept != $listed} {
+        fail "dont-touch: $kept instances kept, $listed listed"
+    }
+}
+
 if {[llength $failures]} {
     puts "placer read-back: FAIL, [llength $failures] failures"
     exit 1
