@@ -73,6 +73,18 @@ $(HANDOFF_BANK_WRITTEN) &: $(STAMPS)/handoff-lpm_bank
 		HANDOFF_ABSTRACT=0 $(HANDOFF_EXPORT) > $(HANDOFF_WORK)/lpm_bank.log 2>&1 \
 		|| { grep -E 'ERROR|Error' $(HANDOFF_WORK)/lpm_bank.log; exit 1; }
 
+# DONT-TOUCH LIST
+# The clamps of banks 4 to 7 and their enable flops are marked in the layout database only. The list carries the
+# mark to a flow that reads the netlist, and is written only when every clamp and flop is found by name.
+HANDOFF_DONT_TOUCH = $(PYTHON) scripts/handoff_dont_touch.py --lef $(HANDOFF)/lef/lpm_bank.lef
+
+$(HANDOFF)/sdc/palila_lpm_dont_touch.tcl: $(HANDOFF)/netlist/palila_lpm.v $(HANDOFF)/lef/lpm_bank.lef \
+	scripts/handoff_dont_touch.py
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(HANDOFF_DONT_TOUCH) --netlist $< --out $@.part > $(HANDOFF_WORK)/dont_touch.log 2>&1 \
+		|| { cat $(HANDOFF_WORK)/dont_touch.log; exit 1; }
+	mv $@.part $@
+
 # THE TOP'S TIMING VIEWS
 # One corner a session, from the constraints without driving cells, on the parasitics that sign-off extracted.
 HANDOFF_VIEW = LAYOUT_THREADS=$(THREADS) $(LAYOUT) flow/palila_lpm/views.tcl
@@ -129,7 +141,8 @@ HANDOFF_SWITCHED = VDD_SW $(shell sed -n 's/^create_power_domain PD_SWITCHED -el
 	upf/palila_lpm.upf)
 HANDOFF_PLACER_RUNS = palila_lpm palila_lpm.pg lpm_bank lpm_bank.pg palila_lpm_wrapper lpm_bank_wrapper
 HANDOFF_PLACER_palila_lpm = READBACK_TOP=palila_lpm READBACK_NETLIST=$(HANDOFF)/netlist/palila_lpm.v \
-	READBACK_LEFS="$(HANDOFF_CELL_LEFS) $(HANDOFF)/lef/lpm_bank.lef" READBACK_SUPPLIES=0
+	READBACK_LEFS="$(HANDOFF_CELL_LEFS) $(HANDOFF)/lef/lpm_bank.lef" READBACK_SUPPLIES=0 \
+	READBACK_DONT_TOUCH=$(HANDOFF)/sdc/palila_lpm_dont_touch.tcl
 HANDOFF_PLACER_palila_lpm.pg = READBACK_TOP=palila_lpm READBACK_NETLIST=$(HANDOFF)/netlist/palila_lpm.pg.v \
 	READBACK_LEFS="$(HANDOFF_CELL_LEFS) $(HANDOFF)/lef/lpm_bank.lef" READBACK_SUPPLIES=1 \
 	READBACK_SWITCHED="$(HANDOFF_SWITCHED)"
@@ -143,18 +156,18 @@ HANDOFF_PLACER_palila_lpm_wrapper = READBACK_TOP=palila_lpm_wrapper \
 HANDOFF_PLACER_lpm_bank_wrapper = READBACK_TOP=lpm_bank_wrapper \
 	READBACK_NETLIST=$(HANDOFF_WORK)/lpm_bank_wrapper.v READBACK_ABSTRACT=lpm_bank \
 	READBACK_LEFS="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(HANDOFF)/lef/lpm_bank.lef" READBACK_SUPPLIES=0
-HANDOFF_PLACER_DEFAULTS = READBACK_ABSTRACT= READBACK_SWITCHED=
+HANDOFF_PLACER_DEFAULTS = READBACK_ABSTRACT= READBACK_SWITCHED= READBACK_DONT_TOUCH=
 
 $(STAMPS)/handoff-placer: $(HANDOFF)/netlist/palila_lpm.v $(HANDOFF)/netlist/palila_lpm.pg.v \
 	$(HANDOFF)/netlist/lpm_bank.v $(HANDOFF)/netlist/lpm_bank.pg.v $(HANDOFF)/lef/palila_lpm.lef \
 	$(HANDOFF)/lef/lpm_bank.lef $(HANDOFF_WORK)/palila_lpm_wrapper.v $(HANDOFF_WORK)/lpm_bank_wrapper.v \
-	upf/palila_lpm.upf scripts/placer_readback.tcl tools/handoff.mk
+	$(HANDOFF)/sdc/palila_lpm_dont_touch.tcl upf/palila_lpm.upf scripts/placer_readback.tcl tools/handoff.mk
 
 $(HANDOFF)/checks/placer.txt: $(STAMPS)/handoff-placer
 	@mkdir -p $(@D) $(HANDOFF_WORK)/placer
 	rm -f $@.part
 	$(foreach run,$(HANDOFF_PLACER_RUNS),$(HANDOFF_PLACER_DEFAULTS) $(HANDOFF_PLACER_$(run)) $(HANDOFF_READBACK) \
-		> $(HANDOFF_WORK)/placer/$(run).log 2>&1; grep -E '^(FAIL|link|supply|switched|abstract|placer)' \
+		> $(HANDOFF_WORK)/placer/$(run).log 2>&1; grep -E '^(FAIL|link|supply|switched|abstract|dont-touch|placer)' \
 		$(HANDOFF_WORK)/placer/$(run).log | sed 's/^/$(run): /' >> $@.part;)
 	@cat $@.part
 	! grep -q 'FAIL' $@.part
@@ -460,7 +473,8 @@ $(HANDOFF)/reports/clamp_enable_timing.tsv: $(STAMPS)/handoff-clamps
 # Rewritten on every call, because it records the checkout's commit and state.
 HANDOFF_FILES = $(HANDOFF_COPIES) $(HANDOFF_WRITTEN) $(HANDOFF_RESOLVED) $(HANDOFF)/ir/ir_total.txt \
 	$(HANDOFF)/upf/palila_lpm.netlist.upf $(HANDOFF)/bumps/palila_lpm_bumps.csv $(HANDOFF)/scan/palila_lpm_chains.csv \
-	$(HANDOFF)/reports/clamp_enable_timing.tsv $(addprefix $(HANDOFF)/checks/,gds.txt placer.txt timing.txt \
+	$(HANDOFF)/reports/clamp_enable_timing.tsv $(HANDOFF)/sdc/palila_lpm_dont_touch.tcl \
+	$(addprefix $(HANDOFF)/checks/,gds.txt placer.txt timing.txt \
 	liberty_vs_layout.txt liberty_vs_layout.csv liberty_supplies.txt sdc.txt upf.txt upf_readers.txt bumps.txt \
 	scan_chains.txt)
 HANDOFF_MANIFEST = $(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF)
@@ -485,6 +499,8 @@ $(HANDOFF)/MANIFEST.csv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 #   chains       the stitch's log gives chain 17 one flop less than it holds
 #   view supplies the top's slow view loses its nominal voltage
 #   bumps check  sign-off's committed feed points move one point 10 nm east of the grid script's
+#   dont-touch   the netlist with the renamed enable flop gives no list, and a list naming one clamp that the
+#                netlist lacks marks one instance too few
 HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
 
 $(STAMPS)/handoff-faults: $(HANDOFF)/MANIFEST.csv $(STAMPS)/handoff-timing $(STAMPS)/handoff-placer \
@@ -566,7 +582,18 @@ $(HANDOFF_FAULTS)/faults.log: $(STAMPS)/handoff-faults
 	grep -m 1 'FAIL  .*: 0 nom_voltage lines' $(HANDOFF_FAULTS)/view_supplies.log | sed 's/^/view supplies: /' >> $@.part
 	$(MAKE) --no-print-directory bumps-check-fault > $(HANDOFF_FAULTS)/bumps_check.log 2>&1
 	grep -m 1 'fault_bumps.toml .* differ: ' $(HANDOFF_FAULTS)/bumps_check.log | sed 's/^/bumps check: /' >> $@.part
-	[ $$(wc -l < $@.part) -eq 13 ]
+	! $(HANDOFF_DONT_TOUCH) --netlist $(HANDOFF_FAULTS)/palila_lpm_renamed.v --out $(HANDOFF_FAULTS)/dont_touch.tcl \
+		> $(HANDOFF_FAULTS)/dont_touch.log 2>&1
+	grep -m 1 'FAIL  dont-touch: u_bank5: enable flops 5, expected 6' $(HANDOFF_FAULTS)/dont_touch.log \
+		| sed 's/^/dont-touch: /' >> $@.part
+	sed 's/u_clamp\.g_bit\\\[17\\\]\.u_and/u_clamp.g_bit\\[97\\].u_and/' $(HANDOFF)/sdc/palila_lpm_dont_touch.tcl \
+		> $(HANDOFF_FAULTS)/dont_touch_moved.tcl
+	! cmp -s $(HANDOFF)/sdc/palila_lpm_dont_touch.tcl $(HANDOFF_FAULTS)/dont_touch_moved.tcl
+	! $(HANDOFF_PLACER_DEFAULTS) $(HANDOFF_PLACER_palila_lpm) READBACK_DONT_TOUCH=$(HANDOFF_FAULTS)/dont_touch_moved.tcl \
+		$(HANDOFF_READBACK) > $(HANDOFF_FAULTS)/dont_touch_readback.log 2>&1
+	grep -m 1 'FAIL  dont-touch: 404 instances kept, 408 listed' $(HANDOFF_FAULTS)/dont_touch_readback.log \
+		| sed 's/^/dont-touch list: /' >> $@.part
+	[ $$(wc -l < $@.part) -eq 15 ]
 	mv $@.part $@
 
 # TARGETS
@@ -582,7 +609,7 @@ handoff: $(HANDOFF)/MANIFEST.csv
 
 handoff-fault: $(HANDOFF_FAULTS)/faults.log
 	@cat $<
-	@echo "handoff-fault: each of the thirteen planted faults failed its check"
+	@echo "handoff-fault: each of the fifteen planted faults failed its check"
 
 # The including Makefile chooses the default goal.
 .DEFAULT_GOAL :=
