@@ -1960,6 +1960,7 @@ module palila_lpm_tb;
 
     ecc_sweep();
     position_blocks();
+    position_walk();
     bad_words();
     bad_word_slots();
   endtask
@@ -2196,6 +2197,32 @@ module palila_lpm_tb;
         for (int w = 0; w < 8; w++)
           if (block_flip[n][c][w] == 55)
             entry_check(block_row[n][c], w, position_syndrome[55], block_data(n, c, w));
+  endtask
+
+  // ONE SUB-BANK AT EVERY POSITION
+  // The sweep gives each word of a sub-bank only eight positions. Block 3 moves every error on by eight
+  // positions seven times, so each word of that sub-bank is corrected at all 64. A FLIP of both bits moves
+  // an error in one write, and the lookups drain before the next move.
+  task automatic position_walk();
+    int from;
+    int to;
+
+    count_start();
+    for (int step = 1; step < 8; step++) begin
+      for (int c = 0; c < 8; c++)
+        for (int w = 0; w < 8; w++) begin
+          from = block_flip[3][c][w];
+          to = (from + 8) % 64;
+          command_expect(OP_FLIP, R_OK, 3'b000, 32'h0, 32'h0, location(block_row[3][c], w),
+                         (64'h1 << from) | (64'h1 << to));
+          block_flip[3][c][w] = to;
+          if (to == 55)
+            entry_check(block_row[3][c], w, position_syndrome[55], block_data(3, c, w));
+        end
+      look_up_block(3);
+      lookups_drain();
+    end
+    count_check("the position walk");
   endtask
 
   // Blocks 0 and 1 take a second error in every word, each row with its own kind of syndrome:
