@@ -20,11 +20,11 @@ palila_lpm,core_area_um2,141668
 palila_lpm,die_area_um2,262155
 palila_lpm,excepted_endpoints,1446
 palila_lpm,exceptions,14
-palila_lpm,hold_slack_ns,0.020167
+palila_lpm,hold_slack_ns,0.020446
 palila_lpm,max_delays_ns,2.943
 palila_lpm,period_ns,0.943
 palila_lpm,power_mw,227.169
-palila_lpm,setup_slack_ns,0.0588
+palila_lpm,setup_slack_ns,0.078244
 palila_lpm,synth_cells,16501
 palila_lpm,timed_endpoints,31621
-palila_lpm,wire_length_um,613006
+palila_lpm,wire_length_um,610866
