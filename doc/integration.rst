@@ -35,8 +35,8 @@ source differs from the content that its sign-off run judged, or if any check be
      - the top's written from its routed DEF, the partition's as the top was built on it
    * - ``lib/``
      - ``palila_lpm_slow.lib``, ``_typical``, ``_fast``, and the same for ``lpm_bank``
-     - the top's written one corner a session on sign-off's parasitics, the partition's as the top
-       was built on them, both with their pins related to the supplies
+     - each level's written one corner a session on sign-off's parasitics, the partition's as the
+       top was built on them, both with their pins related to the supplies
    * - ``netlist/``
      - ``palila_lpm.v``, ``palila_lpm.pg.v`` (with supplies), ``lpm_bank.v``, ``lpm_bank.pg.v``
      - written from each level's routed DEF, fillers and taps left out
@@ -46,8 +46,9 @@ source differs from the content that its sign-off run judged, or if any check be
        same file.
    * - ``sdc/``
      - one resolved file for each mode (``palila_lpm_func.sdc``, ``_banks_off``, ``_shift``,
-       ``lpm_bank_func.sdc``, ``_shift``), and the views' constraints
-     - written from the routed layouts, see below
+       ``lpm_bank_func.sdc``, ``_shift``), the views' constraints, and
+       ``palila_lpm_dont_touch.tcl``
+     - written from the routed layouts, see below, and the don't-touch list from the top's netlist
    * - ``sdc/source/``
      - every file of every mode as the sign-off configurations name it
      - ``constraints/``, kept for reference
@@ -92,10 +93,9 @@ holds the switched clamps closed and stops the clocks of banks 4 to 7, which rem
 adds none, so the ``func`` views bound it. No view is written for ``shift``: a test flow reads
 ``sdc/palila_lpm_shift.sdc`` on the netlist.
 
-In run H3, at every port and corner, the top's views were within 14.5 ps of the routed top's own
-timing and at most 3.1 ps optimistic (``checks/liberty_vs_layout.txt``). The partition's views
-were written on the router's extraction, and against sign-off's parasitics they were up to
-9.2 ps optimistic (setup at ``req_slot[1]``, slow corner). Figures that rest on the macro are
+In run H4, at every port and corner, the top's views were within 15.9 ps of the routed top's own
+timing and at most 5.3 ps optimistic, and the partition's within 1.2 ps of its own and at most
+1.2 ps optimistic (``checks/liberty_vs_layout.txt``). Figures that rest on the macro are
 estimates.
 
 Constraints
@@ -112,7 +112,7 @@ clocks. ``sdc/source`` keeps the files that sign-off read, for reference.
 ``checks/sdc.txt`` holds the read-back: the timer read each level's netlist with the source files
 and with the resolved one, and the clocks, port delays and all other constraints it held were the
 same in every mode. Only the reference register of ``clk`` at the top differs, since each tool
-finds its own nearest register, and in run H3 the two lay within 0.5 ps of each other.
+finds its own nearest register, and in run H4 the two lay within 0.11 ps of each other.
 
 In ``shift`` the scan enable holds the test pin of every clock gate high. The kit's sequential
 Liberty makes the gates' clock arcs conditional on that pin, and OpenSTA then stops the clock at
@@ -127,7 +127,7 @@ reader on the build machine reads all of it against the netlist. OpenROAD's ``re
 ``upf_version`` and, taken command by command, accepts only ``use_interface_cell`` and
 ``set_level_shifter``. The router's reader accepts every command but resolves none of the 25
 isolation signals. Both readers also read the netlist UPF below, and there the router's reader
-finds all 25 isolation signals as nets of the routed netlist (run H3). ``checks/upf_readers.txt``
+finds all 25 isolation signals as nets of the routed netlist (run H4). ``checks/upf_readers.txt``
 lists what each accepted and refused.
 
 ``scripts/upf_check.tcl`` unrolls the strategies and checks them in the routed top's netlist:
@@ -139,9 +139,9 @@ output through an inverter. Once the check passes, ``upf/palila_lpm.netlist.upf`
 hand-off, the same UPF with its loops unrolled and each isolation signal named as the netlist's
 net that carries it.
 
-Timing repair put 23 buffers between 21 switched outputs and their clamps (18 at placement, 4
-after the clock tree and one hold buffer at routing, in run R6's layout before its ECO stage, as
-in R4's). There they stood on the always-on rows with a floating input while ``VDD_SW`` was off.
+Timing repair put 16 buffers between 16 switched outputs and their clamps in run R9's layout
+before its ECO stage (23 between 21 outputs in R6's). There they stood on the always-on rows
+with a floating input while ``VDD_SW`` was off.
 The ECO stage (``flow/palila_lpm/eco.tcl``) now moves every such buffer behind its clamp, the same
 cells in the same order, and keeps the clamp input nets, so each switched output drives its clamp
 alone. ``scan_clamp_open`` is a gate's output in the RTL and has no net of its name in the netlist.
@@ -160,7 +160,7 @@ why the west ``VSS`` strap at x = 6.08 um carries no bump.
 port, clock, chain length, the flop's position counted from ``scan_in`` (1 is the first flop to
 load) and whether it holds the complement of the bit shifted in. Partition flops carry their
 instance (``u_bank4/...``). The trace must find exactly the netlist's 29,461 scan flops, each once
-(run H3), and the chain lengths that the stitch logged.
+(run H4), and the chain lengths that the stitch logged.
 
 
 Floorplan and pins
@@ -222,8 +222,8 @@ Clocks and resets
        Bounded to 2.0 ns with no hold check.
 
 The mean clock arrival at the top's own flops, which is the reference of every port budget, was
-567.8 ps for ``clk`` and 155.7 ps for ``hclk`` at the slow corner, 419.3 and 113.9 ps at
-typical and 334.4 and 89.9 ps at fast, in every mode (run R6, sign-off's figures). A chip clock
+585.7 ps for ``clk`` and 154.4 ps for ``hclk`` at the slow corner, 427.1 and 112.8 ps at
+typical and 337.0 and 89.0 ps at fast, in every mode (run R9, sign-off's figures). A chip clock
 tree that clocks the block's neighbours that much after the block's clock port keeps the
 budgets as given.
 
@@ -376,8 +376,8 @@ The power manager must guarantee the following.
   during a power-down asks for ``VDD_SW`` to come back, and the banks then come up empty.
 * When the rail is lost without a request, ``pm_sw_power_good`` falls early enough that the
   clamps close before the rail leaves its range. The enables of the return clamps fall after the
-  third ``clk`` edge that follows the fall, at most 3.25 ns after it at the slow corner (run
-  H3, see below), and the ``scan_out`` clamps close one edge sooner.
+  third ``clk`` edge that follows the fall, at most 3.34 ns after it at the slow corner (run
+  H4, see below), and the ``scan_out`` clamps close one edge sooner.
 * ``pm_sw_off_req`` means nothing in ``scan_mode``, where it is held low.
 
 Power-step timing
@@ -469,7 +469,7 @@ the sequencer waits until the lookup in issue uses the four-bank map and no prob
 banks 4 to 7 is in flight, so 22 ns is the bench's workload, not a bound. The power manager may
 switch ``VDD_SW`` off once ``pm_sw_off_req`` has risen, which was at least 14 ns after the
 POWER_DOWN write. The four-state power-down run on the routed netlists prints the same steps in
-``clk`` edges (``make netlist-power-x``, run R6, record ``runs/palila_lpm-four-state.rst``).
+``clk`` edges (``make netlist-power-x``, run R9, record ``runs/palila_lpm-four-state.rst``).
 
 Unrequested loss
 ~~~~~~~~~~~~~~~~
@@ -478,7 +478,7 @@ A requested power-down waits for every probe to banks 4 to 7 to return before th
 A loss without a request does not, so lookups to those banks that are in flight while the clamps
 close can return unknown data, which is the three-cycle window of the specification.
 
-The cycle counts above come from the RTL. On the routed top, ``make handoff`` (run H3) times the
+The cycle counts above come from the RTL. On the routed top, ``make handoff`` (run H4) times the
 path from the ``clk`` edge at the port that loads the 24 clamp-enable flops
 (``g_return[b].g_switched.clamp_enable_q[k]``) to the enable inputs (B pins) of the 376 return
 clamps, with sign-off's parasitics and derates, and writes it to
@@ -494,33 +494,33 @@ clamps, with sign-off's parasitics and derates, and writes it to
      - inverter, buffers and wire
      - first synchronizer stage latency
    * - slow
-     - 0.925
-     - 0.602
+     - 1.020
+     - 0.620
      - 0.060
-     - 0.263
-     - 0.535 to 0.612
+     - 0.341
+     - 0.548 to 0.626
    * - typical
-     - 0.680
-     - 0.443
+     - 0.757
+     - 0.451
      - 0.042
-     - 0.195
-     - 0.395 to 0.451
+     - 0.264
+     - 0.401 to 0.457
    * - fast
-     - 0.542
-     - 0.364
-     - 0.039
-     - 0.138
-     - 0.315 to 0.358
+     - 0.606
+     - 0.355
+     - 0.032
+     - 0.220
+     - 0.318 to 0.361
 
-A fall of ``pm_sw_power_good`` reaches the first stage of ``u_power_good_sync`` within 0.034 ns
+A fall of ``pm_sw_power_good`` reaches the first stage of ``u_power_good_sync`` within 0.036 ns
 of the port. If it just misses one edge there, the next edge takes it, and the enable flops load
 two edges later. The last return clamp's enable therefore falls at most
-3 x 0.943 ns + 0.925 ns - 0.535 ns + 0.034 ns = 3.25 ns after the port's fall at the slow
+3 x 0.943 ns + 1.020 ns - 0.548 ns + 0.036 ns = 3.34 ns after the port's fall at the slow
 corner (three periods, plus the latest enable, less the earliest first-stage latency, plus the
-port's wire), 3.14 ns at typical and 3.07 ns at fast. ``pm_sw_power_good`` must fall at least
+port's wire), 3.21 ns at typical and 3.13 ns at fast. ``pm_sw_power_good`` must fall at least
 that long, plus the first stage's setup time and the clamp's own delay, before ``VDD_SW`` leaves
 its range. The eight ``scan_out`` clamps matter only in ``scan_mode``. They follow the
-synchronizer's second stage, and their enable falls 1.098 ns after the ``clk`` edge at the slow
+synchronizer's second stage, and their enable falls 1.105 ns after the ``clk`` edge at the slow
 corner.
 
 
@@ -537,7 +537,7 @@ enable flops, the power-good synchronizer and the reset synchronizers stay off t
 
 The partitions' chains are swapped and stitched by ``flow/lpm_bank/scan.tcl``, and the top's
 own by ``flow/palila_lpm/scan.tcl``, after the first placement. The top's chains hold 1,348,
-1,348, 1,346 and 403 flops (run R6) and each ends in an AND with ``scan_mode``, so ``scan_out[19:16]``
+1,348, 1,346 and 403 flops (run R9) and each ends in an AND with ``scan_mode``, so ``scan_out[19:16]``
 read 0 outside test. The partitions' chains hold 1,564 and 1,563 flops. Chains 8 to 15 read 0
 while power good is low. ``make palila_lpm-scan-sim`` shifts through all 20 chains of the routed
 netlists.
@@ -546,9 +546,9 @@ netlists.
 What is signed off and what is not
 ----------------------------------
 
-Run R6, one ``make signoff RELEASE=1`` from a clean checkout of commit c5a1660, gave SIGNOFF PASS
+Run R9, one ``make signoff RELEASE=1`` from a clean checkout of commit e80f83c, gave SIGNOFF PASS
 on both levels under the sign-off command's release bars, in every mode, and every one of the
-project's own checks passed. Hand-off run H3 built the views in the same checkout. Points for chip
+project's own checks passed. Hand-off run H4 built the views in the same checkout. Points for chip
 integration, each with what was not checked:
 
 * The SRAM is the platform's placeholder macro. It has a typical timing view only (figures that
@@ -557,36 +557,37 @@ integration, each with what was not checked:
   figures must then be taken again.
 * The kit has no DRC sign-off deck beyond the flow's. Sign-off ran that deck on 538 of the top's
   2,688 windows and 57 of the partition's 285, and judged no rule beyond those that stock blocks
-  break (run R6). It has no LVS deck either: sign-off traced the GDS's metal and vias to the
+  break (run R9). It has no LVS deck either: sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device, and at the top it did not look inside the partitions.
 * Sign-off proved each level equal to its RTL with ``scan_en`` and ``scan_mode`` low and the scan
   outputs left out, and 20 of the partition's 10,587 compare points rest on 20,000 random cycles
   rather than a proof. Its crossing check covers the structure only, and its power leaves glitch
-  power out (run R6).
-* Hold at the fast corner is +20.2 ps at the top's sign-off and +16.8 ps in flat timing of the
-  whole hierarchy (``make flat-timing``, inside the partitions), both in run R6. Timed flat, the
+  power out (run R9).
+* Hold at the fast corner is +20.4 ps at the top's sign-off and +16.8 ps in flat timing of the
+  whole hierarchy (``make flat-timing``, inside the partitions), both in run R9. Timed flat, the
   budgets' reference is the mean clock arrival over every flop, the partitions' included, so a
   chip flow that times the block flat should expect the port figures to shift.
-* The worst slew after the slew ECO is 311 ps against 320 ps, on a wire that crosses the south
-  row on M7 (run R6). Such wires cannot take a repeater over the partitions.
+* The worst slew after the slew ECO is 295 ps against 320 ps, at ``rebuffer6913/A`` (run R9).
+  Wires that cross the south row on M7 cannot take a repeater over the partitions. Such wires cannot take a repeater over the partitions.
 * The 384 clamps (``g_return[b].g_switched.u_clamp.g_bit[i].u_and`` and
   ``u_scan_clamp.g_bit[i].u_and``, b = 4 to 7) and their 24 enable flops keep their RTL names
   and cells in the routed netlist, and each switched output drives its clamp with nothing between.
-  They are marked don't-touch in the layout database only. No hand-off file carries that mark,
-  although ``upf/palila_lpm.netlist.upf`` names every clamp's element pin and enable net, so the
-  block must be used as a hard macro, or a chip flow that resizes or restructures cells must set
-  the mark again. Some enable flops have another threshold voltage than after synthesis, because
-  placement repair runs before they are kept.
+  They are marked don't-touch in the layout database, and ``sdc/palila_lpm_dont_touch.tcl``
+  carries the mark for a chip flow that reads the netlist: one ``set_dont_touch`` for each of
+  the 408 cells, written only when every clamp and flop is found by name, and read back in
+  OpenROAD on the netlist, where every line marked one instance (run H4). Some enable flops have
+  another threshold voltage than after synthesis, because placement repair runs before they are
+  kept.
 * No UPF reader on the build machine reads ``upf/palila_lpm.upf`` and resolves its RTL names.
   The router's reader reads the netlist UPF whole and finds all 25 isolation signals as nets of
-  the routed netlist (run H3). No power-aware simulation has used either file. The four-state
+  the routed netlist (run H4). No power-aware simulation has used either file. The four-state
   power-down run (``make netlist-power-x``) models the rail in the testbench.
-* The partition's timing views are those the top was built and signed off on, written on the
-  router's extraction. Against sign-off's parasitics they are up to 9.2 ps optimistic (setup at
-  ``req_slot[1]``, slow corner, run H3). The top's views are within 14.5 ps of the top's own
-  timing at every port and corner, and at most 3.1 ps optimistic.
+* The partition's timing views, on which the top was built and signed off, are written on
+  sign-off's parasitics and lie within 1.2 ps of the partition's own port timing. The top's views
+  are within 15.9 ps of the top's own timing at every port and corner, and at most 5.3 ps
+  optimistic, at ``pm_sw_off_req`` (run H4). No chip-level flow has read them.
 * The resolved constraints name the top's reference flop of ``clk`` as the router picked it,
-  which lies within 0.5 ps of the one that sign-off's helper picks (run H3).
+  which lies within 0.11 ps of the one that sign-off's helper picks (run H4).
 * Each rail's bumps stand 50 um apart on the M9 straps of that rail, which is how the
   specification reads its 50 um bump pitch. Bumps of different rails interleave, and the nearest
   pair (``VDD`` at 62.33, 25 um and ``VSS`` at 56.08, 50 um) lies 25.8 um apart, centre to centre,

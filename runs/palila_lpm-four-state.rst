@@ -6,7 +6,7 @@ with the routed partition in all eight places. Banks 4 to 7 lose their flops and
 rail is off and drive unknowns at their pins. The run must show that no unknown reaches an
 always-on flop or a top output, and the bench's scoreboard checks every result against its
 brute-force longest match. This record covers the run on the layout of run T10, and the same
-run on the release layout of run R6 at its end.
+run on the release layouts of runs R6 and R9 at its end.
 
 Cause
 -----
@@ -202,3 +202,16 @@ The steps are printed in ``clk`` edges, where the bench's power-step run (PS1) d
 in ns by the period: 264 edges from the release of ``rst_n`` to ``lkup_ready`` (248.2 ns, 263.2
 periods) and 278 edges from a rise of power good to init done (261.4 ns). What is not checked is
 as listed above for T10.
+
+Run R9, the layout of release 1.1
+---------------------------------
+
+``make netlist-power-x`` ran in ``make signoff`` of run R9 on the routed netlists, whose top was
+built against the partitions' views on sign-off's parasitics. The RTL and the bench are as in R6,
+and the run printed the same figures. It passed in 560 s, and so did its fault::
+
+    lookups 20701, results 20693, hits 14818, exact latency 1125, uncontended 59, across a change 18
+    checks from 1008 ns after 200 results: 163065 clock edges over 9379 always-on flops and 92
+        output bits, 8128 qualified flops checked 70064965 times (66350877 in banks 0 to 3),
+        20493 results checked, 0 unknown
+    NETSIM PASS

@@ -7,7 +7,73 @@ every file in ``MANIFEST.csv``. This record covers three runs. H1, on the layout
 built the folder. H2, on the layout after the post-freeze changes, added resolved constraints, a
 check of the UPF against the netlist, the bump and scan-chain lists and the timing of the clamp
 enables for the power manager, and did not complete. H3 is the hand-off of release 1.0, on the
-layouts of run R6.
+layouts of run R6, and H4 the hand-off of release 1.1, on the layouts of run R9.
+
+
+Run H4, release 1.1
+-------------------
+
+We ran ``make handoff THREADS=8`` and then ``make handoff-fault THREADS=8`` in run R9's clean
+checkout of commit e80f83c, right after its ``make signoff``, so make redid no stage of synthesis,
+layout or sign-off. The hand-off took about 8 minutes and the faults 3 min 41 s. The first
+manifest recorded a modified tree, because the picture of the routed top had been drawn into the
+checkout in the meantime. The picture was restored and ``make handoff`` run again, which wrote
+only the manifest, and the faults then ran once more. The folder holds 62 files and the manifest,
+667 MB::
+
+    handoff_manifest: 62 files, commit e80f83cfda90, tree clean, palila_lpm PASS, lpm_bank PASS
+    palila_lpm: dont-touch: 408 instances kept, 408 listed
+    upf check: 384 element pins, 384 clamps traced to their enables
+    flops: 29461 on 20 chains, 29461 scan flops in the netlist
+    bumps: 187 (52 VDD, 39 VDD_SW, 96 VSS), 935 feed points, die 635.850 x 412.290 um: PASS
+    router netlist: held: 2 power domains, 4 of 4 elements found as instances, 25 isolation
+        strategies, 25 of their signals found as nets, 1 level shifter strategies
+    handoff-fault: each of the fifteen planted faults failed its check
+
+The partition's views are now written on sign-off's parasitics, and they lie within 1.2 ps of
+the partition's own port timing at every port and corner, at most 1.14 ps optimistic
+(``rsp_corrected``, clock to output, slow corner), where H3 read up to 9.23 ps. The top's views,
+worst of each kind:
+
+=======  =====  ===================  ========================  ======================
+corner   clock  check                largest difference (ps)   most optimistic (ps)
+=======  =====  ===================  ========================  ======================
+slow     clk    hold                 +4.84 ``lkup_valid``      0.19
+slow     hclk   clock_to_output_max  -5.25 ``pm_sw_off_req``  5.25 ``pm_sw_off_req``
+slow     hclk   clock_to_output_min  -15.88 ``hrdata[18]``     none
+typical  hclk   clock_to_output_max  -3.82 ``pm_sw_off_req``  3.82 ``pm_sw_off_req``
+fast     hclk   clock_to_output_max  +2.79 ``hrdata[5]``       2.76 ``pm_sw_off_req``
+fast     hclk   clock_to_output_min  -8.40 ``hrdata[18]``      none
+=======  =====  ===================  ========================  ======================
+
+Against H3 the top's views are up to 5.25 ps optimistic at ``pm_sw_off_req`` (3.07 ps), inside
+the 10 ps that the check allows, and the cause was not traced. Every resolved constraint file
+read back the same as its source in the timer, the reference register of the top's ``clk``
+aside, which lay 0.11 ps from sign-off's choice.
+
+The clamp enables, from the ``clk`` edge at the port (ns):
+
+========  ==============  ==========  =========  ==========  ===============  ===================
+corner    latest return   enable      clock to   inverter,   latest scan-out  power-good first
+          clamp enable    flop        output     buffers,    clamp enable     stage latency,
+                          latency                wire        (shift)          early to late
+========  ==============  ==========  =========  ==========  ===============  ===================
+slow      1.020           0.620       0.060      0.341       1.105            0.548 to 0.626
+typical   0.757           0.451       0.042      0.264       0.823            0.401 to 0.457
+fast      0.606           0.355       0.032      0.220       0.656            0.318 to 0.361
+========  ==============  ==========  =========  ==========  ===============  ===================
+
+The latest enable reaches ``g_return[5].g_switched.u_clamp.g_bit[46].u_and`` from
+``clamp_enable_q[2]`` of bank 5, and power good takes 0.036 ns from its port to the first stage.
+The last return clamp's enable therefore falls at most 3 x 0.943 + 1.020 - 0.548 + 0.036 =
+3.34 ns after power good falls at the port (3.21 ns typical, 3.13 ns fast), plus the first
+stage's setup time, against 3.25 ns in H3.
+
+The two new faults failed as they should: the netlist with bank 5's renamed enable flop gives no
+don't-touch list (``u_bank5: enable flops 5, expected 6``), and a list that names clamp bit 97,
+which does not exist, marks 404 instances for 408 lines. What was not checked: no UPF reader
+resolved the RTL-named UPF, no power-aware simulation read either UPF, and no chip-level flow read
+the views or the don't-touch list.
 
 
 Run H3, release 1.0

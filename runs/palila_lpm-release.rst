@@ -1,8 +1,9 @@
 Clean sign-off runs
 ===================
 
-Each run here is one ``make signoff`` from a clean checkout. Run R6, the last, is the release run
-of release 1.0: SIGNOFF PASS on both levels under the release bars and every own check passed.
+Each run here is one ``make signoff`` from a clean checkout. Run R6 is the release run of release
+1.0, and run R9 the release run of release 1.1: each gave SIGNOFF PASS on both levels under the
+release bars, and every own check passed.
 
 Run R2 is one ``make signoff THREADS=8 SIGNOFF_THREADS=14`` in a fresh clone of commit dfd192f with
 an empty build folder. It built the partition and the top from the RTL to GDS, ran the top's slew
@@ -229,3 +230,138 @@ summed IR at 1.25 times peak   1.52% VDD, 1.64% VDD_SW, 1.72% VSS
 
 The hand-off was then built in the same checkout (run H3, ``runs/palila_lpm-handoff.rst``).
 Release 1.0 is commit c5a1660.
+
+Runs R7 and R8, the partition's views on sign-off's parasitics
+--------------------------------------------------------------
+
+Hand-off run H3 found the partition's views up to 9.2 ps optimistic against sign-off's
+parasitics, because they were written on the router's extraction. Commits 21d4906 and 37e76c4
+write each corner's view on the parasitics of sign-off's ``parasitics`` check instead
+(``signoff run --only parasitics`` into ``build/signoff/lpm_bank.views``, 130 s in R7). The
+partition's layout does not change, only its views, by up to 9.1 ps at ``req_slot[1]`` (setup,
+slow corner) and 8.8 ps at ``rsp_status[0]`` (clock to output). The top is placed, clocked and
+repaired against those views, so its layout changes.
+
+Run R7 is ``make signoff THREADS=8 SIGNOFF_THREADS=11 RELEASE=1`` in a fresh clone of commit
+8c878c6. Its partition came out byte for byte as R6's (``final.def``), and its top routed with
+setup +65.1 ps and hold +20.4 ps in the flow's own extraction, against +47.4 and +19.6 ps in R6.
+Sign-off's electrical check of the routed top found one pin over the slew limit, and the ECO stage
+gave its driver a BUFx24::
+
+    fail slew/func/SS: 1 pins over; worst load_slew15427/A 0.3572 ns (at most 0.32)
+    slew eco: rebuffer622 BUFx2_ASAP7_75t_R to BUFx24_ASAP7_75t_R
+
+R7 was stopped in the partition's sign-off run, because a bench change was to join the release,
+and run R8 (the same from commit 47e3182) was stopped once its top had been built, because
+sign-off's slack check on R7's top read setup +78.2 ps. That lies 19.4 ps from the recorded
++58.8 ps, outside the record check's 2% of the period (18.9 ps). R8's top came out byte for byte
+as R7's (``5_cts.def``, ``6_groute.def``, ``7_route.def`` and ``final.def`` compared).
+
+The record was renewed on R7's layout with ``signoff run --record --only
+slack,size,routing,constrained,exceptions,bench,rtl`` (commit e80f83c)::
+
+    -palila_lpm,hold_slack_ns,0.020167
+    +palila_lpm,hold_slack_ns,0.020446
+    -palila_lpm,setup_slack_ns,0.0588
+    +palila_lpm,setup_slack_ns,0.078244
+    -palila_lpm,wire_length_um,613006
+    +palila_lpm,wire_length_um,610866
+
+The power check was left out of that run. Without the partition's whole sign-off run beside it,
+it read 4.386 mW, the top's own cells without the partitions' power, where R6's whole run read
+227.2 mW with them, and that figure would have made the next whole run fail its record. The top's
+cell area, counted from the DEF as sign-off counts it, was 4,295.8 um2 against the recorded 4,259.9,
+inside the 2%.
+
+Run R9, release 1.1
+-------------------
+
+Run R9 is ``make signoff THREADS=8 SIGNOFF_THREADS=14 RELEASE=1`` in a fresh clone of commit
+e80f83c with an empty build folder and the locked limits beside the clone. Nothing else ran in its
+build folder, and nothing else ran on the machine. It took 129 minutes. Both levels' layouts came
+out byte for byte as R7's (``final.def`` of both levels and the top's ``7_route.def``).
+
+Both levels gave SIGNOFF PASS under the release bars, in every mode, with the locked limits
+compared and the top's figures within the renewed record::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PASS lpm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 2136 s
+    PASS  drc          3 of 3 items passed, 3934 s
+            note: the deck ran on 538 of the die's 2688 windows; --seed draws others
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS palila_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's figures equal R6's. The top's, against R6:
+
+============================  =====================  =====================
+figure                        R6                     R9
+============================  =====================  =====================
+top setup, slow corner        +58.8 ps               +78.2 ps
+top hold, fast corner         +20.2 ps               +20.4 ps
+worst slew                    311 ps                 295 ps
+IR, the three rails           1.15/1.25/1.31%        1.15/1.25/1.31%
+top power at the workload     227.2 mW               227.1 mW
+top cell area                 4,259.9 um2            4,295.8 um2
+wire length                   613 mm                 611 mm
+SLVT share of the top         10.4%                  17.1%
+mutants, top                  28/30, 18/20           29/30, 18/20
+coverage, top                 99.1% / 98.7%          99.1% / 98.7%
+============================  =====================  =====================
+
+The top's cell area and SLVT share rose with the partitions' new views, and the cause was not
+traced further. The mean clock arrival at the top's own flops rose by 17.9 ps at the
+slow corner (585.7 ps for ``clk``), since the tree is balanced to the partitions' new insertion.
+Instances, from the routed DEFs with fill left out: 25,156 in a partition and 31,017 at the top
+(2,254 taps), 232,265 leaf instances in all.
+
+Mutants
+~~~~~~~
+
+Mutant 20 (the decoder of word 7 in bank 1's second sub-bank, data bit 21 stuck at 0) survived in
+R6. The bench's ``ecc`` test now walks every word of that sub-bank through all 64 single-error
+positions, and R9 caught it there. A copy of the RTL with the mutant made by hand failed the new
+test, and the true RTL passed it from a zero start and from an all-ones start. The others were
+worked through on the RTL, each reproduced by hand, and no short test catches them:
+
+* 22, ``u_arbiter.tag_valid_stage[7]`` stuck at 0 in the victim's hit stage. That register has no
+  reset and keeps its start value. The mutant runs start every flop at all ones, and then the
+  stuck stage changes no output. From a zero start the bench's updates, ecc and buckets runs fail
+  on it.
+* 97, bit 8 of the refused-insert counter's low sum. It acts only once the counter reaches
+  0xFF00, after 65,281 refused inserts. Those take 4 to 5 ms of simulated time and 80 to 120 s
+  of wall time, against the 40 s that sign-off allows all the bench's runs together.
+* 106, the command payload loaded one core cycle late. The request stays high for at least one
+  ``hclk`` cycle (2.0 ns, more than two ``clk`` cycles), the payload cannot change in that cycle,
+  and the update engine reads it two cycles after the command is taken, so no port sees it at the
+  specified clocks.
+* 105 in the partition, the reset value of ``s5_read`` in sub-bank 0 set to 1. It adds one
+  capture during the bank's reset, which every later read overwrites before use, and requests are
+  ignored until the sweep that follows the reset ends.
+
+Own scripts
+~~~~~~~~~~~
+
+All twenty of the project's own checks passed in R9, each with its fault seen to fail where it
+has one. The SLVT count of the routed partition (``vt-share-routed``) is new:
+
+=============================  ================================================================
+check                          R9
+=============================  ================================================================
+floorplan and scan, placed     every clamp traced through the repair buffers to its output
+floorplan and scan, routed     384 of 384 clamps by name, each driven by its output alone,
+                               24 enable flops; chains 1,348, 1,348, 1,346 and 403 flops
+SLVT share                     partition 0% placed and routed (21,826 cells), top 17.1% of
+                               28,763 cells
+scan shift simulation          all 20 chains of the top, both of the partition
+four-state power-down          20,701 lookups, 0 unknown over 163,065 clock edges at 9,379
+                               always-on flops and 92 outputs, 8,128 qualified flops
+flat timing                    setup +78.2 ps, hold +16.8 ps (into the partitions +33.3 ps),
+                               every mode at both corners
+idle power                     3.52 mW against 30.28 mW, 11.6%
+summed IR at 1.25 times peak   1.52% VDD, 1.64% VDD_SW, 1.72% VSS
+=============================  ================================================================
+
+The hand-off was then built in the same checkout (run H4, ``runs/palila_lpm-handoff.rst``).
+Release 1.1 is commit e80f83c.

@@ -383,6 +383,61 @@ the run was made from, or the working tree before the named commit.
      - -
      - -
      - palila_lpm-handoff.rst
+   * - R7
+     - 8c878c6
+     - partition views on sign-off's parasitics; routed top, then stopped in the partition's sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16,501
+     - -
+     - palila_lpm-release.rst
+   * - R8
+     - 47e3182
+     - the same layout as R7, stopped once the top was built
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16,501
+     - -
+     - palila_lpm-release.rst
+   * - R7+
+     - 47e3182
+     - signoff --record on R7's top (slack, size, routing, constrained, exceptions, bench, rtl)
+     - +78.2
+     - 0
+     - +20.4
+     - -
+     - -
+     - 16,501
+     - -
+     - palila_lpm-release.rst
+   * - R9
+     - e80f83c
+     - clean make signoff RELEASE=1: release 1.1
+     - +78.2
+     - 0
+     - +20.4
+     - 0
+     - 0
+     - 16,501
+     - 4,296
+     - palila_lpm-release.rst
+   * - H4
+     - e80f83c
+     - make handoff and make handoff-fault on R9
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - palila_lpm-handoff.rst
 
 P3 has two rows, because the same routed partition was first timed by sign-off and later judged by the whole sign-off run. Cell area is the standard-cell area in um2 from sign-off's report (the top's own cells in T and R rows), given for the runs whose report it was taken from, and a dash elsewhere. Cells are the synthesized netlist's, buffers and ties included (a dash where the run's netlist was not kept). For runs stopped in drc, DRC counts
 the raw markers of rules beyond a stock block's in the windows checked so far; the finished check of

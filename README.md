@@ -11,58 +11,64 @@ manager's owner are in [doc/integration.rst](doc/integration.rst).
 
 ![The routed top](doc/images/palila_lpm.png)
 
-The picture is the routed top of run R6 without its supply straps: eight partitions in two
+The picture is the routed top of run R9 without its supply straps: eight partitions in two
 rows, the top's logic in the strip along the south edge, and the M7 wires that cross the south row
 to the north row's pins in the channel between the rows. The routed partition alone is in
 [doc/images/lpm_bank.png](doc/images/lpm_bank.png).
 
-**Release 1.0 is signed off.** Run R6, one `make signoff RELEASE=1` from a clean checkout of
-commit c5a1660 with an empty build folder, built both levels from the RTL to GDS, ran the top's
+**Release 1.1 is signed off.** Run R9, one `make signoff RELEASE=1` from a clean checkout of
+commit e80f83c with an empty build folder, built both levels from the RTL to GDS, ran the top's
 ECO stage, and gave SIGNOFF PASS on the partition `lpm_bank` and on the top `palila_lpm` under
-the sign-off command's release bars, in every mode. All 19 of the project's own checks passed
+the sign-off command's release bars, in every mode. All 20 of the project's own checks passed
 in the same run. The hand-off views were then built from that run's databases in the same
-checkout (`make handoff`, run H3). The record is
+checkout (`make handoff`, run H4). The record is
 [runs/palila_lpm-release.rst](runs/palila_lpm-release.rst).
 
 ## Targets and results
 
-Every figure below comes from run R6 unless the table says otherwise. "bench" is the testbench
-as the sign-off command ran it in R6. The runs are listed in [runs/runs.rst](runs/runs.rst).
+Every figure below comes from run R9 unless the table says otherwise. "bench" is the testbench
+as the sign-off command ran it in R9. The runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition, slow corner, 5% OCV | 943 ps | setup +98.1 ps, hold +11.6 ps (extracted, sign-off) | R6 |
-| core clock, top routed, all three modes | 943 ps, hold at the fast corner | setup +58.8 ps, hold +20.2 ps (sign-off; the partitions by their views) | R6 |
-| core clock, whole hierarchy flat | 943 ps, hold at the fast corner | setup +58.8 ps, hold +16.8 ps (inside the partitions; +23.7 ps into them); every mode passes at both corners | R6, make flat-timing |
+| core clock, partition, slow corner, 5% OCV | 943 ps | setup +98.1 ps, hold +11.6 ps (extracted, sign-off) | R9 |
+| core clock, top routed, all three modes | 943 ps, hold at the fast corner | setup +78.2 ps, hold +20.4 ps (sign-off; the partitions by their views) | R9 |
+| core clock, whole hierarchy flat | 943 ps, hold at the fast corner | setup +78.2 ps, hold +16.8 ps (inside the partitions; +33.3 ps into them); every mode passes at both corners | R9, make flat-timing |
 | core clock, top at placement, three seeds | closure target: within 47 ps (5%) of the period | -9.5, +79.0 and +5.1 ps (seeds 1, 2, 3) | C3, make palila_lpm-place-seeds |
-| slew, capacitance | the kit's limits | worst slew 311 ps against 320 ps after the slew ECO (2 drivers) | R6 |
+| slew, capacitance | the kit's limits | worst slew 295 ps against 320 ps after the slew ECO (1 driver) | R9 |
 | latency without conflict | at most 12 cycles | 11 cycles, checked on every lookup | bench |
 | sustained rate, all banks on | 2.0 cycles a lookup | 1.751 | bench workload |
 | sustained rate, banks 4 to 7 off | 3.0 cycles a lookup | 2.19 | bench banks_off |
-| partition aspect | at most 1.6:1 | 1.22:1 (148.122 x 180.360 um) | R6 |
-| starting utilization | 53% | 53.8% of the partition's core | R6 |
-| channels | at most 12 um | 10.26 to 10.42 um | R6 |
-| die | about 670 x 410 um, at most 262,156 um2 from RTL freeze | 635.850 x 412.290 um (262,155 um2) | R6 |
-| SLVT share | at most 28% of cells | partition 0% of 18,224 placed cells (and none of its 21,826 routed cells), top 10.4% of 29,016 routed cells | R6 |
-| static IR, partition's share | 0.6% | 0.065% `VDD`, 0.063% `VSS` with ideal supplies at its M6 pins | R6 |
-| static IR, top from its bumps | 1.8% | 1.15% `VDD`, 1.25% `VDD_SW`, 1.31% `VSS`, each rail from its own bumps 50 um apart | R6 |
-| static IR, both levels at 1.25 times peak | 3% a rail | 1.52% `VDD`, 1.64% `VDD_SW`, 1.72% `VSS` | R6, make ir-total |
-| idle standard-cell power | at most 15% of full load | 3.64 mW against 30.29 mW, 12.0% | R6, make idle-power |
-| instances | about 218,000 | 232,518 leaf instances: 25,156 in each partition (3,322 taps and 8 macros included) and 31,270 in the top's own logic (2,254 taps included), fill left out | R6 |
+| partition aspect | at most 1.6:1 | 1.22:1 (148.122 x 180.360 um) | R9 |
+| starting utilization | 53% | 53.8% of the partition's core | R9 |
+| channels | at most 12 um | 10.26 to 10.42 um | R9 |
+| die | about 670 x 410 um, at most 262,156 um2 from RTL freeze | 635.850 x 412.290 um (262,155 um2) | R9 |
+| SLVT share | at most 28% of cells | partition 0% of 18,224 placed and of 21,826 routed cells, top 17.1% of 28,763 routed cells | R9 |
+| static IR, partition's share | 0.6% | 0.065% `VDD`, 0.063% `VSS` with ideal supplies at its M6 pins | R9 |
+| static IR, top from its bumps | 1.8% | 1.15% `VDD`, 1.25% `VDD_SW`, 1.31% `VSS`, each rail from its own bumps 50 um apart | R9 |
+| static IR, both levels at 1.25 times peak | 3% a rail | 1.52% `VDD`, 1.64% `VDD_SW`, 1.72% `VSS` | R9, make ir-total |
+| idle standard-cell power | at most 15% of full load | 3.52 mW against 30.28 mW, 11.6% | R9, make idle-power |
+| instances | about 218,000 | 232,265 leaf instances: 25,156 in each partition (3,322 taps and 8 macros included) and 31,017 in the top's own logic (2,254 taps included), fill left out | R9 |
 | capacity at 8 entries, 1% refused inserts | about 10,000 routes (at least 9,500) | random /24 10,500, clustered /24 10,441, host pools 10,231, strided hosts 10,375, second-octet /24 10,317; mixed table 4,620 routes in 10,445 entries; `banks_off` 5,260 to 5,820 | model/capacity.py, 1,000 tables, seed 1 |
-| isolation clamps by name | every output of banks 4 to 7 | 384 of 384 clamps, 24 enable flops of at most 16 clamps, each switched output driving its clamp alone | R6, make floorplan-check-routed |
-| four-state power-down run | no unknown at always-on flops or outputs | 0 unknown over 163,065 clock edges at 9,379 always-on flops and 92 outputs, 8,128 payload and macro-fed flops checked when loaded, 20,701 lookups | R6, make netlist-power-x |
-| mutants, partition | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | R6 |
-| mutants, top | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | R6 |
-| coverage | 90% lines and branches | partition 99.0% and 98.6%; top 99.1% and 98.7% | R6 |
-| DRC | no class beyond a stock block's | none beyond a stock block's: partition on 57 of 285 windows, top on 538 of 2,688 | R6 |
-| LVS, routing | no marker | both levels pass (metal and vias traced to the cells' pins, no device extracted, since the kit has no LVS deck) | R6 |
+| isolation clamps by name | every output of banks 4 to 7 | 384 of 384 clamps, 24 enable flops of at most 16 clamps, each switched output driving its clamp alone | R9, make floorplan-check-routed |
+| four-state power-down run | no unknown at always-on flops or outputs | 0 unknown over 163,065 clock edges at 9,379 always-on flops and 92 outputs, 8,128 payload and macro-fed flops checked when loaded, 20,701 lookups | R9, make netlist-power-x |
+| mutants, partition | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | R9 |
+| mutants, top | 85% of 30, 70% of 20 control | 29 of 30, 18 of 20 | R9 |
+| coverage | 90% lines and branches | partition 99.0% and 98.6%; top 99.1% and 98.7% | R9 |
+| DRC | no class beyond a stock block's | none beyond a stock block's: partition on 57 of 285 windows, top on 538 of 2,688 | R9 |
+| LVS, routing | no marker | both levels pass (metal and vias traced to the cells' pins, no device extracted, since the kit has no LVS deck) | R9 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design at commit c5a1660, the commit of runs R6 and H3. Later commits change
-only the two README files, `doc/` and `runs/`, so `git diff c5a1660 -- . ':!README.md'
+Release 1.1 is the design at commit e80f83c, the commit of runs R9 and H4. Later commits change
+only the two README files, `doc/` and `runs/`, so `git diff e80f83c -- . ':!README.md'
 ':!tools/README.rst' ':!doc' ':!runs'` is empty for them.
+
+Release 1.0 (commit c5a1660, runs R6 and H3) was signed off on partition views that were written on
+the router's extraction, up to 9.2 ps optimistic against sign-off's parasitics. Release 1.1 writes
+them on sign-off's own extraction, and the top was built and signed off on them again. It also
+hands off a don't-touch list of the isolation clamps, counts SLVT cells in the routed partition,
+and adds a bench test that catches one more mutant. The RTL is unchanged.
 
 Closed:
 
@@ -74,18 +80,19 @@ Closed:
   both levels, catches enough mutants at both levels and covers review case F2. Three unit benches
   and a four-state reset check pass.
 - Both levels from RTL to GDS from a clean checkout, with the ECO stage that moves repair
-  buffers from the switched outputs' clamp inputs and mends the two slew drivers, and SIGNOFF
-  PASS on both levels under the release bars (run R6).
+  buffers from the switched outputs' clamp inputs and mends the slew driver, and SIGNOFF PASS on
+  both levels under the release bars (run R9).
 - The project's own scripts in `make signoff`, each seen to fail on its bad input: scan shift
   through all 20 chains (and the partition's two), flat timing of the hierarchy, the four-state
   power-down run from an unknown start (no flop left out), idle power, the summed IR drop, SLVT
-  share, and the floorplan and scan checks of both levels, which also find all 384 isolation
-  clamps by name in the routed top, each driven by its partition's output alone.
-- `make handoff` (run H3): every view read back, the top's views against its own port
-  timing, resolved constraints for every mode, the UPF checked against the routed netlist, bump
-  and scan-chain lists, and thirteen planted faults that each fail their check.
+  share placed and routed, and the floorplan and scan checks of both levels, which also find all
+  384 isolation clamps by name in the routed top, each driven by its partition's output alone.
+- `make handoff` (run H4): every view read back, both levels' views against their own port
+  timing, resolved constraints for every mode, the UPF checked against the routed netlist, the
+  clamps' don't-touch list, bump and scan-chain lists, and fifteen planted faults that each fail
+  their check.
 - CI (`.ci/run`, which calls `make ci`) runs its 17 steps in two lanes. It passed all 17 in
-  13 min 6 s on a clean clone of commit d5081fd with no HOME, on the 15-core build machine with
+  13 min 39 s on a clean clone of commit e80f83c with no HOME, on the 15-core build machine with
   nothing else running.
 
 Open, and to be known by chip integration:
@@ -97,15 +104,15 @@ and what is not".
   Liberty power, so figures that rest on it are estimates, and its own GDS must be merged before
   tape-out.
 - DRC ran the flow's deck, the only one the kit has, on 538 of the top's 2,688 windows and 57 of
-  the partition's 285 (run R6). LVS traced metal to the cells' pins, with no device extracted.
+  the partition's 285 (run R9). LVS traced metal to the cells' pins, with no device extracted.
   Equivalence was proved with the scan inputs low and the scan outputs left out, and 20 of the
   partition's 10,587 compare points rest on 20,000 random cycles.
 - No UPF reader on the build machine resolves the UPF's RTL names. The netlist UPF that the
   hand-off writes reads whole in the router with all 25 isolation signals found. No power-aware
   simulation has run.
-- The clamps' don't-touch mark is in the layout database only, so the block must be used hard.
-- The partition's timing views, on which the top was signed off, are up to 9.2 ps optimistic
-  against sign-off's parasitics (run H3).
+- The timing views lie within 15.9 ps of the top's own port timing and 1.2 ps of the
+  partition's, at most 5.3 ps optimistic (run H4), but no chip-level flow has read them, nor
+  the don't-touch list.
 - Each rail's bumps stand 50 um apart, but bumps of different rails interleave at 25.8 um,
   which the package's bump rule must allow.
 
@@ -114,7 +121,7 @@ Weaknesses that pass their checks:
 - The router's own extraction reads the wires across the south row far below sign-off's (113 ps
   of slew against 381 ps on one pin, run R2), so the route stage cannot see those slews. The
   slew ECO takes them from sign-off's electrical check of the routed top instead, which adds a
-  sign-off run to the flow. The worst slew after it is 311 ps against 320 ps (run R6).
+  sign-off run to the flow. The worst slew after it is 295 ps against 320 ps (run R9).
 - A rail that collapses without a power-down, while lookups to banks 4 to 7 are in flight, can
   put unknown returns on `res_` for the three cycles that power good takes to reach the clamps
   (integration notes, unrequested loss).
@@ -126,15 +133,15 @@ Weaknesses that pass their checks:
 - Blocks of 256 routes that vary a middle nibble pair gather more bucket collisions than random
   routes. The model's test holds the mean over 32 such blocks under 1.7 times random, and every
   one-entry table measured holds at least 10,231 routes.
-- Four mutants survive at the top (a decoder bit of one word, the victim stage-8 enable, bit 8
-  of the refused counter, the command payload's load condition) and one control mutant in the
-  partition; no short test was found for them.
+- Three mutants survive at the top and one control mutant in the partition (run R9). Each was
+  reproduced by hand on the RTL. The victim hit flag of stage 8 loses its load condition, and
+  having no reset it keeps the all-ones start of the mutant runs, which changes no output. Bit 8
+  of the refused counter needs 65,281 refused inserts. The command payload loaded one cycle late
+  and the partition's extra capture in reset reach no port. The record has the detail.
 - The four-state run does not see a missing return clamp on its own: the top listens to a bank
   only inside its probe mask, update target and sweep wait.
-- The asynchronous inputs' hold false paths in the constraints give their reason, but the
-  comment does not name the crossing entries of the sign-off configuration that cover them.
-- The partition's SLVT check reads its placed DEF, not the routed one. The routed partition has
-  no SLVT cell either (run R6).
+- The top's SLVT share rose from 10.4% to 17.1% with the partitions' new views (run R9), and
+  its cause was not traced.
 
 ## RTL freeze
 
@@ -147,7 +154,7 @@ reason in its commit:
 | one S3 register copy of the key and update payload for each column of two banks | 4e3c51d | placed timing of run T3 moved by 160 ps between seeds, each broadcast bit one flop feeding eight partitions |
 | six clamp-enable flops of 16 clamps for each switched bank, clamps kept by name | 4e3c51d | timing repair renamed 97 of 376 clamps (run T8); review case F1 |
 
-The RTL is frozen again at commit dfd192f. Release 1.0's commit differs from it in the RTL only
+The RTL is frozen again at commit dfd192f. Release 1.1's commit differs from it in the RTL only
 by one comment. The outline is unchanged: a die of 635.850 x 412.290 um and a partition of
 148.122 x 180.360 um, with the partitions placed unmirrored at x = 6.048, 164.592, 323.136 and
 481.680 um and y = 35.100 (banks 0 to 3) and 225.720 um (banks 4 to 7). An RTL change from here
@@ -167,13 +174,13 @@ the sign-off runs' reports when make starts), puts the views for chip integratio
 | `lib/` | Liberty timing views of both levels at the slow, typical and fast corners, pins related to their supplies |
 | `netlist/` | Verilog netlists of both levels, logical and with supply pins |
 | `spef/` | sign-off's parasitics of both levels at each corner |
-| `sdc/` | each mode's constraints of both levels, resolved to numbers, and the files that sign-off read |
+| `sdc/` | each mode's constraints of both levels, resolved to numbers, the files that sign-off read, and the don't-touch list of the isolation clamps and their enable flops |
 | `upf/` | the UPF, and the same with its loops unrolled and the netlist's names |
 | `ir/` | sign-off's static drop of each rail at both levels, and their sum at 1.25 times peak |
 | `bumps/`, `scan/`, `reports/` | the bump list, the scan chains, and the clamp enables' timing |
 | `checks/` | each view read back by the kind of tool that uses it, and the top's views against its own port timing |
 
-`make handoff-fault` plants a fault in a copy of each view or input and sees each check fail.
+`make handoff-fault` plants fifteen faults in copies of the views and inputs and sees each check fail.
 
 ## Building and testing
 
@@ -191,7 +198,7 @@ ASAP7 platform of OpenROAD-flow-scripts from `FLOW_HOME` (by default `/opt/orfs/
 | `make handoff-fault` | the hand-off's planted faults, each of which must fail its check |
 | `make power-steps` | the bench's power run at nine clock phases, with each power step's least and greatest time |
 
-Release 1.0 was built with `make signoff THREADS=8 SIGNOFF_THREADS=14 RELEASE=1`, then `make
+Release 1.1 was built with `make signoff THREADS=8 SIGNOFF_THREADS=14 RELEASE=1`, then `make
 handoff THREADS=8` and `make handoff-fault THREADS=8` in the same checkout. `THREADS` (default 4)
 pins the thread count of every layout run, so a run repeats exactly; `SIGNOFF_THREADS` sets the
 sign-off runs' share in `make signoff`. Each stage is redone when the content of its inputs changes.
