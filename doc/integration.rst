@@ -95,7 +95,7 @@ adds none, so the ``func`` views bound it. No view is written for ``shift``: a t
 
 In run H4, at every port and corner, the top's views were within 15.9 ps of the routed top's own
 timing and at most 5.3 ps optimistic, and the partition's within 1.2 ps of its own and at most
-1.2 ps optimistic (``checks/liberty_vs_layout.txt``). Figures that rest on the macro are
+1.1 ps optimistic (``checks/liberty_vs_layout.txt``). Figures that rest on the macro are
 estimates.
 
 Constraints
@@ -568,7 +568,7 @@ integration, each with what was not checked:
   budgets' reference is the mean clock arrival over every flop, the partitions' included, so a
   chip flow that times the block flat should expect the port figures to shift.
 * The worst slew after the slew ECO is 295 ps against 320 ps, at ``rebuffer6913/A`` (run R9).
-  Wires that cross the south row on M7 cannot take a repeater over the partitions. Such wires cannot take a repeater over the partitions.
+  Wires that cross the south row on M7 cannot take a repeater over the partitions.
 * The 384 clamps (``g_return[b].g_switched.u_clamp.g_bit[i].u_and`` and
   ``u_scan_clamp.g_bit[i].u_and``, b = 4 to 7) and their 24 enable flops keep their RTL names
   and cells in the routed netlist, and each switched output drives its clamp with nothing between.

@@ -207,8 +207,8 @@ Run R9, the layout of release 1.1
 ---------------------------------
 
 ``make netlist-power-x`` ran in ``make signoff`` of run R9 on the routed netlists, whose top was
-built against the partitions' views on sign-off's parasitics. The RTL and the bench are as in R6,
-and the run printed the same figures. It passed in 560 s, and so did its fault::
+built against the partitions' views on sign-off's parasitics. The RTL and the bench's power test
+are as in R6 (only the ecc test changed), and the run printed the same figures. It passed in 560 s, and so did its fault::
 
     lookups 20701, results 20693, hits 14818, exact latency 1125, uncontended 59, across a change 18
     checks from 1008 ns after 200 results: 163065 clock edges over 9379 always-on flops and 92

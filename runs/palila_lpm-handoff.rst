@@ -17,8 +17,8 @@ We ran ``make handoff THREADS=8`` and then ``make handoff-fault THREADS=8`` in r
 checkout of commit e80f83c, right after its ``make signoff``, so make redid no stage of synthesis,
 layout or sign-off. The hand-off took about 8 minutes and the faults 3 min 41 s. The first
 manifest recorded a modified tree, because the picture of the routed top had been drawn into the
-checkout in the meantime. The picture was restored and ``make handoff`` run again, which wrote
-only the manifest, and the faults then ran once more. The folder holds 62 files and the manifest,
+checkout in the meantime. The faults' first run was stopped, the picture restored and ``make
+handoff`` run again, which wrote only the manifest, and the faults then ran on it. The folder holds 62 files and the manifest,
 667 MB::
 
     handoff_manifest: 62 files, commit e80f83cfda90, tree clean, palila_lpm PASS, lpm_bank PASS
@@ -38,7 +38,7 @@ worst of each kind:
 =======  =====  ===================  ========================  ======================
 corner   clock  check                largest difference (ps)   most optimistic (ps)
 =======  =====  ===================  ========================  ======================
-slow     clk    hold                 +4.84 ``lkup_valid``      0.19
+slow     clk    hold                 +4.84 ``lkup_valid``      0.19 ``lkup_dest[3]``
 slow     hclk   clock_to_output_max  -5.25 ``pm_sw_off_req``  5.25 ``pm_sw_off_req``
 slow     hclk   clock_to_output_min  -15.88 ``hrdata[18]``     none
 typical  hclk   clock_to_output_max  -3.82 ``pm_sw_off_req``  3.82 ``pm_sw_off_req``

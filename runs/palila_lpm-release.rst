@@ -257,8 +257,9 @@ sign-off's slack check on R7's top read setup +78.2 ps. That lies 19.4 ps from t
 +58.8 ps, outside the record check's 2% of the period (18.9 ps). R8's top came out byte for byte
 as R7's (``5_cts.def``, ``6_groute.def``, ``7_route.def`` and ``final.def`` compared).
 
-The record was renewed on R7's layout with ``signoff run --record --only
-slack,size,routing,constrained,exceptions,bench,rtl`` (commit e80f83c)::
+The record was renewed on R7's layout, in R7's checkout brought forward to commit 47e3182, with
+``signoff run --record --only slack,size,routing,constrained,exceptions,bench,rtl``, and the file
+committed as e80f83c::
 
     -palila_lpm,hold_slack_ns,0.020167
     +palila_lpm,hold_slack_ns,0.020446
@@ -293,7 +294,8 @@ compared and the top's figures within the renewed record::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS palila_lpm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The partition's figures equal R6's. The top's, against R6:
+The partition's figures equal R6's but the bench's run time (37.2 s against 23.9 s, with the
+longer ecc test). The top's, against R6:
 
 ============================  =====================  =====================
 figure                        R6                     R9
@@ -352,12 +354,12 @@ check                          R9
 floorplan and scan, placed     every clamp traced through the repair buffers to its output
 floorplan and scan, routed     384 of 384 clamps by name, each driven by its output alone,
                                24 enable flops; chains 1,348, 1,348, 1,346 and 403 flops
-SLVT share                     partition 0% placed and routed (21,826 cells), top 17.1% of
+SLVT share                     partition 0% of 18,224 placed and 21,826 routed cells, top 17.1% of
                                28,763 cells
 scan shift simulation          all 20 chains of the top, both of the partition
 four-state power-down          20,701 lookups, 0 unknown over 163,065 clock edges at 9,379
                                always-on flops and 92 outputs, 8,128 qualified flops
-flat timing                    setup +78.2 ps, hold +16.8 ps (into the partitions +33.3 ps),
+flat timing                    setup +78.2 ps, hold +16.8 ps (into the partitions +32.4 ps),
                                every mode at both corners
 idle power                     3.52 mW against 30.28 mW, 11.6%
 summed IR at 1.25 times peak   1.52% VDD, 1.64% VDD_SW, 1.72% VSS

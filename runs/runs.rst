@@ -406,7 +406,7 @@ the run was made from, or the working tree before the named commit.
      - -
      - palila_lpm-release.rst
    * - R7+
-     - 47e3182
+     - before e80f83c
      - signoff --record on R7's top (slack, size, routing, constrained, exceptions, bench, rtl)
      - +78.2
      - 0

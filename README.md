@@ -33,8 +33,8 @@ as the sign-off command ran it in R9. The runs are listed in [runs/runs.rst](run
 |---|---|---|---|
 | core clock, partition, slow corner, 5% OCV | 943 ps | setup +98.1 ps, hold +11.6 ps (extracted, sign-off) | R9 |
 | core clock, top routed, all three modes | 943 ps, hold at the fast corner | setup +78.2 ps, hold +20.4 ps (sign-off; the partitions by their views) | R9 |
-| core clock, whole hierarchy flat | 943 ps, hold at the fast corner | setup +78.2 ps, hold +16.8 ps (inside the partitions; +33.3 ps into them); every mode passes at both corners | R9, make flat-timing |
-| core clock, top at placement, three seeds | closure target: within 47 ps (5%) of the period | -9.5, +79.0 and +5.1 ps (seeds 1, 2, 3) | C3, make palila_lpm-place-seeds |
+| core clock, whole hierarchy flat | 943 ps, hold at the fast corner | setup +78.2 ps, hold +16.8 ps (inside the partitions; +32.4 ps into them in banks_off, +33.3 ps in func); every mode passes at both corners | R9, make flat-timing |
+| core clock, top at placement, three seeds | closure target: within 47 ps (5%) of the period | -9.5, +79.0 and +5.1 ps (seeds 1, 2, 3, on the partition's earlier views) | C3, make palila_lpm-place-seeds |
 | slew, capacitance | the kit's limits | worst slew 295 ps against 320 ps after the slew ECO (1 driver) | R9 |
 | latency without conflict | at most 12 cycles | 11 cycles, checked on every lookup | bench |
 | sustained rate, all banks on | 2.0 cycles a lookup | 1.751 | bench workload |
@@ -140,8 +140,8 @@ Weaknesses that pass their checks:
   and the partition's extra capture in reset reach no port. The record has the detail.
 - The four-state run does not see a missing return clamp on its own: the top listens to a bank
   only inside its probe mask, update target and sweep wait.
-- The top's SLVT share rose from 10.4% to 17.1% with the partitions' new views (run R9), and
-  its cause was not traced.
+- The top's SLVT share rose from 10.4% in run R6 to 17.1% in run R9 with the partitions' new
+  views, and the cause was not traced.
 
 ## RTL freeze
 
