@@ -6,6 +6,7 @@ include tools/flat.mk
 include tools/netsim.mk
 include tools/power.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 PYTHON ?= python3
 SIGNOFF = signoff run -j $(THREADS)

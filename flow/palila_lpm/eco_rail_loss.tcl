@@ -386,6 +386,38 @@ dict for {vector names} $segments {
 }
 global_connect
 
+# CHAIN LENGTHS
+# Each of the top's own chains is traced back from its scan output, through its gate with scan_mode and
+# any buffers, and logged as the stitch logs it, so that the hand-off's chain check reads the new lengths.
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+foreach port [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$port getName] -> chain] || $chain < 16} continue
+  set net [$port getNet]
+  set count 0
+  while {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getIoType] ne "INPUT"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco: chain $chain breaks at [$net getName]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      incr count
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match AND2* $master]} {
+      set net [[$inst findITerm A] getNet]
+      if {$net eq $scan_mode_net} {
+        set net [[$inst findITerm B] getNet]
+      }
+    } else {
+      error "eco: chain $chain passes $master [$inst getName]"
+    }
+  }
+  puts "scan: chain $chain holds $count flops"
+}
+
 # REPAIR OF WHAT CHANGED
 # Kept cells and untouched nets are held, so repair can only size the new cells and buffer the nets
 # that changed.
