@@ -1,3 +1,33 @@
+# TOP OF THE RELEASE
+# Release 1.2 is a functional ECO on release 1.1's routed top. make signoff builds it, signs it off and runs the
+# project's own checks on it, and make handoff hands it over. TOP_RELEASE=1.1 takes release 1.1's own top
+# instead, whose sign-off run is build/signoff/palila_lpm.
+TOP_RELEASE ?= eco
+ifeq ($(TOP_RELEASE),eco)
+SHIPPED_TOP = build/eco
+SHIPPED_TOP_CONFIGURATION = signoff/palila_lpm_eco.toml
+SHIPPED_TOP_SIGNOFF = build/signoff/palila_lpm_eco
+SHIPPED_TOP_CHANGE = eco/rail_loss_count.patch
+SHIPPED_TOP_GOAL = eco-gds
+SHIPPED_TOP_BENCH = NETSIM_BENCH_ROOT=build/eco/src NETSIM_OPTIONS=+rail_loss_count
+else ifeq ($(TOP_RELEASE),1.1)
+SHIPPED_TOP = build/palila_lpm
+SHIPPED_TOP_CONFIGURATION = signoff/palila_lpm.toml
+SHIPPED_TOP_SIGNOFF = build/signoff/palila_lpm
+SHIPPED_TOP_CHANGE =
+SHIPPED_TOP_GOAL =
+SHIPPED_TOP_BENCH =
+else
+$(error TOP_RELEASE is eco or 1.1, not $(TOP_RELEASE))
+endif
+
+# TOP UNDER THE OWN CHECKS
+# The project's own checks of the routed top read its final files (final.def, final.v) in CHECK_TOP and its
+# whole sign-off run in CHECK_TOP_SIGNOFF. make signoff names the shipped top, and on their own the checks read
+# release 1.1's.
+CHECK_TOP ?= build/palila_lpm
+CHECK_TOP_SIGNOFF ?= build/signoff/palila_lpm
+
 include tools/tools.mk
 include tools/backend.mk
 include tools/scan.mk
@@ -45,8 +75,8 @@ vt-share: build/lpm_bank/4_place.def
 vt-share-routed: build/lpm_bank/final.def
 	$(PYTHON) scripts/vt_share.py build/lpm_bank/final.def
 
-vt-share-top: build/palila_lpm/final.def
-	$(PYTHON) scripts/vt_share.py build/palila_lpm/final.def
+vt-share-top: $(CHECK_TOP)/final.def
+	$(PYTHON) scripts/vt_share.py $(CHECK_TOP)/final.def
 
 # Every RVT cell turned SLVT must fail the check.
 vt-share-fault: build/lpm_bank/4_place.def
@@ -73,25 +103,25 @@ floorplan-check-top: build/palila_lpm/4_place.def build/lpm_bank/lpm_bank.lef
 		--lef build/lpm_bank/lpm_bank.lef --chains
 
 # The routed top must still hold every clamp of banks 4 to 7 under its RTL name.
-floorplan-check-routed: build/palila_lpm/final.def build/lpm_bank/lpm_bank.lef
-	$(PYTHON) scripts/check_floorplan.py top build/palila_lpm/final.def --flow-script flow/palila_lpm/place.tcl \
+floorplan-check-routed: $(CHECK_TOP)/final.def build/lpm_bank/lpm_bank.lef
+	$(PYTHON) scripts/check_floorplan.py top $(CHECK_TOP)/final.def --flow-script flow/palila_lpm/place.tcl \
 		--lef build/lpm_bank/lpm_bank.lef --chains --clamp-inputs-alone
 
 # A clamp renamed, as timing repair renamed some before they were kept, must fail the check, and so must a
 # buffer between a bank's output and its clamp.
-floorplan-check-clamp-fault: build/palila_lpm/final.def build/lpm_bank/lpm_bank.lef
-	sed 's/g_return\\\[5\\\]\.g_switched\.u_clamp\.g_bit\\\[17\\\]\.u_and/split_clamp_17/g' build/palila_lpm/final.def \
-		> build/palila_lpm/fault_clamp.def
-	! $(PYTHON) scripts/check_floorplan.py top build/palila_lpm/fault_clamp.def --flow-script flow/palila_lpm/place.tcl \
-		--lef build/lpm_bank/lpm_bank.lef > build/palila_lpm/fault_clamp.log
-	grep -q "FAIL  clamps u_bank5: 95 of 96" build/palila_lpm/fault_clamp.log
+floorplan-check-clamp-fault: $(CHECK_TOP)/final.def build/lpm_bank/lpm_bank.lef
+	sed 's/g_return\\\[5\\\]\.g_switched\.u_clamp\.g_bit\\\[17\\\]\.u_and/split_clamp_17/g' $(CHECK_TOP)/final.def \
+		> $(CHECK_TOP)/fault_clamp.def
+	! $(PYTHON) scripts/check_floorplan.py top $(CHECK_TOP)/fault_clamp.def --flow-script flow/palila_lpm/place.tcl \
+		--lef build/lpm_bank/lpm_bank.lef > $(CHECK_TOP)/fault_clamp.log
+	grep -q "FAIL  clamps u_bank5: 95 of 96" $(CHECK_TOP)/fault_clamp.log
 	sed -e '/^COMPONENTS [0-9]* ;/a\    - fault_buffer BUFx2_ASAP7_75t_R + PLACED ( 0 0 ) N ;' \
 		-e '/^NETS [0-9]* ;/a\    - fault_net ( fault_buffer Y ) ( g_return\\[5\\].g_switched.u_clamp.g_bit\\[17\\].u_and A ) ;' \
 		-e '/^NETS/,$$s/( g_return\\\[5\\\]\.g_switched\.u_clamp\.g_bit\\\[17\\\]\.u_and A )/( fault_buffer A )/' \
-		build/palila_lpm/final.def > build/palila_lpm/fault_clamp_buffer.def
-	! $(PYTHON) scripts/check_floorplan.py top build/palila_lpm/fault_clamp_buffer.def --clamp-inputs-alone \
-		--flow-script flow/palila_lpm/place.tcl --lef build/lpm_bank/lpm_bank.lef > build/palila_lpm/fault_clamp_buffer.log
-	grep -q "FAIL  clamps u_bank5: .*takes A from ('fault_buffer', 'Y')" build/palila_lpm/fault_clamp_buffer.log
+		$(CHECK_TOP)/final.def > $(CHECK_TOP)/fault_clamp_buffer.def
+	! $(PYTHON) scripts/check_floorplan.py top $(CHECK_TOP)/fault_clamp_buffer.def --clamp-inputs-alone \
+		--flow-script flow/palila_lpm/place.tcl --lef build/lpm_bank/lpm_bank.lef > $(CHECK_TOP)/fault_clamp_buffer.log
+	grep -q "FAIL  clamps u_bank5: .*takes A from ('fault_buffer', 'Y')" $(CHECK_TOP)/fault_clamp_buffer.log
 
 # A macro turned to face the wrong way must fail the check.
 floorplan-check-fault: build/lpm_bank/4_place.def
@@ -105,7 +135,7 @@ floorplan-check-fault: build/lpm_bank/4_place.def
 # The partition's and the top's whole sign-off runs give each rail's drop. A top rail over its share
 # must fail the sum.
 ir-total:
-	$(PYTHON) scripts/ir_total.py --top build/signoff/palila_lpm/report.json \
+	$(PYTHON) scripts/ir_total.py --top $(CHECK_TOP_SIGNOFF)/report.json \
 		--partition build/signoff/lpm_bank/report.json
 
 ir-total-fault:
@@ -126,10 +156,13 @@ bumps-check-fault: build/palila_lpm/2_pdn.odb
 	! cmp build/palila_lpm/fault_bumps.toml build/palila_lpm/bump_sources.toml
 
 # SIGN-OFF
-# Both levels go to GDS and through the whole sign-off command, and the project's own checks run on them.
+# Release 1.1's two levels go to GDS, and the shipped top is built on them. The partition and the shipped top go
+# through the whole sign-off command, and the project's own checks run on them.
 # SIGNOFF_THREADS sets the sign-off runs' share apart from the layout's THREADS, which pins the layout.
 # RELEASE=1 runs both levels under sign-off's release bars, under which nothing may be open.
 SIGNOFF_THREADS ?= $(THREADS)
 
-signoff: lpm_bank-backend palila_lpm-gds
-	sh scripts/signoff.sh $(SIGNOFF_THREADS) $(if $(RELEASE),--release)
+signoff: lpm_bank-backend palila_lpm-gds $(SHIPPED_TOP_GOAL)
+	TOP_CONFIGURATION=$(SHIPPED_TOP_CONFIGURATION) TOP_SIGNOFF=$(SHIPPED_TOP_SIGNOFF) \
+		TOP_CHECKS="CHECK_TOP=$(SHIPPED_TOP) CHECK_TOP_SIGNOFF=$(SHIPPED_TOP_SIGNOFF) $(SHIPPED_TOP_BENCH)" \
+		sh scripts/signoff.sh $(SIGNOFF_THREADS) $(if $(RELEASE),--release)

@@ -11,15 +11,19 @@ import tomllib
 # Every file of the hand-off is listed with what it is and where it came from. A file that was taken or
 # written from a signed-off input must come from exactly the content that its sign-off run judged, so each
 # such input is checked against the hash in that run's report.
+TOP = "palila_lpm"
+PARTITION = "lpm_bank"
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--handoff", required=True, help="the hand-off folder")
 parser.add_argument("--top-signoff", required=True, help="the top's sign-off run folder")
 parser.add_argument("--partition-signoff", required=True, help="the partition's sign-off run folder")
+parser.add_argument("--top-layout", default=f"build/{TOP}", help="the folder of the top's final DEF and GDS")
+parser.add_argument("--top-configuration", default=f"signoff/{TOP}.toml", help="the top's sign-off configuration")
+parser.add_argument("--top-change", help="the RTL change of a functional ECO that built the top")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
-TOP = "palila_lpm"
-PARTITION = "lpm_bank"
 PROCESS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 failures = []
 hashes = {}
@@ -49,6 +53,14 @@ runs = {level: f"{folders[level]} (SIGNOFF {reports[level].get('verdict', 'unkno
 for level in reports:
     if reports[level].get("verdict") != "PASS":
         failures.append(f"{folders[level]} did not give SIGNOFF PASS")
+
+# An ECO's top names its configuration and change in every entry that its sign-off run covers.
+configurations = {TOP: args.top_configuration, PARTITION: f"signoff/{PARTITION}.toml"}
+if args.top_change:
+    runs[TOP] += f" with {args.top_configuration}, ECO {args.top_change}"
+    for path in (args.top_configuration, args.top_change):
+        if not os.path.isfile(path):
+            failures.append(f"{path} is missing")
 
 
 def signed_off(path, level=TOP):
@@ -96,7 +108,8 @@ def add(path, kind, level, condition, source, run, copied=False, notes=""):
     rows.append([path, kind, level, condition, source, run, notes])
 
 
-top_def = f"build/{TOP}/final.def"
+top_def = f"{args.top_layout}/final.def"
+top_gds = f"{args.top_layout}/final.gds"
 partition_def = f"build/{PARTITION}/final.def"
 top_run = signed_off(top_def)
 partition_run = signed_off(partition_def, PARTITION)
@@ -104,8 +117,7 @@ partition_run = signed_off(partition_def, PARTITION)
 # LAYOUT AND ABSTRACTS
 MACRO_NOTE = ("fakeram_256x128 is an empty cell of its abstract's name: the platform has no layout of the SRAM, "
               "so the macro's own GDS must be merged before tape-out")
-add(f"gds/{TOP}.gds", "GDS, partitions merged", TOP, "", f"build/{TOP}/final.gds",
-    signed_off(f"build/{TOP}/final.gds"), copied=True, notes=MACRO_NOTE)
+add(f"gds/{TOP}.gds", "GDS, partitions merged", TOP, "", top_gds, signed_off(top_gds), copied=True, notes=MACRO_NOTE)
 add(f"gds/{PARTITION}.gds", "GDS", PARTITION, "", f"build/{PARTITION}/final.gds",
     signed_off(f"build/{PARTITION}/final.gds", PARTITION), copied=True, notes=MACRO_NOTE)
 add(f"lef/{TOP}.lef", "LEF abstract", TOP, "", f"written from {top_def}", top_run)
@@ -142,10 +154,10 @@ SOURCE_NOTE = ("as sign-off read it, kept for reference; its port budgets need t
 RESOLVED_NOTE = ("read this one: budgets written as numbers against a fixed reference register, so it reads without "
                  "/opt/signoff/sdc.tcl; read back in the timer against the source files (checks/sdc.txt)")
 for level in (TOP, PARTITION):
-    with open(f"signoff/{level}.toml", "rb") as configuration:
+    with open(configurations[level], "rb") as configuration:
         modes = tomllib.load(configuration).get("mode", [])
     if not modes:
-        failures.append(f"signoff/{level}.toml names no mode")
+        failures.append(f"{configurations[level]} names no mode")
     used = {}
     for mode in modes:
         pending = list(mode["sdc"])
@@ -234,6 +246,7 @@ with open(args.out, "w", newline="") as out:
 
 for failure in failures:
     print(f"FAIL  {failure}")
+change = f", ECO {args.top_change}" if args.top_change else ""
 print(f"handoff_manifest: {len(rows)} files, commit {commit[:12]}, tree {tree}, "
-      f"{TOP} {reports[TOP].get('verdict')}, {PARTITION} {reports[PARTITION].get('verdict')}")
+      f"{TOP} {reports[TOP].get('verdict')}{change}, {PARTITION} {reports[PARTITION].get('verdict')}")
 sys.exit(1 if failures else 0)

@@ -3,6 +3,11 @@ set -u
 threads=${1:-4}
 # A second argument of --release applies sign-off's release bars, under which nothing may be open.
 release=${2:-}
+# make signoff names the shipped top: its sign-off configuration and run folder, and the make variables that
+# point the project's own checks at its layout and run.
+top_configuration=${TOP_CONFIGURATION:?named by make signoff}
+top_signoff=${TOP_SIGNOFF:?named by make signoff}
+top_checks=${TOP_CHECKS:-}
 mkdir -p build/signoff
 rm -f build/signoff/own_*.result
 
@@ -16,7 +21,9 @@ own_threads=$(( threads - signoff_threads ))
 
 own_check() {
     target=$1
-    if make --no-print-directory THREADS="$own_threads" "$target" > "build/signoff/own_$target.log" 2>&1; then
+    # top_checks holds several assignments and stays unquoted, so that it splits into them.
+    if make --no-print-directory THREADS="$own_threads" $top_checks "$target" \
+        > "build/signoff/own_$target.log" 2>&1; then
         echo "PASS  $target" | tee "build/signoff/own_$target.result"
     else
         echo "FAIL  $target" | tee "build/signoff/own_$target.result"
@@ -24,13 +31,14 @@ own_check() {
     fi
 }
 
-# SIGN-OFF OF BOTH LEVELS
-# The partition first, since the top's levels check reads its run.
+# SIGN-OFF OF THE PARTITION AND THE SHIPPED TOP
+# The partition first, since the top's levels check reads its run. When the shipped top is the ECO, release
+# 1.1's own top keeps the verdict of its earlier run and is not signed off here.
 (
     status=0
     signoff run -j "$signoff_threads" signoff/lpm_bank.toml $release --out build/signoff/lpm_bank || status=1
     make --no-print-directory THREADS="$signoff_threads" bumps-check || status=1
-    signoff run -j "$signoff_threads" signoff/palila_lpm.toml $release --out build/signoff/palila_lpm || status=1
+    signoff run -j "$signoff_threads" "$top_configuration" $release --out "$top_signoff" || status=1
     echo "$status" > build/signoff/levels.status
 ) > build/signoff/levels.log 2>&1 &
 levels=$!

@@ -3,7 +3,7 @@
 # slow corner and hold at the fast one, with the parasitics that each level's whole sign-off run extracted.
 # Another sign-off folder of the top can be named, as FLAT_TOP_SIGNOFF.
 FLAT_DIR = build/flat
-FLAT_TOP_SIGNOFF ?= build/signoff/palila_lpm
+FLAT_TOP_SIGNOFF ?= $(CHECK_TOP_SIGNOFF)
 FLAT_BANK_SIGNOFF ?= build/signoff/lpm_bank
 FLAT_MODES = func banks_off shift
 FLAT_CORNERS = SS FF

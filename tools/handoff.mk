@@ -2,10 +2,15 @@
 # What goes to chip integration, in build/handoff: both levels' GDS, LEF abstracts, timing views, netlists,
 # parasitics and constraints, the UPF and the static drop. Everything is taken or written from the databases
 # that the two sign-off runs judged, read back by the kind of tool that consumes it, and listed with its source
-# in MANIFEST.csv. Another pair of sign-off runs can be named as HANDOFF_TOP_SIGNOFF and HANDOFF_BANK_SIGNOFF.
+# in MANIFEST.csv. The top is the one that ships, as TOP_RELEASE in the Makefile chooses, with its final files in
+# HANDOFF_TOP and its sign-off run in HANDOFF_TOP_SIGNOFF. The manifest names its sign-off configuration and, for
+# an ECO, the RTL change. Another sign-off run of the partition can be named as HANDOFF_BANK_SIGNOFF.
 HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff_work
-HANDOFF_TOP_SIGNOFF ?= build/signoff/palila_lpm
+HANDOFF_TOP ?= $(SHIPPED_TOP)
+HANDOFF_TOP_SIGNOFF ?= $(SHIPPED_TOP_SIGNOFF)
+HANDOFF_TOP_CONFIGURATION ?= $(SHIPPED_TOP_CONFIGURATION)
+HANDOFF_TOP_CHANGE ?= $(SHIPPED_TOP_CHANGE)
 HANDOFF_BANK_SIGNOFF ?= build/signoff/lpm_bank
 HANDOFF_LEVELS = palila_lpm lpm_bank
 HANDOFF_CORNERS = slow typical fast
@@ -18,7 +23,7 @@ HANDOFF_COPY = @mkdir -p $(@D) && cp $< $@
 
 # COPIES
 # The GDS, the partition's abstract and views, and sign-off's parasitics and drop are handed over as they are.
-$(HANDOFF)/gds/palila_lpm.gds: build/palila_lpm/final.gds
+$(HANDOFF)/gds/palila_lpm.gds: $(HANDOFF_TOP)/final.gds
 	$(HANDOFF_COPY)
 
 $(HANDOFF)/gds/lpm_bank.gds: build/lpm_bank/final.gds
@@ -57,11 +62,11 @@ HANDOFF_EXPORT = HANDOFF_OUT=$(HANDOFF) LAYOUT_THREADS=$(THREADS) $(LAYOUT) flow
 HANDOFF_TOP_WRITTEN = $(HANDOFF)/netlist/palila_lpm.v $(HANDOFF)/netlist/palila_lpm.pg.v $(HANDOFF)/lef/palila_lpm.lef
 HANDOFF_BANK_WRITTEN = $(HANDOFF)/netlist/lpm_bank.v $(HANDOFF)/netlist/lpm_bank.pg.v
 
-$(STAMPS)/handoff-palila_lpm: build/palila_lpm/final.def build/lpm_bank/lpm_bank.lef flow/handoff.tcl
+$(STAMPS)/handoff-palila_lpm: $(HANDOFF_TOP)/final.def build/lpm_bank/lpm_bank.lef flow/handoff.tcl
 
 $(HANDOFF_TOP_WRITTEN) &: $(STAMPS)/handoff-palila_lpm
 	@mkdir -p $(HANDOFF_WORK)
-	HANDOFF_DESIGN=palila_lpm HANDOFF_DEF=build/palila_lpm/final.def HANDOFF_BLOCK_LEFS=build/lpm_bank/lpm_bank.lef \
+	HANDOFF_DESIGN=palila_lpm HANDOFF_DEF=$(HANDOFF_TOP)/final.def HANDOFF_BLOCK_LEFS=build/lpm_bank/lpm_bank.lef \
 		HANDOFF_ABSTRACT=1 $(HANDOFF_EXPORT) > $(HANDOFF_WORK)/palila_lpm.log 2>&1 \
 		|| { grep -E 'ERROR|Error' $(HANDOFF_WORK)/palila_lpm.log; exit 1; }
 
@@ -87,9 +92,9 @@ $(HANDOFF)/sdc/palila_lpm_dont_touch.tcl: $(HANDOFF)/netlist/palila_lpm.v $(HAND
 
 # THE TOP'S TIMING VIEWS
 # One corner a session, from the constraints without driving cells, on the parasitics that sign-off extracted.
-HANDOFF_VIEW = LAYOUT_THREADS=$(THREADS) $(LAYOUT) flow/palila_lpm/views.tcl
+HANDOFF_VIEW = LAYOUT_THREADS=$(THREADS) VIEW_DEF=$(HANDOFF_TOP)/final.def $(LAYOUT) flow/palila_lpm/views.tcl
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(STAMPS)/handoff-view-$(corner): build/palila_lpm/final.def \
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(STAMPS)/handoff-view-$(corner): $(HANDOFF_TOP)/final.def \
 	build/lpm_bank/lpm_bank.lef build/lpm_bank/lpm_bank_$(corner).lib \
 	$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_PROCESS_$(corner)).spef flow/palila_lpm/views.tcl \
 	constraints/palila_lpm_views.sdc))
@@ -273,7 +278,7 @@ $(HANDOFF)/ir/ir_total.txt: $(HANDOFF_TOP_SIGNOFF)/report.json $(HANDOFF_BANK_SI
 HANDOFF_MODES_palila_lpm = func banks_off shift
 HANDOFF_MODES_lpm_bank = func shift
 HANDOFF_RESOLVE = LAYOUT_THREADS=$(THREADS) $(LAYOUT) flow/handoff_sdc.tcl
-HANDOFF_RESOLVE_palila_lpm = HANDOFF_DEF=build/palila_lpm/final.def HANDOFF_BLOCK_LEFS=build/lpm_bank/lpm_bank.lef \
+HANDOFF_RESOLVE_palila_lpm = HANDOFF_DEF=$(HANDOFF_TOP)/final.def HANDOFF_BLOCK_LEFS=build/lpm_bank/lpm_bank.lef \
 	HANDOFF_BLOCK_LIB_SLOW=build/lpm_bank/lpm_bank_slow.lib HANDOFF_BLOCK_LIB_FAST=build/lpm_bank/lpm_bank_fast.lib \
 	HANDOFF_SPEF_SLOW=$(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef \
 	HANDOFF_SPEF_FAST=$(HANDOFF_TOP_SIGNOFF)/parasitics/FF.spef
@@ -281,7 +286,7 @@ HANDOFF_RESOLVE_lpm_bank = HANDOFF_DEF=build/lpm_bank/final.def HANDOFF_BLOCK_LE
 	HANDOFF_BLOCK_LIB_SLOW=$(MACRO_LIB) HANDOFF_BLOCK_LIB_FAST=$(MACRO_LIB) \
 	HANDOFF_SPEF_SLOW=$(HANDOFF_BANK_SIGNOFF)/parasitics/SS.spef \
 	HANDOFF_SPEF_FAST=$(HANDOFF_BANK_SIGNOFF)/parasitics/FF.spef
-HANDOFF_RESOLVE_INPUTS_palila_lpm = build/palila_lpm/final.def build/lpm_bank/lpm_bank.lef \
+HANDOFF_RESOLVE_INPUTS_palila_lpm = $(HANDOFF_TOP)/final.def build/lpm_bank/lpm_bank.lef \
 	build/lpm_bank/lpm_bank_slow.lib build/lpm_bank/lpm_bank_fast.lib $(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef \
 	$(HANDOFF_TOP_SIGNOFF)/parasitics/FF.spef
 HANDOFF_RESOLVE_INPUTS_lpm_bank = build/lpm_bank/final.def $(HANDOFF_BANK_SIGNOFF)/parasitics/SS.spef \
@@ -420,12 +425,14 @@ $(HANDOFF)/bumps/palila_lpm_bumps.csv $(HANDOFF)/checks/bumps.txt &: $(STAMPS)/h
 	mv $(HANDOFF)/checks/bumps.txt.part $(HANDOFF)/checks/bumps.txt
 
 # The chains are traced in the placer's flat link of both netlists, from each scan output back to its scan
-# input, and checked against every scan flop of the netlist and against the lengths that the stitch logged.
+# input, and checked against every scan flop of the netlist and against the lengths that the stitch logged. A top
+# whose stage after the stitch changes a chain's length names its own log, as HANDOFF_TOP_STITCH.
+HANDOFF_TOP_STITCH ?= $(SHIPPED_TOP_STITCH)
 HANDOFF_CHAINS = CHAINS_TOP=palila_lpm CHAINS_LEFS="$(HANDOFF_CELL_LEFS) $(PLATFORM)/lef/fakeram_256x128.lef" \
 	CHAINS_NETLISTS="$(HANDOFF)/netlist/lpm_bank.v $(HANDOFF)/netlist/palila_lpm.v" \
-	CHAINS_STITCH_LOGS="top build/palila_lpm/place.log partition build/lpm_bank/layout.log"
+	CHAINS_STITCH_LOGS="top $(HANDOFF_TOP_STITCH) partition build/lpm_bank/layout.log"
 
-$(STAMPS)/handoff-chains: $(HANDOFF)/netlist/palila_lpm.v $(HANDOFF)/netlist/lpm_bank.v build/palila_lpm/place.log \
+$(STAMPS)/handoff-chains: $(HANDOFF)/netlist/palila_lpm.v $(HANDOFF)/netlist/lpm_bank.v $(HANDOFF_TOP_STITCH) \
 	build/lpm_bank/layout.log scripts/handoff_chains.tcl tools/handoff.mk
 
 $(HANDOFF)/scan/palila_lpm_chains.csv $(HANDOFF)/checks/scan_chains.txt &: $(STAMPS)/handoff-chains
@@ -477,7 +484,8 @@ HANDOFF_FILES = $(HANDOFF_COPIES) $(HANDOFF_WRITTEN) $(HANDOFF_RESOLVED) $(HANDO
 	$(addprefix $(HANDOFF)/checks/,gds.txt placer.txt timing.txt \
 	liberty_vs_layout.txt liberty_vs_layout.csv liberty_supplies.txt sdc.txt upf.txt upf_readers.txt bumps.txt \
 	scan_chains.txt)
-HANDOFF_MANIFEST = $(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF)
+HANDOFF_MANIFEST = $(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --top-layout $(HANDOFF_TOP) \
+	--top-configuration $(HANDOFF_TOP_CONFIGURATION) $(HANDOFF_TOP_CHANGE:%=--top-change %)
 
 $(HANDOFF)/MANIFEST.csv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 	$(HANDOFF_MANIFEST) --top-signoff $(HANDOFF_TOP_SIGNOFF) --partition-signoff $(HANDOFF_BANK_SIGNOFF) \
@@ -541,12 +549,12 @@ $(HANDOFF_FAULTS)/faults.log: $(STAMPS)/handoff-faults
 		$(HANDOFF_FAULTS)/view.tsv --optimism $(HANDOFF_OPTIMISM) --difference $(HANDOFF_DIFFERENCE) \
 		--csv $(HANDOFF_FAULTS)/view.csv --table $(HANDOFF_FAULTS)/view.txt > $(HANDOFF_FAULTS)/view.log
 	grep -m 1 'ps optimistic' $(HANDOFF_FAULTS)/view.log | sed 's/^/view: /' >> $@.part
-	sed 's/"build\/palila_lpm\/final.gds": "[0-9a-f]*"/"build\/palila_lpm\/final.gds": "0"/' \
+	sed 's#"$(HANDOFF_TOP)/final.gds": "[0-9a-f]*"#"$(HANDOFF_TOP)/final.gds": "0"#' \
 		$(HANDOFF_TOP_SIGNOFF)/report.json > $(HANDOFF_FAULTS)/signoff/report.json
 	ln -s $(abspath $(HANDOFF_TOP_SIGNOFF))/parasitics $(abspath $(HANDOFF_TOP_SIGNOFF))/ir $(HANDOFF_FAULTS)/signoff/
 	! $(HANDOFF_MANIFEST) --top-signoff $(HANDOFF_FAULTS)/signoff --partition-signoff $(HANDOFF_BANK_SIGNOFF) \
 		--out $(HANDOFF_FAULTS)/MANIFEST.csv > $(HANDOFF_FAULTS)/signed_off.log
-	grep -m 1 'FAIL  build/palila_lpm/final.gds is not the content' $(HANDOFF_FAULTS)/signed_off.log \
+	grep -m 1 'FAIL  $(HANDOFF_TOP)/final.gds is not the content' $(HANDOFF_FAULTS)/signed_off.log \
 		| sed 's/^/signed-off: /' >> $@.part
 	sed '/\[get_ports {res_hit}\]$$/s/^set_output_delay 470\.000000 /set_output_delay 471.000000 /' \
 		$(HANDOFF)/sdc/palila_lpm_func.sdc > $(HANDOFF_FAULTS)/palila_lpm_func.sdc
@@ -571,7 +579,7 @@ $(HANDOFF_FAULTS)/faults.log: $(STAMPS)/handoff-faults
 	! $(HANDOFF_BUMP_CHECK) --bumps $(HANDOFF_FAULTS)/bumps.txt --out $(HANDOFF_FAULTS)/bumps.csv \
 		> $(HANDOFF_FAULTS)/bumps.log
 	grep -m 1 'FAIL  1 bumps without 5 feed points' $(HANDOFF_FAULTS)/bumps.log | sed 's/^/bumps: /' >> $@.part
-	awk '/^scan: chain 17 holds/ { $$5 = $$5 - 1 } { print }' build/palila_lpm/place.log > $(HANDOFF_FAULTS)/place.log
+	awk '/^scan: chain 17 holds/ { $$5 = $$5 - 1 } { print }' $(HANDOFF_TOP_STITCH) > $(HANDOFF_FAULTS)/place.log
 	! $(HANDOFF_CHAINS) CHAINS_STITCH_LOGS="top $(HANDOFF_FAULTS)/place.log partition build/lpm_bank/layout.log" \
 		CHAINS_OUT=$(HANDOFF_FAULTS)/chains.csv $(HANDOFF_OPENROAD) scripts/handoff_chains.tcl \
 		> $(HANDOFF_FAULTS)/chains.log 2>&1

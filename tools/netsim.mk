@@ -8,15 +8,18 @@
 # the partition whose sequential cells take their notifier from a pin, are made from the netlists in
 # build/netsim.
 NETSIM_DIR = build/netsim
-NETSIM_TOP_NETLIST ?= build/palila_lpm/final.v
+NETSIM_TOP_NETLIST ?= $(CHECK_TOP)/final.v
 NETSIM_BANK_NETLIST ?= build/lpm_bank/final.v
 NETSIM_PREAMBLE ?= 200
 NETSIM_LISTS = $(addprefix $(NETSIM_DIR)/,lpm_bank.v bank_cells.v bank_macro.v lpm_bank_state.svh \
 	palila_lpm_state.svh palila_lpm_outputs.svh palila_lpm_clamps.svh palila_lpm_power.svh)
-NETSIM_BENCH = tests/netlist/netsim_power.f tests/netlist/netsim_power.sv tests/netlist/netsim_bank.sv \
-	tests/netlist/netsim_top.sv tb/lpm_tb_pkg.sv tb/palila_lpm_tb.sv sim/fakeram_256x128.v
-NETSIM_RUN = $(SIMULATOR) -nospecify -f tests/netlist/netsim_power.f $(NETSIM_TOP_NETLIST) \
-	--top palila_lpm_tb --top netsim_power +test=power +preamble=$(NETSIM_PREAMBLE)
+NETSIM_BENCH_ROOT ?=
+NETSIM_OPTIONS ?=
+NETSIM_BENCH_LIST = $(if $(NETSIM_BENCH_ROOT),$(NETSIM_DIR)/netsim_power.f,tests/netlist/netsim_power.f)
+NETSIM_BENCH = $(NETSIM_BENCH_LIST) $(addprefix $(NETSIM_BENCH_ROOT:%=%/),tests/netlist/netsim_power.sv \
+	tests/netlist/netsim_bank.sv tests/netlist/netsim_top.sv tb/lpm_tb_pkg.sv tb/palila_lpm_tb.sv) sim/fakeram_256x128.v
+NETSIM_RUN = $(SIMULATOR) -nospecify -f $(NETSIM_BENCH_LIST) $(NETSIM_TOP_NETLIST) \
+	--top palila_lpm_tb --top netsim_power +test=power +preamble=$(NETSIM_PREAMBLE) $(NETSIM_OPTIONS)
 NETSIM_LINES = ^(UNKNOWN|NETSIM|BENCH|lookups|rail of|checks|run time|clamps|rows|FIGURE)|unknown on
 
 # LISTS
@@ -26,6 +29,20 @@ $(NETSIM_LISTS) &: $(STAMPS)/netsim-lists
 	@mkdir -p $(NETSIM_DIR)
 	python3 scripts/netsim_lists.py $(NETSIM_TOP_NETLIST) $(NETSIM_BANK_NETLIST) sim/fakeram_256x128.v $(NETSIM_DIR) \
 		> $(NETSIM_DIR)/lists.log || { cat $(NETSIM_DIR)/lists.log; exit 1; }
+
+# BENCH OF ANOTHER COPY
+# NETSIM_BENCH_ROOT names another copy of the bench and its tests, such as the ECO's patched copy, and
+# NETSIM_OPTIONS adds plusargs to each run. The copy's list names the files of the checkout, so the runs read a
+# copy of it that names the copy's own.
+ifneq ($(NETSIM_BENCH_ROOT),)
+$(STAMPS)/netsim-bench-list: $(NETSIM_BENCH_ROOT)/tests/netlist/netsim_power.f
+
+$(NETSIM_DIR)/netsim_power.f: $(STAMPS)/netsim-bench-list
+	@mkdir -p $(@D)
+	sed 's#^\(tb\|tests\)/#$(NETSIM_BENCH_ROOT)/\1/#' $(NETSIM_BENCH_ROOT)/tests/netlist/netsim_power.f > $@.part
+	grep -q '^$(NETSIM_BENCH_ROOT)/tb/palila_lpm_tb\.sv$$' $@.part
+	mv $@.part $@
+endif
 
 # POWER-DOWN RUN
 $(STAMPS)/netsim-power-x: $(NETSIM_TOP_NETLIST) $(NETSIM_BANK_NETLIST) $(NETSIM_LISTS) $(SCAN_MODELS) \

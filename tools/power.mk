@@ -6,7 +6,7 @@
 POWER_DIR = build/power
 POWER_CYCLES ?= 1000
 POWER_THREADS ?= 3
-POWER_TOP_SIGNOFF ?= build/signoff/palila_lpm
+POWER_TOP_SIGNOFF ?= $(CHECK_TOP_SIGNOFF)
 POWER_BANK_SIGNOFF ?= build/signoff/lpm_bank
 POWER_TOP_NETLIST ?= $(POWER_TOP_SIGNOFF)/layout/final.v
 POWER_TOP_SPEF ?= $(POWER_TOP_SIGNOFF)/parasitics/TT.spef
@@ -14,8 +14,10 @@ POWER_BANK_NETLIST ?= $(POWER_BANK_SIGNOFF)/layout/final.v
 POWER_BANK_SPEF ?= $(POWER_BANK_SIGNOFF)/parasitics/TT.spef
 POWER_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(foreach group,INVBUF SIMPLE AO OA SEQ, \
 	$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))) $(MACRO_LIB)
-POWER_BENCH = tests/power/palila_power_tb.f tests/power/palila_power_tb.sv tb/lpm_tb_pkg.sv sim/fakeram_256x128.v
-POWER_SIM = $(SIMULATOR) -nospecify -f tests/power/palila_power_tb.f --top palila_power_tb +cycles=$(POWER_CYCLES)
+POWER_SIM_NETLIST ?= $(CHECK_TOP)/final.v
+POWER_LIST = $(if $(filter build/palila_lpm/final.v,$(POWER_SIM_NETLIST)),tests/power,$(POWER_DIR))/palila_power_tb.f
+POWER_BENCH = $(POWER_LIST) tests/power/palila_power_tb.sv tb/lpm_tb_pkg.sv sim/fakeram_256x128.v
+POWER_SIM = $(SIMULATOR) -nospecify -f $(POWER_LIST) --top palila_power_tb +cycles=$(POWER_CYCLES)
 
 # The timer reads the sign-off layout's netlists, which are the simulated ones less their filler cells. Every
 # cell pin is a port of a simulated cell model, so the dumps name all of them. At least 99% of the pins must take
@@ -29,7 +31,16 @@ POWER_INPUTS = scripts/idle_power.tcl $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(P
 	$(POWER_BANK_SPEF) constraints/palila_lpm_func.sdc constraints/palila_lpm_common.sdc tools/power.mk
 
 # ACTIVITY
-$(foreach window,idle full,$(eval $(STAMPS)/power-sim-$(window): build/palila_lpm/final.v build/lpm_bank/final.v \
+# The bench's list names release 1.1's routed top, so another top's netlist is read through a copy of the list.
+$(STAMPS)/power-list: tests/power/palila_power_tb.f $(POWER_SIM_NETLIST)
+
+$(POWER_DIR)/palila_power_tb.f: $(STAMPS)/power-list
+	@mkdir -p $(@D)
+	sed 's#^build/palila_lpm/final\.v$$#$(POWER_SIM_NETLIST)#' tests/power/palila_power_tb.f > $@.part
+	grep -q -x '$(POWER_SIM_NETLIST)' $@.part
+	mv $@.part $@
+
+$(foreach window,idle full,$(eval $(STAMPS)/power-sim-$(window): $(POWER_SIM_NETLIST) build/lpm_bank/final.v \
 	$(SCAN_MODELS) $(POWER_BENCH) tools/power.mk))
 
 $(POWER_DIR)/%.vcd: $(STAMPS)/power-sim-%
@@ -49,7 +60,7 @@ $(POWER_DIR)/idle_power.log: $(STAMPS)/power-check
 
 # FAULTS
 # Lookups offered through the idle window must fail the ratio, and a missing dump must stop the check.
-$(STAMPS)/power-fault: $(POWER_DIR)/full.vcd build/palila_lpm/final.v build/lpm_bank/final.v $(SCAN_MODELS) \
+$(STAMPS)/power-fault: $(POWER_DIR)/full.vcd $(POWER_SIM_NETLIST) build/lpm_bank/final.v $(SCAN_MODELS) \
 	$(POWER_BENCH) $(POWER_INPUTS)
 
 $(POWER_DIR)/idle_power_fault.log: $(STAMPS)/power-fault

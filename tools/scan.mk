@@ -50,9 +50,9 @@ $(SCAN_DIR)/lpm_bank_fault.log: $(STAMPS)/lpm_bank-scan-sim-fault
 
 # TOP SHIFT
 # The routed top runs with all eight copies of the routed partition. The netlists and DEFs are variables, so that
-# sign-off's exported layouts can stand in for the flow's.
-SCAN_TOP_NETLIST = build/palila_lpm/final.v
-SCAN_TOP_DEF = build/palila_lpm/final.def
+# sign-off's exported layouts can stand in for the flow's. The top's are those of CHECK_TOP.
+SCAN_TOP_NETLIST = $(CHECK_TOP)/final.v
+SCAN_TOP_DEF = $(CHECK_TOP)/final.def
 SCAN_BANK_NETLIST = build/lpm_bank/final.v
 SCAN_BANK_DEF = build/lpm_bank/final.def
 SCAN_BANK_LEF = build/lpm_bank/lpm_bank.lef

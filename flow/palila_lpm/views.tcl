@@ -21,7 +21,7 @@ foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef build/lpm_bank/lpm_bank.lef
-read_def build/palila_lpm/final.def
+read_def $::env(VIEW_DEF)
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 
