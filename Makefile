@@ -10,6 +10,7 @@ SHIPPED_TOP_SIGNOFF = build/signoff/palila_lpm_eco
 SHIPPED_TOP_CHANGE = eco/rail_loss_count.patch
 SHIPPED_TOP_GOAL = eco-gds
 SHIPPED_TOP_BENCH = NETSIM_BENCH_ROOT=build/eco/src NETSIM_OPTIONS=+rail_loss_count
+SHIPPED_TOP_STITCH = build/eco/layout.log
 else ifeq ($(TOP_RELEASE),1.1)
 SHIPPED_TOP = build/palila_lpm
 SHIPPED_TOP_CONFIGURATION = signoff/palila_lpm.toml
@@ -17,6 +18,7 @@ SHIPPED_TOP_SIGNOFF = build/signoff/palila_lpm
 SHIPPED_TOP_CHANGE =
 SHIPPED_TOP_GOAL =
 SHIPPED_TOP_BENCH =
+SHIPPED_TOP_STITCH = build/palila_lpm/place.log
 else
 $(error TOP_RELEASE is eco or 1.1, not $(TOP_RELEASE))
 endif
@@ -43,7 +45,7 @@ SIGNOFF = signoff run -j $(THREADS)
 
 .PHONY: ir-total ir-total-fault bumps-check bumps-check-fault vt-share-top vt-share-routed
 .PHONY: all ci model-test function-bank function-top mutants-bank mutants-top vt-share vt-share-fault doc-pictures floorplan-check floorplan-check-top floorplan-check-fault signoff
-.PHONY: floorplan-check-routed floorplan-check-clamp-fault
+.PHONY: floorplan-check-routed floorplan-check-clamp-fault release-check release-check-fault
 
 all: lpm_bank-place palila_lpm-synth
 
@@ -130,6 +132,21 @@ floorplan-check-fault: build/lpm_bank/4_place.def
 	! $(PYTHON) scripts/check_floorplan.py partition build/lpm_bank/fault_orientation.def \
 		--flow-script flow/lpm_bank/floorplan.tcl > build/lpm_bank/fault_orientation.log
 	grep -q "FAIL  macro orientation" build/lpm_bank/fault_orientation.log
+
+# RELEASE 1.1 REBUILT
+# The ECO starts from release 1.1's routed top as make rebuilds it from the committed files, so that DEF must be
+# the one that run R9 signed off, byte for byte. The checksum is sha256sum's of R9's build/palila_lpm/final.def.
+RELEASE_11_DEF_SHA256 = 470325b7ed062dd32ce130086752a78acf65843139539987882a7b234717a098
+
+release-check: build/palila_lpm/final.def
+	echo "$(RELEASE_11_DEF_SHA256)  build/palila_lpm/final.def" | sha256sum -c -
+
+# One changed line of the DEF must fail the comparison.
+release-check-fault: build/palila_lpm/final.def
+	sed 's/^DESIGN palila_lpm ;$$/DESIGN palila_lpm_changed ;/' build/palila_lpm/final.def > build/palila_lpm/fault_release.def
+	! echo "$(RELEASE_11_DEF_SHA256)  build/palila_lpm/fault_release.def" | sha256sum -c - \
+		> build/palila_lpm/fault_release.log 2>&1
+	grep -q "fault_release.def: FAILED" build/palila_lpm/fault_release.log
 
 # DROP OF BOTH LEVELS
 # The partition's and the top's whole sign-off runs give each rail's drop. A top rail over its share

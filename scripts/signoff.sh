@@ -47,7 +47,7 @@ levels=$!
 # Each check comes with the bad input that it must fail on.
 layout_checks="floorplan-check floorplan-check-top floorplan-check-routed floorplan-check-clamp-fault \
 vt-share vt-share-routed vt-share-top unit-sim lpm_bank-scan-sim lpm_bank-scan-sim-fault palila_lpm-scan-sim \
-palila_lpm-scan-sim-fault netlist-power-x netlist-power-x-fault"
+palila_lpm-scan-sim-fault netlist-power-x netlist-power-x-fault eco-unit-sim release-check release-check-fault"
 for target in $layout_checks; do
     own_check "$target"
 done
