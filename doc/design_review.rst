@@ -5,7 +5,8 @@ The design was reviewed twice against concrete failing cases. The first review c
 ordinary operation (O), limits, errors and mode changes (L), and the budgets (B). The second
 review (S) covered the refinements that followed. After RTL freeze, the changes for capacity,
 the broadcast registers and the isolation cells were reviewed (F), and the new hash was
-reviewed again on its own (H). Each row gives the case, its severity, the
+reviewed again on its own (H). The count of unrequested rail losses of release 1.2 was reviewed
+on its own against the specification and the patched RTL (E). Each row gives the case, its severity, the
 fix or the reason for none, and the test or run that covers it.
 
 .. list-table::
@@ -269,3 +270,43 @@ fix or the reason for none, and the test or run that covers it.
      - minor
      - The update order of H1 changes the four-bank copy first.
      - model: test_four_bank_copy_in_a_victim_entry.
+   * - E1
+     - A POWER_DOWN is cut by ``rst_n`` after ``pm_sw_off_req`` rose. The sequencer leaves the
+       reset in OFF with power good still high and powers up by itself, and the power manager's
+       late fall then comes in UP_SWEEP or ON and counts one loss that software did not expect.
+     - minor
+     - None in the RTL, because banks 4 to 7 were powered when the rail fell. The interface
+       (rail losses that meet other events) and the integration notes say so.
+     - bench: power (rst_n during a power-down, count 1 after the late fall in ON).
+   * - E2
+     - Software reads the count without clear, reloads banks 4 to 7, and clears later. A
+       second loss between the two reads is cleared unseen, so banks 4 to 7 stay empty in the
+       four-bank map.
+     - serious
+     - The integration notes tell software to read with COUNTERS with clear and act on the
+       value that this command returns.
+     - integration notes (line-card software). bench: power (256 losses, the clear returns
+       the count reached since the last clear).
+   * - E3
+     - ``hresetn`` arrives after the core has taken a COUNTERS with clear. The counts are
+       cleared and the answer is lost with the AHB side's reset.
+     - minor
+     - The interface says so, and the integration notes tell software to treat banks 4 to 7
+       as lost after such a reset, or to compare POWER[1] with the map that it set.
+     - Reasoned and shown by the review's own simulation. No bench test: the bench's hresetn
+       case cuts no clearing COUNTERS.
+   * - E4
+     - Release 1.1's flop counts and chain lengths stand in the documents, and the hand-off's
+       chain check compares the traced chains with the placement's stitch log, which the ECO's
+       32 flops are not in.
+     - note
+     - The specification gives release 1.2's counts, the ECO logs the top's chain lengths after
+       its splice, and the hand-off reads that log.
+     - make handoff (chain check). make palila_lpm-scan-sim on the ECO's netlist.
+   * - E5
+     - After ``rst_n`` alone, RDATA_EXT still shows the count of the last answer while the
+       count is 0.
+     - note
+     - As RDATA does, RDATA_EXT keeps the last answer until the next command. The interface
+       says so.
+     - bench: power (rst_n clears a count of 3, and the next COUNTERS returns 0).

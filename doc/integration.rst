@@ -5,9 +5,9 @@ Palila-LPM is the IPv4 longest-prefix-match front end of the line-card ASIC, a h
 ``palila_lpm`` in ASAP7 with a 943 ps core clock. It holds eight bank partitions
 ``lpm_bank`` (``u_bank0`` to ``u_bank7``) under a strip of top logic along its south edge.
 Banks 4 to 7 run from ``VDD_SW``, a rail that the power manager switches outside the block.
-These notes are for chip integration and for the owner of the power manager. The behaviour
-at the ports is specified in the Palila-LPM interface document, and the design in the
-Palila-LPM specification.
+These notes are for chip integration, for the owner of the power manager and for line-card
+software. The behaviour at the ports is specified in the Palila-LPM interface document, and
+the design in the Palila-LPM specification.
 
 
 Hand-off
@@ -159,8 +159,8 @@ why the west ``VSS`` strap at x = 6.08 um carries no bump.
 ``scan/palila_lpm_chains.csv`` has one row for each flop: chain, ``scan_in`` and ``scan_out``
 port, clock, chain length, the flop's position counted from ``scan_in`` (1 is the first flop to
 load) and whether it holds the complement of the bit shifted in. Partition flops carry their
-instance (``u_bank4/...``). The trace must find exactly the netlist's 29,461 scan flops, each once
-(run H4), and the chain lengths that the stitch logged.
+instance (``u_bank4/...``). The trace must find exactly the netlist's 29,493 scan flops, each once,
+and the chain lengths that the stitch logged, which for the top's own chains is the ECO's log.
 
 
 Floorplan and pins
@@ -524,6 +524,41 @@ synchronizer's second stage, and their enable falls 1.105 ns after the ``clk`` e
 corner.
 
 
+Line-card software and the loss count
+-------------------------------------
+
+An unrequested loss empties banks 4 to 7. The sequencer powers them up again by itself when
+power good returns and ends in ON with the four-bank map, which POWER cannot tell from a
+MAP_FOUR that software sent. The block therefore counts these losses, and software reads the
+count with the other counters (COUNTERS, RDATA_EXT[31:24]).
+
+* Read the count with COUNTERS with clear, and act on the value that this command returns. A
+  value above 0 means that banks 4 to 7 were lost that many times since the last clear. Their
+  rows and the victim entries that they owned are gone, and the map is back to four-bank. A
+  loss in the cycle of the clear is not in the value returned and stays in the count as 1, so
+  the next clear returns it.
+* Reading without clear and clearing later loses whatever happened between the two reads, so
+  the clearing read is the one to act on. Its values also clear the other four counts.
+* After a rise, wait until POWER[7:5] shows ON (4), then do what follows a power-up (step 5
+  above): reload banks 4 to 7, send MAP_EIGHT, and remove the four-bank copies when a
+  ``banks_off`` table was held.
+* Report the number of losses with the line card's rail health.
+* The count stops at 255, which reads as at least 255 losses since the last clear.
+* ``rst_n`` clears the count, and software reloads every bank after it anyway. ``hresetn``
+  keeps the count, and RDATA_EXT reads 0 after ``hresetn`` until the next command. An
+  ``hresetn`` that cuts a COUNTERS with clear after the core has taken it loses the values
+  returned with the clear, so after such a reset software treats banks 4 to 7 as lost, or
+  compares POWER[1] with the map that it last set.
+* A POWER_DOWN cut by ``rst_n``, or a POWER_UP sent while the power manager still acts on an
+  earlier ``pm_sw_off_req``, can let the rail fall after the sequencer has started a power-up by
+  itself. That fall counts, because banks 4 to 7 were powered when it came.
+
+A low pulse of power good shorter than the two ``clk`` cycles that the power manager
+guarantees may be missed by the synchronizer. It is then not counted, and banks 4 to 7 keep
+whatever the rail left in them. A fall during a POWER_DOWN, before the off request rises,
+counts, and the fall that ends the power-down does not.
+
+
 Scan
 ----
 
@@ -536,8 +571,9 @@ gate, releases the bank resets and holds ``pm_sw_off_req`` low. The ``scan_out``
 enable flops, the power-good synchronizer and the reset synchronizers stay off the chains.
 
 The partitions' chains are swapped and stitched by ``flow/lpm_bank/scan.tcl``, and the top's
-own by ``flow/palila_lpm/scan.tcl``, after the first placement. The top's chains hold 1,348,
-1,348, 1,346 and 403 flops (run R9) and each ends in an AND with ``scan_mode``, so ``scan_out[19:16]``
+own by ``flow/palila_lpm/scan.tcl``, after the first placement. The release 1.2 ECO splices its
+32 flops into the top's chains of their own clock, which then hold 1,348, 1,364, 1,354 and 411
+flops (``clk``, ``clk``, ``clk``, ``hclk``; run ECO3), and each ends in an AND with ``scan_mode``, so ``scan_out[19:16]``
 read 0 outside test. The partitions' chains hold 1,564 and 1,563 flops. Chains 8 to 15 read 0
 while power good is low. ``make palila_lpm-scan-sim`` shifts through all 20 chains of the routed
 netlists.

@@ -490,7 +490,8 @@ an OKAY response. Idle and busy transfers, and cycles without ``hsel``, do nothi
      - RDATA_EXT
      - RO
      - 0
-     - [11:0] victim owner, [16] victim valid (VICTIM_READ only, 0 after other commands)
+     - [11:0] victim owner and [16] victim valid (VICTIM_READ), [31:24] count of
+       unrequested losses of the switched rail (COUNTERS), each 0 after other commands
 
 The reset column is the value after ``hresetn``. POWER and STATUS[9:8] are levels from the
 core, synchronized into ``hclk``. POWER[2] is the request before the ``pm_sw_off_req`` flop,
@@ -588,7 +589,8 @@ Commands
      - COUNTERS
      - clear
      - OK. RDATA_LO = {uncorrectable[15:0], corrected[15:0]},
-       RDATA_HI = {refused inserts[15:0], spilled inserts[15:0]}.
+       RDATA_HI = {refused inserts[15:0], spilled inserts[15:0]},
+       RDATA_EXT[31:24] = count of unrequested losses of the switched rail.
    * - 13 to 15
      -
      -
@@ -660,10 +662,15 @@ Command details
   MAP_FOUR. POWER[4] shows the block.
 * ENTRY_WRITE and FLIP act on one word. ENTRY_WRITE may replace an uncorrectable word, but
   stops with UNCORRECTABLE when another word of the row is uncorrectable.
-* COUNTERS with clear returns the counts, then sets them to zero. The corrected and
-  uncorrectable counts go up once per partition and issue cycle in which a lookup read such
-  a word. Spilled inserts count victim entries taken by inserts, and refused inserts count
-  INSERT commands that ended FULL. All four saturate at 0xFFFF and are cleared by ``rst_n``.
+* COUNTERS takes all five counts in one ``clk`` cycle. The corrected and uncorrectable
+  counts go up once per partition and issue cycle in which a lookup read such a word.
+  Spilled inserts count victim entries taken by inserts, and refused inserts count INSERT
+  commands that ended FULL. All four saturate at 0xFFFF.
+* The loss count goes up by one at each unrequested loss of the switched rail, which is a
+  fall of power good in UP_RESET, UP_SWEEP, ON or DOWN_MAP that takes the sequencer to OFF.
+  It saturates at 0xFF.
+* Every count is cleared by COUNTERS with clear, in the cycle in which it takes the counts,
+  and by ``rst_n``. ``hresetn`` keeps them.
 
 .. list-table:: Victim entry in the registers
    :header-rows: 1
@@ -760,6 +767,51 @@ Requests that meet
        all six probes and all its issue cycles. POWER_DOWN changes the map first, waits until
        the lookup in S2 uses the four-bank map, and then until no probe or update to banks 4
        to 7 is in flight.
+
+Losses of the switched rail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loss count rises on the ``clk`` edge at which the sequencer enters OFF after an
+unrequested loss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - case
+     - outcome
+   * - loss in the cycle in which COUNTERS with clear takes the counts
+     - The value returned does not include the loss, and the count is 1 afterwards. The other
+       counts keep an event of that cycle in the same way.
+   * - loss at a count of 255
+     - The count stays at 255.
+   * - loss while ``rst_n`` is asserted
+     - Not counted, because the core is in reset and the count is held at 0. The sequencer
+       leaves the reset in OFF, so power good still low after it is not counted either.
+   * - ``rst_n`` alone
+     - The count is 0, and RDATA_EXT keeps the last answer until the next command, as RDATA
+       does.
+   * - ``rst_n`` during a requested power-down
+     - The sequencer leaves the reset in OFF with the off request low and starts a power-up
+       when power good is still high. A fall of power good after that, as the power manager
+       completes the earlier request, counts once.
+   * - ``hresetn`` alone
+     - The count is kept. RDATA_EXT reads 0 until the next command's answer is captured, and
+       the next COUNTERS returns the count. A COUNTERS with clear that the core had already
+       taken still clears the counts, and its values are lost with its result.
+   * - fall of power good that ends a POWER_DOWN (DOWN_WAIT_GOOD)
+     - Not counted. A fall in DOWN_MAP, before the off request rises, counts.
+   * - fall of power good in UP_WAIT_GOOD
+     - Not counted. Banks 4 to 7 were never powered in that state, and the sequencer keeps
+       waiting for power good instead of going to OFF. A fall in UP_RESET counts.
+   * - power good falling or low in OFF
+     - Not counted.
+   * - loss while a COUNTERS command crosses
+     - The core takes the count in one ``clk`` cycle and holds the answer until the AHB side
+       has captured it. A loss that entered OFF before that cycle is in the value returned,
+       and a later one is in the count that the next COUNTERS returns.
+   * - POWER_DOWN or MAP_EIGHT reaching the sequencer in the cycle of a loss
+     - REFUSED. The sequencer goes to OFF and the loss counts once.
 
 Commands during the power steps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

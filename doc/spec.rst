@@ -881,9 +881,11 @@ The state code is visible in POWER[7:5].
 * After ``rst_n`` the sequencer is in OFF. When the synchronized power good is high it runs
   the power-up steps by itself, so a cold start with the rail on comes up with all banks, in
   the four-bank map.
-* When power good falls in any state other than OFF and DOWN_WAIT_GOOD, the sequencer goes
-  to OFF at once, with the clamps closed, the four-bank map, the bank reset asserted and the
-  clocks stopped. It powers up again by itself when power good returns.
+* When power good falls in UP_RESET, UP_SWEEP, ON or DOWN_MAP, the sequencer goes to OFF at
+  once, with the clamps closed, the four-bank map, the bank reset asserted and the clocks
+  stopped. It powers up again by itself when power good returns. In UP_WAIT_GOOD the banks
+  have not been powered yet, so a fall there leaves the sequencer waiting for power good. In
+  DOWN_WAIT_GOOD the fall ends the power-down.
 * Power good reaches the clamps through two synchronizer flops and the clamp enable flop. If
   the rail collapses while the clamps are open and lookups to banks 4 to 7 are in flight, their
   returns can be unknown for those cycles and reach ``res_``. Only a rail lost without a
@@ -895,10 +897,85 @@ Each partition's clock gate at the top is enabled while a request to that bank i
 for the depth of the pipeline, while its bank reset is asserted, until its sweep is done,
 while an update uses it, and in ``scan_mode``. The sequencer's clock stop overrides the enable
 for banks 4 to 7 except in ``scan_mode``. The top's synthesis turns every register enable of
-eight bits or more into a clock gate (471 gates for 3,491 of the top's 4,475 flops), so the
+eight bits or more into a clock gate (471 gates for 3,491 of the top's 4,475 flops in
+release 1.1), so the
 wide stage registers, the queue and the victim table are clocked only when they load. An
 idle block then toggles only the top's clock trunk, the gates' enables and a few control
 flops. The idle standard-cell power limit of 15% of full load rests on these gates.
+
+Unrequested losses
+~~~~~~~~~~~~~~~~~~
+
+A fall of power good in UP_RESET, UP_SWEEP, ON or DOWN_MAP is an unrequested loss of
+``VDD_SW``. The sequencer flags it with ``rail_lost``, which is high in the one cycle in which
+the synchronized power good is low in one of those states, the cycle before OFF. The update
+engine counts these cycles in an 8-bit register (``count_lost`` in ``lpm_update``), which
+rises on the edge at which the state becomes OFF. Each entry into OFF by this path adds one.
+The fall that ends a power-down, power good low or falling in OFF, and a fall in UP_WAIT_GOOD
+add nothing. The register is on ``clk`` in the top, which is always on, so the count survives
+the loss that it counts.
+
+* The count stops at 255 and stays there until it is cleared.
+* COUNTERS returns it in RDATA_EXT[31:24]. COUNTERS with clear sets it to 0, or to 1 when a
+  loss falls in the cycle in which the command takes the counts, which is the rule of the
+  other four counters too. That loss is not in the value returned.
+* ``rst_n`` clears it. ``hresetn`` does not touch it.
+
+Release 1.2 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds the loss count as a functional ECO on the routed top of release 1.1. The
+change adds the count, the sequencer's ``rail_lost`` output and eight bits of read data
+across the command crossing (``answer_ext`` grows from 13 to 21 bits). The lookup path, the
+ports, the partitions and every other register field are unchanged.
+
+Release 1.1's base holds no spare cells, so the change cannot be made in metal alone. The new
+cells go into free sites of the placement rows and change the base layers there, while every
+cell of release 1.1 keeps its place. The change brings the following into the routed top,
+and the ECO's sign-off holds it to these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - item
+     - derivation
+     - figure
+   * - registers
+     - ``count_lost``, ``cmd_rdata_ext[20:13]``, ``answer_ext[20:13]`` and ``rdata_lost``, eight
+       bits each
+     - 32
+   * - gates of the new cones
+     - the 8-bit saturating increment with its clear, the load of the count into the command's
+       read data, the answer and read-data loads with their inverters (the kit's flops give
+       only QN), and the read multiplexer of RDATA_EXT[31:24], which is copied whole from the
+       patched netlist (147 gates there)
+     - about 150
+   * - hold buffers
+     - at most one at each new register's D and one at its scan input, because each loads from
+       a near neighbour on the same leaf
+     - at most 64
+   * - cells added
+     - the three rows above
+     - at most 250
+   * - cells removed
+     - the old read multiplexer of RDATA_EXT[31:24], which drives nothing once the new one
+       feeds the output buffers
+     - at most 30
+   * - cells moved
+     - every kept cell is locked while the new ones are placed
+     - 0
+   * - nets rerouted
+     - one output net for each added cell (about 240), the kept nets that the new cells read
+       or join (about 110 register outputs, the clock leaves, the four scan links and scan
+       enables, and the eight output buffers' inputs), and the neighbours that the router
+       moves
+     - at most 500
+
+The new registers are clocked from the nearest leaf of the tree that already clocks a
+register with the same clock and enable, so the change adds no clock gate: the top keeps 471
+gates, now for 3,507 of its 4,507 flops. Each new register vector is a segment of a scan
+chain of its own clock (three on ``clk`` and one on ``hclk``).
 
 
 Clocks
@@ -937,9 +1014,9 @@ kit's scan flops have no asynchronous reset.
 * The table is empty after the sweep, and the map is four-bank.
 * The AHB side stays up. A CMD write while the core is in reset gets an ERROR response.
 
-``hresetn`` alone resets the AHB slave, the argument registers, the STATUS result, RDATA and
-the AHB half of the crossing. Lookups, the table and the power state are not disturbed. The
-crossing's payload registers have no reset.
+``hresetn`` alone resets the AHB slave, the argument registers, the STATUS result, RDATA,
+RDATA_EXT and the AHB half of the crossing. Lookups, the table, the power state and the
+counters are not disturbed. The crossing's payload and answer registers have no reset.
 
 The command crossing is a four-phase handshake over held data:
 
@@ -949,10 +1026,13 @@ The command crossing is a four-phase handshake over held data:
    ``hresetn`` was released and since the request last fell. This is the drain rule.
 #. The core takes a command only on a rising synchronized request, and captures the
    payload in that cycle.
-#. The core runs the command and raises the acknowledge with the result and read data
-   held stable.
-#. The AHB side captures them on the rising synchronized acknowledge and drops the request,
-   and the core drops the acknowledge when it sees the request low.
+#. The core runs the command and raises the acknowledge with its answer held stable in
+   ``clk`` registers: the result, 64 bits of read data and 21 bits of extended read data
+   (``answer_ext``, with the victim owner in [11:0], the victim valid bit in [12] and the
+   loss count in [20:13]).
+#. The AHB side captures them on the rising synchronized acknowledge into STATUS, RDATA and
+   the ``hclk`` registers behind RDATA_EXT (the count into ``rdata_lost``), and drops the
+   request. The core drops the acknowledge when it sees the request low.
 
 STATUS.busy is the OR of a CMD write in its data phase, the request and the cycle before it
 rises, the synchronized acknowledge, the drain, and a level from the core that is high
