@@ -438,6 +438,39 @@ the run was made from, or the working tree before the named commit.
      - -
      - -
      - palila_lpm-handoff.rst
+   * - ECO1
+     - before 16cc338
+     - ECO on R9's top, first patch; sign-off equiv failed on 13 registers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16,462
+     - -
+     - palila_lpm-eco.rst
+   * - ECO2
+     - before 16cc338
+     - ECO on R9's top, corrected patch; sign-off timing, equiv and rtl pass, frozen fails on 27 removed gates
+     - +78.3
+     - 0
+     - +20.4
+     - -
+     - -
+     - 16,462
+     - 4,321
+     - palila_lpm-eco.rst
+   * - ECO3
+     - d697b23
+     - make eco-gds on R9's build, then the ECO's whole sign-off with --record
+     - +78.3
+     - 0
+     - +20.4
+     - 0
+     - 0
+     - 16,462
+     - 4,321
+     - palila_lpm-eco.rst
 
 P3 has two rows, because the same routed partition was first timed by sign-off and later judged by the whole sign-off run. Cell area is the standard-cell area in um2 from sign-off's report (the top's own cells in T and R rows), given for the runs whose report it was taken from, and a dash elsewhere. Cells are the synthesized netlist's, buffers and ties included (a dash where the run's netlist was not kept). For runs stopped in drc, DRC counts
 the raw markers of rules beyond a stock block's in the windows checked so far; the finished check of

@@ -28,3 +28,18 @@ palila_lpm,setup_slack_ns,0.078244
 palila_lpm,synth_cells,16501
 palila_lpm,timed_endpoints,31621
 palila_lpm,wire_length_um,610866
+palila_lpm_eco,bench_cycles_per_lookup,1.751
+palila_lpm_eco,bench_cycles_per_lookup_banks_off,2.19
+palila_lpm_eco,cell_area_um2,4321.18
+palila_lpm_eco,core_area_um2,141668
+palila_lpm_eco,die_area_um2,262155
+palila_lpm_eco,excepted_endpoints,1494
+palila_lpm_eco,exceptions,14
+palila_lpm_eco,hold_slack_ns,0.020446
+palila_lpm_eco,max_delays_ns,2.943
+palila_lpm_eco,period_ns,0.943
+palila_lpm_eco,power_mw,227.089
+palila_lpm_eco,setup_slack_ns,0.078292
+palila_lpm_eco,synth_cells,16462
+palila_lpm_eco,timed_endpoints,31813
+palila_lpm_eco,wire_length_um,612164
