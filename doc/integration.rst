@@ -14,8 +14,10 @@ Hand-off
 --------
 
 ``make handoff`` puts every view for chip integration in ``build/handoff``. All of them come
-from the databases that the two sign-off runs judged (``build/signoff/palila_lpm`` and
-``build/signoff/lpm_bank``), and each is read back by the kind of tool that uses it.
+from the databases that the two sign-off runs judged, that of the top that ships (release 1.2's
+ECO, ``build/signoff/palila_lpm_eco``) and the partition's (``build/signoff/lpm_bank``), and each
+is read back by the kind of tool that uses it. The manifest names the ECO's configuration and
+patch in every row of the top.
 ``build/handoff/MANIFEST.csv`` lists every file with its level, corner or mode, source, sign-off
 run, notes, the commit of the checkout and whether that checkout was clean. The target fails if a
 source differs from the content that its sign-off run judged, or if any check below fails.
@@ -93,9 +95,9 @@ holds the switched clamps closed and stops the clocks of banks 4 to 7, which rem
 adds none, so the ``func`` views bound it. No view is written for ``shift``: a test flow reads
 ``sdc/palila_lpm_shift.sdc`` on the netlist.
 
-In run H4, at every port and corner, the top's views were within 15.9 ps of the routed top's own
-timing and at most 5.3 ps optimistic, and the partition's within 1.2 ps of its own and at most
-1.1 ps optimistic (``checks/liberty_vs_layout.txt``). Figures that rest on the macro are
+In run H5, at every port and corner, the top's views (of the ECO's top) were within 12.4 ps of
+the routed top's own timing and at most 5.3 ps optimistic, and the partition's within 1.2 ps of
+its own and at most 1.1 ps optimistic (``checks/liberty_vs_layout.txt``). Figures that rest on the macro are
 estimates.
 
 Constraints
@@ -112,7 +114,7 @@ clocks. ``sdc/source`` keeps the files that sign-off read, for reference.
 ``checks/sdc.txt`` holds the read-back: the timer read each level's netlist with the source files
 and with the resolved one, and the clocks, port delays and all other constraints it held were the
 same in every mode. Only the reference register of ``clk`` at the top differs, since each tool
-finds its own nearest register, and in run H4 the two lay within 0.11 ps of each other.
+finds its own nearest register, and in run H5 the two lay within 0.22 ps of each other.
 
 In ``shift`` the scan enable holds the test pin of every clock gate high. The kit's sequential
 Liberty makes the gates' clock arcs conditional on that pin, and OpenSTA then stops the clock at
@@ -127,7 +129,7 @@ reader on the build machine reads all of it against the netlist. OpenROAD's ``re
 ``upf_version`` and, taken command by command, accepts only ``use_interface_cell`` and
 ``set_level_shifter``. The router's reader accepts every command but resolves none of the 25
 isolation signals. Both readers also read the netlist UPF below, and there the router's reader
-finds all 25 isolation signals as nets of the routed netlist (run H4). ``checks/upf_readers.txt``
+finds all 25 isolation signals as nets of the routed netlist (runs H4 and H5). ``checks/upf_readers.txt``
 lists what each accepted and refused.
 
 ``scripts/upf_check.tcl`` unrolls the strategies and checks them in the routed top's netlist:
@@ -222,8 +224,9 @@ Clocks and resets
        Bounded to 2.0 ns with no hold check.
 
 The mean clock arrival at the top's own flops, which is the reference of every port budget, was
-585.7 ps for ``clk`` and 154.4 ps for ``hclk`` at the slow corner, 427.1 and 112.8 ps at
-typical and 337.0 and 89.0 ps at fast, in every mode (run R9, sign-off's figures). A chip clock
+585.9 ps for ``clk`` and 154.6 ps for ``hclk`` at the slow corner, 427.2 and 113.0 ps at
+typical and 337.1 and 89.1 ps at fast, in every mode (run R10 on the ECO's top, sign-off's
+figures; release 1.1's top read 0.1 to 0.2 ps less). A chip clock
 tree that clocks the block's neighbours that much after the block's clock port keeps the
 budgets as given.
 
@@ -376,8 +379,8 @@ The power manager must guarantee the following.
   during a power-down asks for ``VDD_SW`` to come back, and the banks then come up empty.
 * When the rail is lost without a request, ``pm_sw_power_good`` falls early enough that the
   clamps close before the rail leaves its range. The enables of the return clamps fall after the
-  third ``clk`` edge that follows the fall, at most 3.34 ns after it at the slow corner (run
-  H4, see below), and the ``scan_out`` clamps close one edge sooner.
+  third ``clk`` edge that follows the fall, at most 3.34 ns after it at the slow corner (runs
+  H4 and H5, see below), and the ``scan_out`` clamps close one edge sooner.
 * ``pm_sw_off_req`` means nothing in ``scan_mode``, where it is held low.
 
 Power-step timing
@@ -469,7 +472,7 @@ the sequencer waits until the lookup in issue uses the four-bank map and no prob
 banks 4 to 7 is in flight, so 22 ns is the bench's workload, not a bound. The power manager may
 switch ``VDD_SW`` off once ``pm_sw_off_req`` has risen, which was at least 14 ns after the
 POWER_DOWN write. The four-state power-down run on the routed netlists prints the same steps in
-``clk`` edges (``make netlist-power-x``, run R9, record ``runs/palila_lpm-four-state.rst``).
+``clk`` edges (``make netlist-power-x``, runs R9 and R10, record ``runs/palila_lpm-four-state.rst``).
 
 Unrequested loss
 ~~~~~~~~~~~~~~~~
@@ -478,8 +481,8 @@ A requested power-down waits for every probe to banks 4 to 7 to return before th
 A loss without a request does not, so lookups to those banks that are in flight while the clamps
 close can return unknown data, which is the three-cycle window of the specification.
 
-The cycle counts above come from the RTL. On the routed top, ``make handoff`` (run H4) times the
-path from the ``clk`` edge at the port that loads the 24 clamp-enable flops
+The cycle counts above come from the RTL. On the routed top, ``make handoff`` (runs H4 and H5, with equal
+figures) times the path from the ``clk`` edge at the port that loads the 24 clamp-enable flops
 (``g_return[b].g_switched.clamp_enable_q[k]``) to the enable inputs (B pins) of the 376 return
 clamps, with sign-off's parasitics and derates, and writes it to
 ``reports/clamp_enable_timing.tsv`` (ns):
@@ -582,10 +585,12 @@ netlists.
 What is signed off and what is not
 ----------------------------------
 
-Run R9, one ``make signoff RELEASE=1`` from a clean checkout of commit e80f83c, gave SIGNOFF PASS
-on both levels under the sign-off command's release bars, in every mode, and every one of the
-project's own checks passed. Hand-off run H4 built the views in the same checkout. Points for chip
-integration, each with what was not checked:
+Run R10, one ``make signoff RELEASE=1`` from a clean checkout of commit 3adf1c1, rebuilt release
+1.1's two levels and built release 1.2's ECO on its top. It gave SIGNOFF PASS on the partition and
+on the ECO's top under the sign-off command's release bars, in every mode, and every one of the
+project's own checks passed on the ECO's layout. Release 1.1's own top was signed off by run R9.
+Hand-off run H5 built the views in R10's checkout. Points for chip integration, each with what
+was not checked:
 
 * The SRAM is the platform's placeholder macro. It has a typical timing view only (figures that
   rest on it carry a 10% derate and are estimates), no layout (an empty cell in both GDS) and only
@@ -593,17 +598,18 @@ integration, each with what was not checked:
   figures must then be taken again.
 * The kit has no DRC sign-off deck beyond the flow's. Sign-off ran that deck on 538 of the top's
   2,688 windows and 57 of the partition's 285, and judged no rule beyond those that stock blocks
-  break (run R9). It has no LVS deck either: sign-off traced the GDS's metal and vias to the
+  break (run R10). It has no LVS deck either: sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device, and at the top it did not look inside the partitions.
 * Sign-off proved each level equal to its RTL with ``scan_en`` and ``scan_mode`` low and the scan
   outputs left out, and 20 of the partition's 10,587 compare points rest on 20,000 random cycles
   rather than a proof. Its crossing check covers the structure only, and its power leaves glitch
-  power out (run R9).
+  power out (run R10). The ECO's top was also proved equal to the patched RTL's synthesized
+  netlist.
 * Hold at the fast corner is +20.4 ps at the top's sign-off and +16.8 ps in flat timing of the
-  whole hierarchy (``make flat-timing``, inside the partitions), both in run R9. Timed flat, the
+  whole hierarchy (``make flat-timing``, inside the partitions), both in run R10. Timed flat, the
   budgets' reference is the mean clock arrival over every flop, the partitions' included, so a
   chip flow that times the block flat should expect the port figures to shift.
-* The worst slew after the slew ECO is 295 ps against 320 ps, at ``rebuffer6913/A`` (run R9).
+* The worst slew after the slew ECO is 295 ps against 320 ps, at ``rebuffer6913/A`` (run R10).
   Wires that cross the south row on M7 cannot take a repeater over the partitions.
 * The 384 clamps (``g_return[b].g_switched.u_clamp.g_bit[i].u_and`` and
   ``u_scan_clamp.g_bit[i].u_and``, b = 4 to 7) and their 24 enable flops keep their RTL names
@@ -611,19 +617,19 @@ integration, each with what was not checked:
   They are marked don't-touch in the layout database, and ``sdc/palila_lpm_dont_touch.tcl``
   carries the mark for a chip flow that reads the netlist: one ``set_dont_touch`` for each of
   the 408 cells, written only when every clamp and flop is found by name, and read back in
-  OpenROAD on the netlist, where every line marked one instance (run H4). Some enable flops have
+  OpenROAD on the netlist, where every line marked one instance (runs H4 and H5). Some enable flops have
   another threshold voltage than after synthesis, because placement repair runs before they are
   kept.
 * No UPF reader on the build machine reads ``upf/palila_lpm.upf`` and resolves its RTL names.
   The router's reader reads the netlist UPF whole and finds all 25 isolation signals as nets of
-  the routed netlist (run H4). No power-aware simulation has used either file. The four-state
+  the routed netlist (runs H4 and H5). No power-aware simulation has used either file. The four-state
   power-down run (``make netlist-power-x``) models the rail in the testbench.
 * The partition's timing views, on which the top was built and signed off, are written on
   sign-off's parasitics and lie within 1.2 ps of the partition's own port timing. The top's views
-  are within 15.9 ps of the top's own timing at every port and corner, and at most 5.3 ps
-  optimistic, at ``pm_sw_off_req`` (run H4). No chip-level flow has read them.
+  are within 12.4 ps of the top's own timing at every port and corner, and at most 5.3 ps
+  optimistic, at ``pm_sw_off_req`` (run H5). No chip-level flow has read them.
 * The resolved constraints name the top's reference flop of ``clk`` as the router picked it,
-  which lies within 0.11 ps of the one that sign-off's helper picks (run H4).
+  which lies within 0.22 ps of the one that sign-off's helper picks (run H5).
 * Each rail's bumps stand 50 um apart on the M9 straps of that rail, which is how the
   specification reads its 50 um bump pitch. Bumps of different rails interleave, and the nearest
   pair (``VDD`` at 62.33, 25 um and ``VSS`` at 56.08, 50 um) lies 25.8 um apart, centre to centre,

@@ -215,3 +215,24 @@ are as in R6 (only the ecc test changed), and the run printed the same figures. 
         output bits, 8128 qualified flops checked 70064965 times (66350877 in banks 0 to 3),
         20493 results checked, 0 unknown
     NETSIM PASS
+
+Run R10, the ECO of release 1.2
+-------------------------------
+
+``make netlist-power-x`` ran in ``make signoff`` of run R10 on the ECO's routed netlist and the
+partition's, with the patched copy's bench and ``+rail_loss_count``, which reads the loss count
+through COUNTERS after each step of the power test and compares it with the values that the
+reference model gives for the same steps. It passed in 535 s, and so did its fault::
+
+    rail losses read after each step: 0 0 1 1 3 9
+    lookups 20729, results 20721, hits 14840, exact latency 1125, uncontended 58, across a change 18
+    checks from 1008 ns after 200 results: 163448 clock edges over 9411 always-on flops and 92
+        output bits, 8128 qualified flops checked 70138687 times (66419979 in banks 0 to 3),
+        20521 results checked, 0 unknown
+    NETSIM PASS
+
+The always-on flops are 32 more than in R9, the ECO's new registers among them, and none was
+unknown after reset. The harness drops the rail six times, at the requested power-downs; at an
+unrequested loss it lowers power good and keeps the rail, as it did before the ECO, so the run
+checks the count and the always-on logic but not banks 4 to 7 collapsing at such a loss. The
+directed cases of the bench's power test run only on the RTL.

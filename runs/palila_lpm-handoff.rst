@@ -7,7 +7,34 @@ every file in ``MANIFEST.csv``. This record covers three runs. H1, on the layout
 built the folder. H2, on the layout after the post-freeze changes, added resolved constraints, a
 check of the UPF against the netlist, the bump and scan-chain lists and the timing of the clamp
 enables for the power manager, and did not complete. H3 is the hand-off of release 1.0, on the
-layouts of run R6, and H4 the hand-off of release 1.1, on the layouts of run R9.
+layouts of run R6, and H4 the hand-off of release 1.1, on the layouts of run R9. H5 is the
+hand-off of release 1.2, whose top is the ECO's, on the layouts of run R10.
+
+
+Run H5, release 1.2
+-------------------
+
+We ran ``make handoff THREADS=8`` and then ``make handoff-fault THREADS=8`` in run R10's clean
+checkout of commit 3adf1c1, right after its ``make signoff``. The top's views now come from the
+ECO's database and sign-off run (``build/eco``, ``build/signoff/palila_lpm_eco``), the
+partition's as in H4, and the chain check reads the chain lengths that the ECO logged after its
+splice. The hand-off took 8 minutes. The folder holds 62 files and the manifest, each row of the
+top naming the ECO's configuration and patch::
+
+    handoff_manifest: 62 files, commit 3adf1c167d2c, tree clean, palila_lpm PASS, ECO eco/rail_loss_count.patch, lpm_bank PASS
+    palila_lpm: dont-touch: 408 instances kept, 408 listed
+    upf check: 384 element pins, 384 clamps traced to their enables
+    flops: 29493 on 20 chains, 29493 scan flops in the netlist
+    bumps: 187 (52 VDD, 39 VDD_SW, 96 VSS), 935 feed points, die 635.850 x 412.290 um: PASS
+    handoff_compare: 2754 figures, 0 failures (at most 10 ps optimistic, 30 ps either way)
+
+The scan flops are H4's 29,461 and the ECO's 32. The clamp enables' timing equals H4's (1.020,
+0.757 and 0.606 ns from the clock edge to the return clamps). The top's views lie within 12.4 ps
+of the ECO's own port timing (``hrdata[8]``, the least clock to output at the slow corner,
+against 15.9 ps in H4) and at most 5.25 ps optimistic (``pm_sw_off_req``), and the partition's
+are H4's. The resolved constraints' reference flop of ``clk`` lies within 0.22 ps of sign-off's.
+``make handoff-fault`` took 4.5 minutes, and each of its fifteen faults failed its check, the
+don't-touch fault with "404 instances kept, 408 listed".
 
 
 Run H4, release 1.1
@@ -35,16 +62,16 @@ the partition's own port timing at every port and corner, at most 1.14 ps optimi
 (``rsp_corrected``, clock to output, slow corner), where H3 read up to 9.23 ps. The top's views,
 worst of each kind:
 
-=======  =====  ===================  ========================  ======================
-corner   clock  check                largest difference (ps)   most optimistic (ps)
-=======  =====  ===================  ========================  ======================
-slow     clk    hold                 +4.84 ``lkup_valid``      0.19 ``lkup_dest[3]``
-slow     hclk   clock_to_output_max  -5.25 ``pm_sw_off_req``  5.25 ``pm_sw_off_req``
-slow     hclk   clock_to_output_min  -15.88 ``hrdata[18]``     none
-typical  hclk   clock_to_output_max  -3.82 ``pm_sw_off_req``  3.82 ``pm_sw_off_req``
-fast     hclk   clock_to_output_max  +2.79 ``hrdata[5]``       2.76 ``pm_sw_off_req``
-fast     hclk   clock_to_output_min  -8.40 ``hrdata[18]``      none
-=======  =====  ===================  ========================  ======================
+=======  =====  ===================  ==========================  ======================
+corner   clock  check                largest difference (ps)     most optimistic (ps)
+=======  =====  ===================  ==========================  ======================
+slow     clk    hold                 +4.84 ``lkup_valid``        0.19 ``lkup_dest[3]``
+slow     hclk   clock_to_output_max  -5.25 ``pm_sw_off_req``     5.25 ``pm_sw_off_req``
+slow     hclk   clock_to_output_min  -15.88 ``hrdata[18]``       none
+typical  hclk   clock_to_output_max  -3.82 ``pm_sw_off_req``     3.82 ``pm_sw_off_req``
+fast     hclk   clock_to_output_max  +2.79 ``hrdata[5]``         2.76 ``pm_sw_off_req``
+fast     hclk   clock_to_output_min  -8.40 ``hrdata[18]``        none
+=======  =====  ===================  ==========================  ======================
 
 Against H3 the top's views are up to 5.25 ps optimistic at ``pm_sw_off_req`` (3.07 ps), inside
 the 10 ps that the check allows, and the cause was not traced. Every resolved constraint file
@@ -490,7 +517,7 @@ not at all. It found 27 points (1 blocking, 14 should fix, 12 minor). What follo
                                                                 core reset's effect added.
 16  Clamp timing, the 3.25 ns margin and other figures          Each names run H3.
     named no run.
-17  Three definitions of the budgets' reference; no clock      One definition; the mean clock
+17  Three definitions of the budgets' reference; no clock       One definition; the mean clock
     insertion figure.                                           arrivals of R6 in the notes.
 18  The manifest's run column and a FAIL verdict.               The manifest now fails unless both
                                                                 runs gave SIGNOFF PASS. Its run column
@@ -505,8 +532,8 @@ not at all. It found 27 points (1 blocking, 14 should fix, 12 minor). What follo
                                                                 faults.
 22  The README did not say that the hand-off needs a finished   Both said.
     sign-off, nor where the flow finds the kit.
-23  The asynchronous inputs' exception comment names no check; The specification now says why they
-    the spec's port table gave pm_ inputs 900 ps.               take no budget. The constraint comment
+23  The asynchronous inputs' exception comment names no         The specification now says why they
+    check; the spec's port table gave ``pm_`` inputs 900 ps.    take no budget. The constraint comment
                                                                 stays as signed off and is listed.
 24  The shift loads differ from the func loads.                 The notes say the outputs are
                                                                 characterized at 6 fF in shift.

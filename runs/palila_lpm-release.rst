@@ -367,3 +367,78 @@ summed IR at 1.25 times peak   1.52% VDD, 1.64% VDD_SW, 1.72% VSS
 
 The hand-off was then built in the same checkout (run H4, ``runs/palila_lpm-handoff.rst``).
 Release 1.1 is commit e80f83c.
+
+Run R10, release 1.2
+--------------------
+
+Run R10 is ``make signoff THREADS=8 SIGNOFF_THREADS=14 RELEASE=1`` in a fresh clone of commit
+3adf1c1 with an empty build folder and the locked limits beside the clone. It rebuilt release
+1.1's two levels, then release 1.2's functional ECO on the top (``runs/palila_lpm-eco.rst``),
+and signed off the partition and the ECO's top. Release 1.1's own top was not signed off again;
+run R9 stands for it. Both levels' layouts came out byte for byte as R9's: ``make release-check``
+found the top's final DEF at R9's checksum, and the ECO's DEF equals run ECO3's.
+
+Both runs gave SIGNOFF PASS under the release bars, the ECO's with its frozen check and its
+figures within the record that ECO3 wrote::
+
+    SIGNOFF PASS lpm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 379 s
+    PASS  mutants      2 of 2 items passed, 1875 s
+    PASS  drc          3 of 3 items passed, 3826 s
+            note: the deck ran on 538 of the die's 2688 windows; --seed draws others
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS palila_lpm_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The run took 127 minutes, 02:25 to 04:33. During its first 20 minutes flat timing and idle power
+of run ECO3's layout ran in another checkout at four threads each, and nothing else ran later. The ECO's lock check has one item, since its configuration's own name has no locked
+limits file; the configuration includes the top's locked limits, which its size check read.
+The partition's figures equal R9's. The top's, release 1.1 against the ECO:
+
+============================  =====================  =====================
+figure                        R9 (release 1.1)       R10 (release 1.2)
+============================  =====================  =====================
+top setup, slow corner        +78.2 ps               +78.3 ps
+top hold, fast corner         +20.4 ps               +20.4 ps
+worst slew                    295 ps                 295 ps
+IR, the three rails           1.15/1.25/1.31%        1.15/1.25/1.31%
+top power at the workload     227.1 mW               227.1 mW
+top cell area                 4,295.8 um2            4,321.2 um2
+wire length                   611 mm                 612 mm
+SLVT share of the top         17.1%                  16.9%
+mutants, top                  29/30, 18/20           29/30, 18/20
+coverage, top                 99.1% / 98.7%          99.1% / 98.7%
+============================  =====================  =====================
+
+The ECO's frozen check gave 238 cells added, 27 removed, 0 moved and 433 nets rerouted, the
+figures of run ECO3. Mutant 5, ``count_lost[1]`` stuck at 1 in the saturation test, lies in the
+new logic and was caught by the power test. The three survivors at the top are R9's (22, 97 and
+106), and 105 survives in the partition, for the reasons given above. Instances, from the routed
+DEFs with fill left out: 25,156 in a partition and 31,228 at the top, 232,476 leaf instances in
+all.
+
+All 23 of the project's own checks passed, on the ECO's layout where they read the top, each with
+its fault seen to fail where it has one. The release check and the ECO's unit benches are new:
+
+=============================  ================================================================
+check                          R10
+=============================  ================================================================
+release check                  the rebuilt release 1.1 top's final DEF at R9's checksum
+floorplan and scan, routed     384 of 384 clamps by name, each driven by its output alone,
+                               24 enable flops; chains 1,348, 1,364, 1,354 and 411 flops
+SLVT share                     partition 0% of 18,224 placed and 21,826 routed cells, top 16.9%
+                               of 28,974 cells
+scan shift simulation          all 20 chains of the top, both of the partition
+four-state power-down          20,729 lookups, 0 unknown over 163,448 clock edges at 9,411
+                               always-on flops and 92 outputs, loss count 0 0 1 1 3 9 as the
+                               model gives
+flat timing                    setup +78.3 ps, hold +16.8 ps (into the partitions +32.4 ps),
+                               every mode at both corners
+idle power                     3.55 mW against 30.31 mW, 11.7%
+summed IR at 1.25 times peak   1.52% VDD, 1.64% VDD_SW, 1.72% VSS
+unit benches                   release 1.1's four and the patched copy's four
+=============================  ================================================================
+
+The hand-off was then built in the same checkout (run H5, ``runs/palila_lpm-handoff.rst``).
+Release 1.2 is commit 3adf1c1.

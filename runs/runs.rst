@@ -446,7 +446,7 @@ the run was made from, or the working tree before the named commit.
      - -
      - -
      - -
-     - 16,462
+     - -
      - -
      - palila_lpm-eco.rst
    * - ECO2
@@ -471,6 +471,28 @@ the run was made from, or the working tree before the named commit.
      - 16,462
      - 4,321
      - palila_lpm-eco.rst
+   * - R10
+     - 3adf1c1
+     - clean make signoff RELEASE=1: release 1.1's levels rebuilt, the ECO of release 1.2 signed off
+     - +78.3
+     - 0
+     - +20.4
+     - 0
+     - 0
+     - 16,462
+     - 4,321
+     - palila_lpm-release.rst, palila_lpm-eco.rst
+   * - H5
+     - 3adf1c1
+     - make handoff and make handoff-fault on R10, the top from the ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - palila_lpm-handoff.rst
 
 P3 has two rows, because the same routed partition was first timed by sign-off and later judged by the whole sign-off run. Cell area is the standard-cell area in um2 from sign-off's report (the top's own cells in T and R rows), given for the runs whose report it was taken from, and a dash elsewhere. Cells are the synthesized netlist's, buffers and ties included (a dash where the run's netlist was not kept). For runs stopped in drc, DRC counts
 the raw markers of rules beyond a stock block's in the windows checked so far; the finished check of
