@@ -293,8 +293,8 @@ fix or the reason for none, and the test or run that covers it.
      - minor
      - The interface says so, and the integration notes tell software to treat banks 4 to 7
        as lost after such a reset, or to compare POWER[1] with the map that it set.
-     - Reasoned and shown by the review's own simulation. No bench test: the bench's hresetn
-       case cuts no clearing COUNTERS.
+     - Reasoned, and shown in a scratch simulation outside the bench. No bench test: the
+       bench's hresetn case cuts no clearing COUNTERS.
    * - E4
      - Release 1.1's flop counts and chain lengths stand in the documents, and the hand-off's
        chain check compares the traced chains with the placement's stitch log, which the ECO's

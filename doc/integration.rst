@@ -17,7 +17,7 @@ Hand-off
 from the databases that the two sign-off runs judged, that of the top that ships (release 1.2's
 ECO, ``build/signoff/palila_lpm_eco``) and the partition's (``build/signoff/lpm_bank``), and each
 is read back by the kind of tool that uses it. The manifest names the ECO's configuration and
-patch in every row of the top.
+patch in every row of the top that comes from the ECO's sign-off run.
 ``build/handoff/MANIFEST.csv`` lists every file with its level, corner or mode, source, sign-off
 run, notes, the commit of the checkout and whether that checkout was clean. The target fails if a
 source differs from the content that its sign-off run judged, or if any check below fails.
@@ -226,7 +226,7 @@ Clocks and resets
 The mean clock arrival at the top's own flops, which is the reference of every port budget, was
 585.9 ps for ``clk`` and 154.6 ps for ``hclk`` at the slow corner, 427.2 and 113.0 ps at
 typical and 337.1 and 89.1 ps at fast, in every mode (run R10 on the ECO's top, sign-off's
-figures; release 1.1's top read 0.1 to 0.2 ps less). A chip clock
+figures; release 1.1's top read 0.1 to 0.25 ps less). A chip clock
 tree that clocks the block's neighbours that much after the block's clock port keeps the
 budgets as given.
 
@@ -481,8 +481,8 @@ A requested power-down waits for every probe to banks 4 to 7 to return before th
 A loss without a request does not, so lookups to those banks that are in flight while the clamps
 close can return unknown data, which is the three-cycle window of the specification.
 
-The cycle counts above come from the RTL. On the routed top, ``make handoff`` (runs H4 and H5, with equal
-figures) times the path from the ``clk`` edge at the port that loads the 24 clamp-enable flops
+The cycle counts above come from the RTL. On the routed top, ``make handoff`` (runs H4 and H5, whose return clamp
+figures are equal) times the path from the ``clk`` edge at the port that loads the 24 clamp-enable flops
 (``g_return[b].g_switched.clamp_enable_q[k]``) to the enable inputs (B pins) of the 376 return
 clamps, with sign-off's parasitics and derates, and writes it to
 ``reports/clamp_enable_timing.tsv`` (ns):
@@ -523,8 +523,8 @@ corner (three periods, plus the latest enable, less the earliest first-stage lat
 port's wire), 3.21 ns at typical and 3.13 ns at fast. ``pm_sw_power_good`` must fall at least
 that long, plus the first stage's setup time and the clamp's own delay, before ``VDD_SW`` leaves
 its range. The eight ``scan_out`` clamps matter only in ``scan_mode``. They follow the
-synchronizer's second stage, and their enable falls 1.105 ns after the ``clk`` edge at the slow
-corner.
+synchronizer's second stage, and their enable falls 1.108 ns after the ``clk`` edge at the slow
+corner (run H5; 1.105 ns in H4).
 
 
 Line-card software and the loss count
@@ -629,7 +629,7 @@ was not checked:
   are within 12.4 ps of the top's own timing at every port and corner, and at most 5.3 ps
   optimistic, at ``pm_sw_off_req`` (run H5). No chip-level flow has read them.
 * The resolved constraints name the top's reference flop of ``clk`` as the router picked it,
-  which lies within 0.22 ps of the one that sign-off's helper picks (run H5).
+  which lies within 0.22 ps of the one that sign-off's own procedure picks (run H5).
 * Each rail's bumps stand 50 um apart on the M9 straps of that rail, which is how the
   specification reads its 50 um bump pitch. Bumps of different rails interleave, and the nearest
   pair (``VDD`` at 62.33, 25 um and ``VSS`` at 56.08, 50 um) lies 25.8 um apart, centre to centre,

@@ -57,13 +57,18 @@ the configuration now lists under ``except`` with the reason.
 
 ECO2, on the corrected patch and release 1.1's database from run R9, passed equivalence with the
 patched netlist, the RTL check, slack, electrical, clocks, routing and the timing checks, with
-only the frozen check failing on the 27 removed gates. A second session gave the same DEF byte
-for byte. It took under two minutes, and the detailed route 9 s.
+only the frozen check failing on the 27 removed gates. A second session on the same inputs gave
+the same DEF byte for byte. It took under two minutes, and the detailed route 12 s.
 
 ECO3 is ``make eco-gds THREADS=8`` in a checkout whose build held run R9's files, followed by a
 whole sign-off run of the ECO's configuration with ``--record``, which wrote the ECO's row of
 ``runs/signoff.csv``. Only the ECO's copy, synthesis, cones, layout and GDS were made again. The
-layout equals ECO2's.
+layout equals ECO2's but for the tool's header line, and its detailed route took 9 s. The patch
+then held the RTL part alone (commit d19d3ae), so ECO3's bench, coverage and mutants ran the
+release's testbench on the patched RTL: mutant 5 (``count_lost[1]`` stuck at 1 in the
+saturation test) survived there, 28 of 30, and the bench's new cases caught it in R10. The
+recorded figures are the layout's and the workload's, which the new cases do not change, and R10's
+record check passed all 17 of its items.
 
 =====================  ==================  ==================
 figure                 release 1.1 (R9)    ECO3

@@ -19,7 +19,8 @@ checkout of commit 3adf1c1, right after its ``make signoff``. The top's views no
 ECO's database and sign-off run (``build/eco``, ``build/signoff/palila_lpm_eco``), the
 partition's as in H4, and the chain check reads the chain lengths that the ECO logged after its
 splice. The hand-off took 8 minutes. The folder holds 62 files and the manifest, each row of the
-top naming the ECO's configuration and patch::
+top that comes from the ECO's sign-off run naming the ECO's configuration and patch (28 of the
+top's 30 rows; the views' constraints and the UPF are sources)::
 
     handoff_manifest: 62 files, commit 3adf1c167d2c, tree clean, palila_lpm PASS, ECO eco/rail_loss_count.patch, lpm_bank PASS
     palila_lpm: dont-touch: 408 instances kept, 408 listed
@@ -28,12 +29,13 @@ top naming the ECO's configuration and patch::
     bumps: 187 (52 VDD, 39 VDD_SW, 96 VSS), 935 feed points, die 635.850 x 412.290 um: PASS
     handoff_compare: 2754 figures, 0 failures (at most 10 ps optimistic, 30 ps either way)
 
-The scan flops are H4's 29,461 and the ECO's 32. The clamp enables' timing equals H4's (1.020,
-0.757 and 0.606 ns from the clock edge to the return clamps). The top's views lie within 12.4 ps
+The scan flops are H4's 29,461 and the ECO's 32. The return clamp enables' timing equals H4's
+(1.020, 0.757 and 0.606 ns from the clock edge), and the ``scan_out`` clamps' is 3 ps later at
+the slow corner (1.108 against 1.105 ns). The top's views lie within 12.4 ps
 of the ECO's own port timing (``hrdata[8]``, the least clock to output at the slow corner,
 against 15.9 ps in H4) and at most 5.25 ps optimistic (``pm_sw_off_req``), and the partition's
 are H4's. The resolved constraints' reference flop of ``clk`` lies within 0.22 ps of sign-off's.
-``make handoff-fault`` took 4.5 minutes, and each of its fifteen faults failed its check, the
+``make handoff-fault`` took 4.3 minutes, and each of its fifteen faults failed its check, the
 don't-touch fault with "404 instances kept, 408 listed".
 
 

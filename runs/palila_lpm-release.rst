@@ -375,8 +375,10 @@ Run R10 is ``make signoff THREADS=8 SIGNOFF_THREADS=14 RELEASE=1`` in a fresh cl
 3adf1c1 with an empty build folder and the locked limits beside the clone. It rebuilt release
 1.1's two levels, then release 1.2's functional ECO on the top (``runs/palila_lpm-eco.rst``),
 and signed off the partition and the ECO's top. Release 1.1's own top was not signed off again;
-run R9 stands for it. Both levels' layouts came out byte for byte as R9's: ``make release-check``
-found the top's final DEF at R9's checksum, and the ECO's DEF equals run ECO3's.
+run R9 stands for it. Both levels' final DEFs came out byte for byte as R9's: ``make
+release-check`` found the top's at R9's checksum, and the ECO's DEF equals run ECO3's. The GDS
+files of both levels differ from R9's in their bytes, which was not traced further; sign-off's
+DRC and LVS checked R10's against its databases.
 
 Both runs gave SIGNOFF PASS under the release bars, the ECO's with its frozen check and its
 figures within the record that ECO3 wrote::
@@ -418,8 +420,9 @@ new logic and was caught by the power test. The three survivors at the top are R
 DEFs with fill left out: 25,156 in a partition and 31,228 at the top, 232,476 leaf instances in
 all.
 
-All 23 of the project's own checks passed, on the ECO's layout where they read the top, each with
-its fault seen to fail where it has one. The release check and the ECO's unit benches are new:
+All 23 of the project's own checks passed, each with its fault seen to fail where it has one.
+Those that read the routed top read the ECO's. The floorplan and scan check of the placed top
+reads release 1.1's placement, and the release check release 1.1's final DEF, as intended. The release check and the ECO's unit benches are new:
 
 =============================  ================================================================
 check                          R10

@@ -441,13 +441,13 @@ the run was made from, or the working tree before the named commit.
    * - ECO1
      - before 16cc338
      - ECO on R9's top, first patch; sign-off equiv failed on 13 registers
+     - +78.2
+     - 0
+     - +20.4
      - -
      - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - 16,613
+     - 4,322
      - palila_lpm-eco.rst
    * - ECO2
      - before 16cc338
@@ -461,7 +461,7 @@ the run was made from, or the working tree before the named commit.
      - 4,321
      - palila_lpm-eco.rst
    * - ECO3
-     - d697b23
+     - d19d3ae
      - make eco-gds on R9's build, then the ECO's whole sign-off with --record
      - +78.3
      - 0

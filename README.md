@@ -11,58 +11,104 @@ manager's owner are in [doc/integration.rst](doc/integration.rst).
 
 ![The routed top](doc/images/palila_lpm.png)
 
-The picture is the routed top of run R9 without its supply straps: eight partitions in two
-rows, the top's logic in the strip along the south edge, and the M7 wires that cross the south row
-to the north row's pins in the channel between the rows. The routed partition alone is in
-[doc/images/lpm_bank.png](doc/images/lpm_bank.png).
+The picture is the routed top of run R9 (release 1.1) without its supply straps: eight partitions
+in two rows, the top's logic in the strip along the south edge, and the M7 wires that cross the
+south row to the north row's pins in the channel between the rows. Release 1.2's ECO adds 238
+cells to the strip and moves none, which does not show at this scale. The routed partition
+alone is in [doc/images/lpm_bank.png](doc/images/lpm_bank.png).
 
-**Release 1.1 is signed off.** Run R9, one `make signoff RELEASE=1` from a clean checkout of
-commit e80f83c with an empty build folder, built both levels from the RTL to GDS, ran the top's
-ECO stage, and gave SIGNOFF PASS on the partition `lpm_bank` and on the top `palila_lpm` under
-the sign-off command's release bars, in every mode. All 20 of the project's own checks passed
-in the same run. The hand-off views were then built from that run's databases in the same
-checkout (`make handoff`, run H4). The record is
+**Release 1.2 is signed off.** Run R10, one `make signoff RELEASE=1` from a clean checkout of
+commit 3adf1c1 with an empty build folder, rebuilt release 1.1's two levels from the RTL to GDS
+(the top's final DEF equal to run R9's, byte for byte), built release 1.2's functional ECO on
+that routed top, and gave SIGNOFF PASS on the partition `lpm_bank` and on the ECO's top
+(`signoff/palila_lpm_eco.toml`, the top that ships, its frozen check included) under the sign-off
+command's release bars, in every mode. All 23 of the project's own checks passed in the same run,
+those that read the routed top on the ECO's layout. The hand-off views were then built from that run's databases in the
+same checkout (`make handoff`, run H5). Release 1.1's own top stays signed off by run R9. The
+records are [runs/palila_lpm-eco.rst](runs/palila_lpm-eco.rst) and
 [runs/palila_lpm-release.rst](runs/palila_lpm-release.rst).
+
+Release 1.2 adds a count of unrequested losses of the switched rail, which line-card software
+reads with the other counters (COUNTERS, RDATA_EXT[31:24]) to know when banks 4 to 7 must be
+reloaded. The interface states every case, and the integration notes give the procedure.
 
 ## Targets and results
 
-Every figure below comes from run R9 unless the table says otherwise. "bench" is the testbench
-as the sign-off command ran it in R9. The runs are listed in [runs/runs.rst](runs/runs.rst).
+Every figure below comes from run R10, on release 1.2's ECO top and the rebuilt partition, unless
+the table says otherwise. "bench" is the testbench as the sign-off command ran it in R10. The runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition, slow corner, 5% OCV | 943 ps | setup +98.1 ps, hold +11.6 ps (extracted, sign-off) | R9 |
-| core clock, top routed, all three modes | 943 ps, hold at the fast corner | setup +78.2 ps, hold +20.4 ps (sign-off; the partitions by their views) | R9 |
-| core clock, whole hierarchy flat | 943 ps, hold at the fast corner | setup +78.2 ps, hold +16.8 ps (inside the partitions; +32.4 ps into them in banks_off, +33.3 ps in func); every mode passes at both corners | R9, make flat-timing |
+| core clock, partition, slow corner, 5% OCV | 943 ps | setup +98.1 ps, hold +11.6 ps (extracted, sign-off) | R10 |
+| core clock, top routed, all three modes | 943 ps, hold at the fast corner | setup +78.3 ps, hold +20.4 ps (sign-off; the partitions by their views) | R10 |
+| core clock, whole hierarchy flat | 943 ps, hold at the fast corner | setup +78.3 ps, hold +16.8 ps (inside the partitions; +32.4 ps into them in banks_off, +32.7 ps in func); every mode passes at both corners | R10, make flat-timing |
 | core clock, top at placement, three seeds | closure target: within 47 ps (5%) of the period | -9.5, +79.0 and +5.1 ps (seeds 1, 2, 3, on the partition's earlier views) | C3, make palila_lpm-place-seeds |
-| slew, capacitance | the kit's limits | worst slew 295 ps against 320 ps after the slew ECO (1 driver) | R9 |
+| slew, capacitance | the kit's limits | worst slew 295 ps against 320 ps after the slew ECO (1 driver) | R10 |
 | latency without conflict | at most 12 cycles | 11 cycles, checked on every lookup | bench |
 | sustained rate, all banks on | 2.0 cycles a lookup | 1.751 | bench workload |
 | sustained rate, banks 4 to 7 off | 3.0 cycles a lookup | 2.19 | bench banks_off |
-| partition aspect | at most 1.6:1 | 1.22:1 (148.122 x 180.360 um) | R9 |
-| starting utilization | 53% | 53.8% of the partition's core | R9 |
-| channels | at most 12 um | 10.26 to 10.42 um | R9 |
-| die | about 670 x 410 um, at most 262,156 um2 from RTL freeze | 635.850 x 412.290 um (262,155 um2) | R9 |
-| SLVT share | at most 28% of cells | partition 0% of 18,224 placed and of 21,826 routed cells, top 17.1% of 28,763 routed cells | R9 |
-| static IR, partition's share | 0.6% | 0.065% `VDD`, 0.063% `VSS` with ideal supplies at its M6 pins | R9 |
-| static IR, top from its bumps | 1.8% | 1.15% `VDD`, 1.25% `VDD_SW`, 1.31% `VSS`, each rail from its own bumps 50 um apart | R9 |
-| static IR, both levels at 1.25 times peak | 3% a rail | 1.52% `VDD`, 1.64% `VDD_SW`, 1.72% `VSS` | R9, make ir-total |
-| idle standard-cell power | at most 15% of full load | 3.52 mW against 30.28 mW, 11.6% | R9, make idle-power |
-| instances | about 218,000 | 232,265 leaf instances: 25,156 in each partition (3,322 taps and 8 macros included) and 31,017 in the top's own logic (2,254 taps included), fill left out | R9 |
+| partition aspect | at most 1.6:1 | 1.22:1 (148.122 x 180.360 um) | R10 |
+| starting utilization | 53% | 53.8% of the partition's core | R10 |
+| channels | at most 12 um | 10.26 to 10.42 um | R10 |
+| die | about 670 x 410 um, at most 262,156 um2 from RTL freeze | 635.850 x 412.290 um (262,155 um2) | R10 |
+| SLVT share | at most 28% of cells | partition 0% of 18,224 placed and of 21,826 routed cells, top 16.9% of 28,974 routed cells | R10 |
+| static IR, partition's share | 0.6% | 0.065% `VDD`, 0.063% `VSS` with ideal supplies at its M6 pins | R10 |
+| static IR, top from its bumps | 1.8% | 1.15% `VDD`, 1.25% `VDD_SW`, 1.31% `VSS`, each rail from its own bumps 50 um apart | R10 |
+| static IR, both levels at 1.25 times peak | 3% a rail | 1.52% `VDD`, 1.64% `VDD_SW`, 1.72% `VSS` | R10, make ir-total |
+| idle standard-cell power | at most 15% of full load | 3.55 mW against 30.31 mW, 11.7% | R10, make idle-power |
+| instances | about 218,000 | 232,476 leaf instances: 25,156 in each partition (3,322 taps and 8 macros included) and 31,228 in the top's own logic (2,254 taps included), fill left out | R10 |
+| ECO of release 1.2 on release 1.1's routed top | goals derived in the specification: at most 250 cells added, 30 removed, 0 moved, 500 nets rerouted | 238 added (32 registers, 147 gates, 59 hold buffers), 27 removed, 0 moved, 433 nets rerouted; ports, pins, pin order, outline and placement unchanged | R10, frozen check |
 | capacity at 8 entries, 1% refused inserts | about 10,000 routes (at least 9,500) | random /24 10,500, clustered /24 10,441, host pools 10,231, strided hosts 10,375, second-octet /24 10,317; mixed table 4,620 routes in 10,445 entries; `banks_off` 5,260 to 5,820 | model/capacity.py, 1,000 tables, seed 1 |
-| isolation clamps by name | every output of banks 4 to 7 | 384 of 384 clamps, 24 enable flops of at most 16 clamps, each switched output driving its clamp alone | R9, make floorplan-check-routed |
-| four-state power-down run | no unknown at always-on flops or outputs | 0 unknown over 163,065 clock edges at 9,379 always-on flops and 92 outputs, 8,128 payload and macro-fed flops checked when loaded, 20,701 lookups | R9, make netlist-power-x |
-| mutants, partition | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | R9 |
-| mutants, top | 85% of 30, 70% of 20 control | 29 of 30, 18 of 20 | R9 |
-| coverage | 90% lines and branches | partition 99.0% and 98.6%; top 99.1% and 98.7% | R9 |
-| DRC | no class beyond a stock block's | none beyond a stock block's: partition on 57 of 285 windows, top on 538 of 2,688 | R9 |
-| LVS, routing | no marker | both levels pass (metal and vias traced to the cells' pins, no device extracted, since the kit has no LVS deck) | R9 |
+| isolation clamps by name | every output of banks 4 to 7 | 384 of 384 clamps, 24 enable flops of at most 16 clamps, each switched output driving its clamp alone | R10, make floorplan-check-routed |
+| four-state power-down run | no unknown at always-on flops or outputs | 0 unknown over 163,448 clock edges at 9,411 always-on flops and 92 outputs, 8,128 payload and macro-fed flops checked when loaded, 20,729 lookups; the loss count read after each step as the model gives it (0 0 1 1 3 9) | R10, make netlist-power-x |
+| mutants, partition | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | R10 |
+| mutants, top (patched RTL) | 85% of 30, 70% of 20 control | 29 of 30, 18 of 20, the one drawn in the new logic caught | R10 |
+| coverage | 90% lines and branches | partition 99.0% and 98.6%; top (patched RTL) 99.1% and 98.7% | R10 |
+| DRC | no class beyond a stock block's | none beyond a stock block's: partition on 57 of 285 windows, top on 538 of 2,688 | R10 |
+| LVS, routing | no marker | both levels pass (metal and vias traced to the cells' pins, no device extracted, since the kit has no LVS deck) | R10 |
+
+## Release 1.2
+
+Release 1.2 is the design at commit 3adf1c1, the commit of runs R10 and H5. Later commits change
+only the two README files, `doc/` and `runs/`.
+
+It is a functional ECO on release 1.1's routed top, made as a block owner makes one after
+hand-off. The RTL in `rtl/`, the bench, the scripts and the make targets of release 1.1 are
+unchanged, and `make` still rebuilds its databases (`make release-check` holds the rebuilt top's
+DEF to run R9's). The RTL and test changes are one patch, `eco/rail_loss_count.patch`, which
+make applies to a copy in `build/eco/src`. `flow/palila_lpm/eco_rail_loss.tcl` takes the cones
+of the 32 new registers and of the changed read-data outputs from the patched netlist by register
+name, places the new cells in free sites with every kept cell locked, clocks the new flops from
+the nearest leaves of the existing tree, splices them into scan chains of their own clock,
+repairs only what changed, routes only the changed nets again and fills. The base has no spare
+cells, so the change is not metal-only: it adds cells to the placement rows. `lpm_bank` is not
+touched. The ECO has its own sign-off configuration, `signoff/palila_lpm_eco.toml`, with the
+same locked limits, a frozen table whose start is release 1.1's routed top (ports, pins, pin
+order, outline and placement kept) and goals for the figures that the specification derives.
+
+Closed in release 1.2:
+
+- The count in the specification, the interface (every case where a loss meets a clear, a reset
+  or a power command) and the integration notes (the procedure for line-card software), with the
+  change's own review (E1 to E5 in the design review).
+- Bench cases on the patched RTL, model tests and the sequencer's unit bench; the bench catches
+  the drawn mutant of the new logic (R10).
+- The ECO on release 1.1's routed top: 238 cells added (32 registers, 147 gates, 59 hold
+  buffers), 27 removed (the replaced read multiplexer), none moved, 433 nets rerouted, against
+  derived goals of 250, 30, 0 and 500 (R10); SIGNOFF PASS on it under the release bars.
+- Every own script on the ECO's layout: scan shift through all 20 chains, flat timing, the
+  four-state power-down run with the count read against the model, idle power, the summed drop,
+  SLVT share, and the floorplan and scan check with the 384 clamps.
+- `make handoff` from the ECO's database (run H5), with the manifest naming the ECO's
+  configuration and patch.
+- CI runs the ECO's model tests, unit benches, bench, coverage, mutants and early sign-off beside
+  the release's, 22 steps in three lanes. It passed all 22 in 16 min 27 s on a clean clone of
+  commit 3adf1c1 with no HOME, on the 15-core build machine with nothing else running.
 
 ## Release 1.1
 
-Release 1.1 is the design at commit e80f83c, the commit of runs R9 and H4. Later commits change
-only the two README files, `doc/` and `runs/`, so `git diff e80f83c -- . ':!README.md'
-':!tools/README.rst' ':!doc' ':!runs'` is empty for them.
+Release 1.1 is the design at commit e80f83c, the commit of runs R9 and H4, and its top is the
+base of release 1.2's ECO.
 
 Release 1.0 (commit c5a1660, runs R6 and H3) was signed off on partition views that were written on
 the router's extraction, up to 9.2 ps optimistic against sign-off's parasitics. Release 1.1 writes
@@ -70,7 +116,7 @@ them on sign-off's own extraction, and the top was built and signed off on them 
 hands off a don't-touch list of the isolation clamps, counts SLVT cells in the routed partition,
 and adds a bench test that catches one more mutant. The RTL is unchanged.
 
-Closed:
+Closed in release 1.1, and still so in release 1.2:
 
 - Specification, interface, integration notes and the review table in [doc/](doc/), with the
   power-step times measured in the bench (run PS1), the clamp enables' timing on the routed top
@@ -95,7 +141,9 @@ Closed:
   13 min 39 s on a clean clone of commit e80f83c with no HOME, on the 15-core build machine with
   nothing else running.
 
-Open, and to be known by chip integration:
+## Open
+
+These hold for release 1.2, and chip integration must know them.
 
 The integration notes list each of these with its figure and run, under "What is signed off
 and what is not".
@@ -104,19 +152,19 @@ and what is not".
   Liberty power, so figures that rest on it are estimates, and its own GDS must be merged before
   tape-out.
 - DRC ran the flow's deck, the only one the kit has, on 538 of the top's 2,688 windows and 57 of
-  the partition's 285 (run R9). LVS traced metal to the cells' pins, with no device extracted.
+  the partition's 285 (run R10). LVS traced metal to the cells' pins, with no device extracted.
   Equivalence was proved with the scan inputs low and the scan outputs left out, and 20 of the
   partition's 10,587 compare points rest on 20,000 random cycles.
 - No UPF reader on the build machine resolves the UPF's RTL names. The netlist UPF that the
   hand-off writes reads whole in the router with all 25 isolation signals found. No power-aware
   simulation has run.
-- The timing views lie within 15.9 ps of the top's own port timing and 1.2 ps of the
-  partition's, at most 5.3 ps optimistic (run H4), but no chip-level flow has read them, nor
+- The timing views lie within 12.4 ps of the top's own port timing and 1.2 ps of the
+  partition's, at most 5.3 ps optimistic (run H5), but no chip-level flow has read them, nor
   the don't-touch list.
 - Each rail's bumps stand 50 um apart, but bumps of different rails interleave at 25.8 um,
   which the package's bump rule must allow.
 
-Weaknesses that pass their checks:
+## Weaknesses that pass their checks
 
 - The router's own extraction reads the wires across the south row far below sign-off's (113 ps
   of slew against 381 ps on one pin, run R2), so the route stage cannot see those slews. The
@@ -133,7 +181,7 @@ Weaknesses that pass their checks:
 - Blocks of 256 routes that vary a middle nibble pair gather more bucket collisions than random
   routes. The model's test holds the mean over 32 such blocks under 1.7 times random, and every
   one-entry table measured holds at least 10,231 routes.
-- Three mutants survive at the top and one control mutant in the partition (run R9). Each was
+- Three mutants survive at the top and one control mutant in the partition (runs R9 and R10). Each was
   reproduced by hand on the RTL. The victim hit flag of stage 8 loses its load condition, and
   having no reset it keeps the all-ones start of the mutant runs, which changes no output. Bit 8
   of the refused counter needs 65,281 refused inserts. The command payload loaded one cycle late
@@ -141,7 +189,18 @@ Weaknesses that pass their checks:
 - The four-state run does not see a missing return clamp on its own: the top listens to a bank
   only inside its probe mask, update target and sweep wait.
 - The top's SLVT share rose from 10.4% in run R6 to 17.1% in run R9 with the partitions' new
-  views, and the cause was not traced.
+  views (16.9% with the ECO's cells), and the cause was not traced.
+- The bench reaches the loss count only through the ports. Its losses in UP_RESET and UP_SWEEP
+  rest on the timing of power good against the sequencer, and a fall in the single cycle of
+  UP_WAIT_GOOD looks from the ports like one just before POWER_UP, so the exact cycle is checked
+  only in the sequencer's unit bench. Review case E3 (``hresetn`` cutting a COUNTERS with clear
+  that the core has taken) is described in the interface but has no bench test.
+- The four-state run reads the count after the power test's unrequested losses, but at such a
+  loss its harness lowers power good and keeps the rail on, so it does not check banks 4 to 7
+  collapsing there.
+- The ECO's figure for cells added rests on the gate count that synthesis gives the patched
+  cones (147), not on a count from first principles, and its own timing report uses the router's
+  extraction (setup +65.1 ps against sign-off's +78.3 ps).
 
 ## RTL freeze
 
@@ -153,6 +212,11 @@ reason in its commit:
 | substitution-permutation hash (three PRESENT S-box layers, per-group bit permutation) in the lookup path and the update engine, which now handles a command's copies in banks 4 to 7 first | 541ef9c, 80daf71 | capacity below 10,000 routes on clustered and host-pool tables with the XOR hash; review cases F2 and H2 |
 | one S3 register copy of the key and update payload for each column of two banks | 4e3c51d | placed timing of run T3 moved by 160 ps between seeds, each broadcast bit one flop feeding eight partitions |
 | six clamp-enable flops of 16 clamps for each switched bank, clamps kept by name | 4e3c51d | timing repair renamed 97 of 376 clamps (run T8); review case F1 |
+
+Release 1.2's change, the count of unrequested rail losses, is not made in `rtl/`: it is the
+patch `eco/rail_loss_count.patch`, applied to a copy, and a functional ECO on release 1.1's
+routed top (commits 16cc338 to 3adf1c1). Its reason is that line-card software cannot otherwise tell
+when banks 4 to 7 were lost and must be reloaded (integration notes).
 
 The RTL is frozen again at commit dfd192f. Release 1.1's commit differs from it in the RTL only
 by one comment. The outline is unchanged: a die of 635.850 x 412.290 um and a partition of
@@ -192,13 +256,13 @@ ASAP7 platform of OpenROAD-flow-scripts from `FLOW_HOME` (by default `/opt/orfs/
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, the bench, coverage and mutants at both levels, the partition through placement with its checks and their faults, equivalence of the placed partition, early sign-off of both levels, and the floorplan and scan check |
-| `make signoff` | both levels from a clean checkout to GDS, the top's ECO stage, their whole sign-off runs, then the project's own scripts and their faults; `RELEASE=1` applies sign-off's release bars |
-| `make handoff` | after `make signoff` in the same checkout: the hand-off views of both levels in `build/handoff`, each read back, with a manifest |
+| `make ci` | the test command: model tests, unit benches, the bench, coverage and mutants at both levels and of the ECO's patched RTL, the partition through placement with its checks and their faults, equivalence of the placed partition, early sign-off of both levels and of the patched top, and the floorplan and scan check |
+| `make signoff` | release 1.1's two levels from a clean checkout to GDS (with the top's slew ECO stage), release 1.2's functional ECO on that top, the whole sign-off runs of the partition and of the ECO's top, then the project's own scripts and their faults on the ECO's layout; `RELEASE=1` applies sign-off's release bars, and `TOP_RELEASE=1.1` signs off release 1.1's own top instead |
+| `make handoff` | after `make signoff` in the same checkout: the hand-off views of the partition and of the top that ships in `build/handoff`, each read back, with a manifest |
 | `make handoff-fault` | the hand-off's planted faults, each of which must fail its check |
 | `make power-steps` | the bench's power run at nine clock phases, with each power step's least and greatest time |
 
-Release 1.1 was built with `make signoff THREADS=8 SIGNOFF_THREADS=14 RELEASE=1`, then `make
+Release 1.2 was built with `make signoff THREADS=8 SIGNOFF_THREADS=14 RELEASE=1`, then `make
 handoff THREADS=8` and `make handoff-fault THREADS=8` in the same checkout. `THREADS` (default 4)
 pins the thread count of every layout run, so a run repeats exactly; `SIGNOFF_THREADS` sets the
 sign-off runs' share in `make signoff`. Each stage is redone when the content of its inputs changes.
@@ -217,9 +281,10 @@ Results go to `build/`, which is never committed.
 | model/ | the Python reference model, its tests and the capacity study |
 | constraints/ | SDC by level and mode |
 | upf/ | the power intent |
-| flow/ | floorplan, grid, scan, placement, clock tree, routing, ECO and hand-off scripts |
+| flow/ | floorplan, grid, scan, placement, clock tree, routing, both ECOs and hand-off scripts |
 | tools/ | everything that names the tools: synthesis script, make includes, hooks |
-| signoff/ | sign-off configurations and locked limits |
+| signoff/ | sign-off configurations (the partition, release 1.1's top and the ECO's top) and locked limits |
+| eco/ | release 1.2's patch of the RTL and tests, and the ECO's design description |
 | scripts/ | the project's own checks, the hand-off's scripts, and the CI and sign-off drivers |
 | runs/ | the run table and a record of each run that decided something |
 | doc/ | specification, interface, integration notes and the design review |
