@@ -1,0 +1,117 @@
+include = ["signoff/palila_lpm.limits.toml", "signoff/palila_lpm_bumps.bumps.toml"]
+design = "eco/design.json"
+patience = 4
+
+[files]
+synth = "build/eco/synth.v"
+def = "build/bumps/final.def"
+gds = "build/bumps/final.gds"
+
+# FROZEN LAYOUT
+# A metal-only change on release 1.2's routed top: only V7, M8, V8, M9 and the supply pins on M9 differ.
+[frozen]
+start = "build/eco/final.def"
+keep = ["ports", "netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+reason = "the bumps move to one 50 um array on release 1.2's routed top, and only the supply layers above M7 change"
+
+# ECO TARGETS
+# Derived in the specification's section on the release 1.3 change.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/palila_lpm_func.sdc"]
+
+[[mode]]
+name = "banks_off"
+sdc = ["constraints/palila_lpm_banks_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/palila_lpm_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco/src/sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "lpm_bank"
+lef = "build/lpm_bank/lpm_bank.lef"
+gds = "build/lpm_bank/final.gds"
+lib = { slow = "build/lpm_bank/lpm_bank_slow.lib", typical = "build/lpm_bank/lpm_bank_typical.lib", fast = "build/lpm_bank/lpm_bank_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by location after the first global placement"
+
+# POWER
+[power]
+workload = "test=workload"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+reason = "rst_n is asserted asynchronously and released through the core's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb.u_hreset_sync.first_stage", "u_ahb.u_hreset_sync.second_stage"]
+reason = "hresetn is asserted asynchronously and released through the fabric side's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pm_sw_power_good"]
+to = ["u_power_good_sync.first_stage"]
+reason = "the power manager's power good is asynchronous to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_ahb.ack", "u_ahb.core_active"]
+reason = "the command crossing's four-phase request and acknowledge, and the core's busy flag"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.second_stage", "core_ready_q", "u_power_ctrl.state", "u_power_ctrl.banks_on",
+        "u_power_ctrl.map_four", "u_power_ctrl.off_req", "u_power_good_sync.second_stage", "u_update.down_blocked"]
+reason = "STATUS and POWER bits, each synchronized alone; software reads them as levels and polls until they settle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.payload_*"]
+to = ["u_ahb.cmd_*"]
+reason = "command payload, held from the request's rise until the acknowledge returns; loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.answer_*"]
+to = ["u_ahb.result", "u_ahb.rdata_*"]
+reason = "command answer, held from the acknowledge's rise until the request falls; loaded on the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite: only htrans[1] tells an active transfer (NONSEQ or SEQ) from IDLE or BUSY"
