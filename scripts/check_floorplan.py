@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import itertools
+import math
 import os
 import re
 import sys
@@ -14,6 +16,8 @@ PARTITION_MACROS = 8
 PARTITION_TOP_LAYER = "M6"
 TOP_TOP_LAYER = "M7"
 HALO_UM = 1.0
+BUMP_PITCH_UM = 50.0
+BUMP_GRID_UM = 0.001
 
 # Flops kept off the chains on purpose: a shifted pattern must never open a clamp onto a bank that is off,
 # and the reset synchronizers have no scan twin.
@@ -392,7 +396,7 @@ def check_top(args, report, sizes, pins):
     banks = {unescape(name): component for name, component in design["components"].items() if component["master"] == "lpm_bank"}
     report.item("partition count", len(banks) == 8, f"{len(banks)} partitions")
     if len(banks) != 8:
-        return
+        return design
     width, height = sizes["lpm_bank"]
     report.item("partition aspect", max(width, height) / min(width, height) <= MOST_ASPECT,
                 f"{width:.2f} x {height:.2f} um")
@@ -429,6 +433,169 @@ def check_top(args, report, sizes, pins):
 
     if args.chains:
         trace_chains(design, pins, report)
+    return design
+
+
+NUMBER = r"-?\d+(?:\.\d+)?"
+BUMP_LINE = re.compile(rf"^(\S+) (\S+) ({NUMBER}) ({NUMBER})$")
+
+
+def read_bumps(path):
+    bumps = []
+    faults = []
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        return bumps, [f"cannot read {path} ({error.strerror})"]
+    for number, line in enumerate(lines, 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        match = BUMP_LINE.match(" ".join(words))
+        if match:
+            bumps.append((match.group(1), float(match.group(3)), float(match.group(4))))
+        else:
+            faults.append(f"line {number} not parsed: {line.strip()}")
+    if not bumps:
+        faults.append(f"{path} lists no bump")
+    return bumps, faults
+
+
+def read_bump_array(path):
+    array = {}
+    rows = {}
+    faults = []
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        return array, [f"cannot read {path} ({error.strerror})"]
+    counts = {"origin": 2, "pitch": 1, "columns": 1, "rows": 1, "pad": 1}
+    for number, line in enumerate(lines, 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        key, values = words[0], words[1:]
+        if (key in counts and key not in array and len(values) == counts[key]
+                and all(re.fullmatch(NUMBER, value) for value in values)):
+            array[key] = [float(value) for value in values]
+        elif key == "row" and len(values) > 1 and values[0].isdigit() and int(values[0]) not in rows:
+            rows[int(values[0])] = values[1:]
+        else:
+            faults.append(f"line {number} not parsed: {line.strip()}")
+
+    missing = [key for key in counts if key not in array]
+    if missing:
+        return array, faults + [f"no {', '.join(missing)}"]
+    array = {key: values[0] if len(values) == 1 else tuple(values) for key, values in array.items()}
+    columns, row_count = array["columns"], array["rows"]
+    if columns != int(columns) or row_count != int(row_count) or min(columns, row_count, array["pitch"], array["pad"]) <= 0:
+        return array, faults + ["columns and rows must be whole and positive, pitch and pad positive"]
+    array["columns"], array["rows"] = int(columns), int(row_count)
+    if sorted(rows) != list(range(array["rows"])):
+        faults.append(f"rows given: {', '.join(str(row) for row in sorted(rows))}, not 0 to {array['rows'] - 1}")
+    short = [str(row) for row, nets in sorted(rows.items()) if len(nets) != array["columns"]]
+    if short:
+        faults.append(f"without {array['columns']} sites: row {', '.join(short)}")
+    array["sites"] = {(column, row): net for row, nets in rows.items() for column, net in enumerate(nets) if net != "-"}
+    return array, faults
+
+
+def bump_name(bump):
+    return f"{bump[0]} ({bump[1]:.3f}, {bump[2]:.3f})"
+
+
+def check_bumps(args, report, design, sizes):
+    bumps, faults = read_bumps(args.bumps)
+    counts = {}
+    for net, *_ in bumps:
+        counts[net] = counts.get(net, 0) + 1
+    detail = f"{len(bumps)} bumps" + (f" ({', '.join(f'{count} {net}' for net, count in sorted(counts.items()))})" if bumps else "")
+    if faults:
+        detail += f", {'; '.join(faults[:3])}" + (f" and {len(faults) - 3} more" if len(faults) > 3 else "")
+    report.item("bump list", not faults, detail)
+    array, array_faults = read_bump_array(args.bump_array)
+    if not array_faults:
+        report.item("bump array", True, f"{array['columns']} columns by {array['rows']} rows at {array['pitch']:.3f} um from "
+                    f"({array['origin'][0]:.3f}, {array['origin'][1]:.3f}), {len(array['sites'])} sites, pads of {array['pad']:.3f} um")
+    else:
+        report.item("bump array", False, f"{args.bump_array}: {'; '.join(array_faults[:3])}")
+    if faults or array_faults:
+        for name in ("bump spacing", "bump sites", "VDD_SW pads", "VDD pads"):
+            report.item(name, False, "not judged, since the bump list or the bump array did not read")
+        return
+
+    # Spacing
+    # Distances are rounded to the list's 0.001 um, so that bumps exactly one pitch apart pass.
+    nearest = None
+    closer = 0
+    for first, second in itertools.combinations(bumps, 2):
+        distance = round(math.hypot(first[1] - second[1], first[2] - second[2]), 3)
+        closer += distance < BUMP_PITCH_UM
+        if nearest is None or distance < nearest[0]:
+            nearest = (distance, first, second)
+    if nearest:
+        detail = f"nearest {bump_name(nearest[1])} and {bump_name(nearest[2])}, {nearest[0]:.3f} um apart (at least {BUMP_PITCH_UM})"
+    else:
+        detail = "a single bump"
+    report.item("bump spacing", closer == 0, detail + (f", closer pairs: {closer}" if closer else ""))
+
+    # Sites
+    origin_x, origin_y = array["origin"]
+    pitch = array["pitch"]
+    off = []
+    wrong = []
+    taken = {}
+    for bump in bumps:
+        net, x, y = bump
+        column = round((x - origin_x) / pitch)
+        row = round((y - origin_y) / pitch)
+        if (not 0 <= column < array["columns"] or not 0 <= row < array["rows"]
+                or round(abs(origin_x + pitch * column - x), 6) > BUMP_GRID_UM
+                or round(abs(origin_y + pitch * row - y), 6) > BUMP_GRID_UM):
+            off.append(bump_name(bump))
+            continue
+        taken.setdefault((column, row), []).append(bump)
+        rail = array["sites"].get((column, row), "-")
+        if net != rail:
+            wrong.append(f"{bump_name(bump)} on column {column} row {row} of {rail}")
+    empty = [f"column {column} row {row} of {net}" for (column, row), net in sorted(array["sites"].items()) if (column, row) not in taken]
+    doubled = [", ".join(bump_name(bump) for bump in held) for held in taken.values() if len(held) > 1]
+    detail = f"{len(bumps) - len(off)} of {len(bumps)} bumps on the array, {len(array['sites']) - len(empty)} of {len(array['sites'])} sites held"
+    for label, found in (("off the array", off), ("on another rail's site", wrong), ("sites without a bump", empty),
+                         ("sites with more than one bump", doubled)):
+        if found:
+            detail += f", {label}: {'; '.join(found[:3])}" + (f" and {len(found) - 3} more" if len(found) > 3 else "")
+    report.item("bump sites", not (off or wrong or empty or doubled), detail)
+
+    # Pads against the north row
+    components = {unescape(name): component for name, component in design["components"].items()}
+    boxes = []
+    unplaced = []
+    for index in SWITCHED_BANKS:
+        bank = components.get(f"u_bank{index}")
+        if bank is None or bank["x"] is None or bank["master"] not in sizes:
+            unplaced.append(f"u_bank{index}")
+            continue
+        width, height = sizes[bank["master"]]
+        boxes.append((bank["x"], bank["y"], bank["x"] + width, bank["y"] + height))
+    if unplaced:
+        for name in ("VDD_SW pads", "VDD pads"):
+            report.item(name, False, f"no north row, since {', '.join(unplaced)} has no placed box")
+        return
+    north = (min(box[0] for box in boxes), min(box[1] for box in boxes), max(box[2] for box in boxes), max(box[3] for box in boxes))
+    half = array["pad"] / 2
+    area = f"the north row ({north[0]:.3f}, {north[1]:.3f}) to ({north[2]:.3f}, {north[3]:.3f})"
+
+    switched = [bump for bump in bumps if bump[0] == "VDD_SW"]
+    outside = [bump_name(bump) for bump in switched if not (north[0] <= bump[1] - half and bump[1] + half <= north[2]
+                                                             and north[1] <= bump[2] - half and bump[2] + half <= north[3])]
+    report.item("VDD_SW pads", bool(switched) and not outside, f"{len(switched) - len(outside)} of {len(switched)} pads wholly over {area}" +
+                (f", not: {'; '.join(outside[:5])}" if outside else ""))
+    always_on = [bump for bump in bumps if bump[0] == "VDD"]
+    over = [bump_name(bump) for bump in always_on if bump[1] - half < north[2] and bump[1] + half > north[0]
+            and bump[2] - half < north[3] and bump[2] + half > north[1]]
+    report.item("VDD pads", bool(always_on) and not over, f"{len(always_on) - len(over)} of {len(always_on)} pads clear of {area}" +
+                (f", over it: {'; '.join(over[:5])}" if over else ""))
 
 
 def main():
@@ -441,7 +608,11 @@ def main():
     parser.add_argument("--chains", action="store_true", help="trace the scan chains")
     parser.add_argument("--clamp-inputs-alone", action="store_true",
                         help="each switched output must drive its clamp with no cell between")
+    parser.add_argument("--bumps", help="the grid script's bump list (net layer x_um y_um)")
+    parser.add_argument("--bump-array", help="the package's bump array, with each site's rail")
     args = parser.parse_args()
+    if (args.bumps is None) != (args.bump_array is None) or (args.bumps and args.level != "top"):
+        parser.error("--bumps and --bump-array go together, at the top level only")
 
     lefs = sorted(glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
     lefs += [os.path.join(PLATFORM, "lef", "fakeram_256x128.lef")] + args.lef
@@ -450,7 +621,9 @@ def main():
     if args.level == "partition":
         check_partition(args, report, sizes, pins)
     else:
-        check_top(args, report, sizes, pins)
+        design = check_top(args, report, sizes, pins)
+        if args.bumps:
+            check_bumps(args, report, design, sizes)
     print(f"{report.failures} failed")
     sys.exit(1 if report.failures else 0)
 
