@@ -39,6 +39,7 @@ include tools/netsim.mk
 include tools/power.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/bumps.mk
 
 PYTHON ?= python3
 SIGNOFF = signoff run -j $(THREADS)
@@ -46,6 +47,7 @@ SIGNOFF = signoff run -j $(THREADS)
 .PHONY: ir-total ir-total-fault bumps-check bumps-check-fault vt-share-top vt-share-routed
 .PHONY: all ci model-test function-bank function-top mutants-bank mutants-top vt-share vt-share-fault doc-pictures floorplan-check floorplan-check-top floorplan-check-fault signoff
 .PHONY: floorplan-check-routed floorplan-check-clamp-fault release-check release-check-fault
+.PHONY: bumps-array-check bumps-array-check-fault bumps-sources-check bumps-sources-check-fault
 
 all: lpm_bank-place palila_lpm-synth
 
@@ -171,6 +173,36 @@ bumps-check-fault: build/palila_lpm/2_pdn.odb
 		> build/palila_lpm/fault_bumps.toml
 	grep -q '"M9", 12.340, 18.000' build/palila_lpm/fault_bumps.toml
 	! cmp build/palila_lpm/fault_bumps.toml build/palila_lpm/bump_sources.toml
+
+# BUMP ARRAY
+# Every bump of the release 1.3 top must stand on the package's array, on its site's rail, with each VDD_SW pad
+# over the north row and no VDD pad over it.
+bumps-array-check: $(BUMP_TOP)/final.def $(BUMP_TOP)/bumps.txt eco/bump_map.txt build/lpm_bank/lpm_bank.lef
+	$(PYTHON) scripts/check_floorplan.py top $(BUMP_TOP)/final.def --flow-script flow/palila_lpm/place.tcl \
+		--lef build/lpm_bank/lpm_bank.lef --bumps $(BUMP_TOP)/bumps.txt --bump-array eco/bump_map.txt
+
+# Release 1.2's bump list, whose rails interleave 25.8 um apart, must fail the check, and so must a VDD_SW bump
+# moved onto a site over the south row.
+bumps-array-check-fault: $(BUMP_TOP)/final.def eco/bump_map.txt build/lpm_bank/lpm_bank.lef
+	! $(PYTHON) scripts/check_floorplan.py top $(BUMP_TOP)/final.def --flow-script flow/palila_lpm/place.tcl \
+		--lef build/lpm_bank/lpm_bank.lef --bumps tests/cases/bumps_release12.txt --bump-array eco/bump_map.txt \
+		> $(BUMP_TOP)/fault_bumps_release12.log
+	grep -q "FAIL  bump spacing: nearest .* 25.769 um apart" $(BUMP_TOP)/fault_bumps_release12.log
+	! $(PYTHON) scripts/check_floorplan.py top $(BUMP_TOP)/final.def --flow-script flow/palila_lpm/place.tcl \
+		--lef build/lpm_bank/lpm_bank.lef --bumps tests/cases/bumps_vdd_sw_south.txt --bump-array eco/bump_map.txt \
+		> $(BUMP_TOP)/fault_bumps_vdd_sw_south.log
+	grep -q "FAIL  VDD_SW pads: 25 of 26 .*not: VDD_SW (117.925, 140.900)" $(BUMP_TOP)/fault_bumps_vdd_sw_south.log
+
+# The bump ECO's committed feed points must equal the bump list that its script writes.
+bumps-sources-check: $(BUMP_TOP)/bump_sources.toml
+	sed '/^#/d; /^\[power\]$$/d' signoff/palila_lpm_bumps.bumps.toml | cmp - $(BUMP_TOP)/bump_sources.toml \
+		|| { echo "bumps-sources-check: signoff/palila_lpm_bumps.bumps.toml differs from $(BUMP_TOP)/bump_sources.toml"; exit 1; }
+
+bumps-sources-check-fault: $(BUMP_TOP)/bump_sources.toml
+	sed '/^#/d; /^\[power\]$$/d; 0,/"M9", 11.675,/s//"M9", 11.676,/' signoff/palila_lpm_bumps.bumps.toml \
+		> $(BUMP_TOP)/fault_sources.toml
+	grep -q '"M9", 11.676,' $(BUMP_TOP)/fault_sources.toml
+	! cmp $(BUMP_TOP)/fault_sources.toml $(BUMP_TOP)/bump_sources.toml
 
 # SIGN-OFF
 # Release 1.1's two levels go to GDS, and the shipped top is built on them. The partition and the shipped top go
