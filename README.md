@@ -67,6 +67,15 @@ the table says otherwise. "bench" is the testbench as the sign-off command ran i
 | DRC | no class beyond a stock block's | none beyond a stock block's: partition on 57 of 285 windows, top on 538 of 2,688 | R10 |
 | LVS, routing | no marker | both levels pass (metal and vias traced to the cells' pins, no device extracted, since the kit has no LVS deck) | R10 |
 
+## Release 1.3, in progress
+
+Release 1.3 moves every bump onto one 50 um array (`eco/bump_map.txt`) by a supply-layer ECO on release
+1.2's routed top (`flow/palila_lpm/eco_bumps.tcl`, configuration `signoff/palila_lpm_bumps.toml`). It is not
+built by `make signoff` yet and is not signed off. What has been run on it: sign-off's frozen check passes
+(nothing up to M7 changes), its goals check fails on nets rerouted (3, the three supply nets, against a goal
+of 0), the bump-array check passes, and an own drop estimate, which is not sign-off's, gives 0.88% `VDD`,
+0.90% `VDD_SW` and 1.15% `VSS`. DRC, timing and the whole sign-off run have not been run on it.
+
 ## Release 1.2
 
 Release 1.2 is the design at commit 3adf1c1, the commit of runs R10 and H5. Later commits change
