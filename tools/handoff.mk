@@ -11,6 +11,11 @@ HANDOFF_TOP ?= $(SHIPPED_TOP)
 HANDOFF_TOP_SIGNOFF ?= $(SHIPPED_TOP_SIGNOFF)
 HANDOFF_TOP_CONFIGURATION ?= $(SHIPPED_TOP_CONFIGURATION)
 HANDOFF_TOP_CHANGE ?= $(SHIPPED_TOP_CHANGE)
+HANDOFF_BUMP_LIST ?= $(SHIPPED_TOP_BUMP_LIST)
+HANDOFF_BUMP_SOURCES ?= $(SHIPPED_TOP_BUMP_SOURCES)
+HANDOFF_BUMP_FLOW_SOURCES ?= $(SHIPPED_TOP_BUMP_FLOW_SOURCES)
+HANDOFF_BUMP_PADS ?= $(SHIPPED_TOP_BUMP_PADS)
+HANDOFF_BUMP_SOURCES_FAULT ?= $(SHIPPED_TOP_SOURCES_CHECK)-fault
 HANDOFF_BANK_SIGNOFF ?= build/signoff/lpm_bank
 HANDOFF_LEVELS = palila_lpm lpm_bank
 HANDOFF_CORNERS = slow typical fast
@@ -408,18 +413,19 @@ $(HANDOFF)/checks/upf.txt $(HANDOFF)/upf/palila_lpm.netlist.upf &: $(STAMPS)/han
 	mv $(HANDOFF)/checks/upf.txt.part $(HANDOFF)/checks/upf.txt
 
 # BUMPS AND SCAN CHAINS
-# The bump list comes from the grid script's bumps, each with the five feed points that sign-off takes under its
-# pad. The pad is 16 um, the size for which the grid script spaces the rows of the three rails.
+# The bump list comes from the shipped top's grid script, each bump with the feed points that sign-off takes
+# under its pad: five along its strap, or along each of its fingers (HANDOFF_BUMP_PADS). The pad is 16 um.
 HANDOFF_BUMP_SIZE = 16
-HANDOFF_BUMP_CHECK = $(PYTHON) scripts/handoff_bumps.py --sources signoff/palila_lpm.bumps.toml \
-	--flow-sources build/palila_lpm/bump_sources.toml --lef $(HANDOFF)/lef/palila_lpm.lef --size $(HANDOFF_BUMP_SIZE)
+HANDOFF_BUMP_CHECK = $(PYTHON) scripts/handoff_bumps.py --sources $(HANDOFF_BUMP_SOURCES) \
+	--flow-sources $(HANDOFF_BUMP_FLOW_SOURCES) --lef $(HANDOFF)/lef/palila_lpm.lef --size $(HANDOFF_BUMP_SIZE) \
+	$(HANDOFF_BUMP_PADS)
 
-$(STAMPS)/handoff-bumps: build/palila_lpm/bumps.txt build/palila_lpm/bump_sources.toml signoff/palila_lpm.bumps.toml \
+$(STAMPS)/handoff-bumps: $(HANDOFF_BUMP_LIST) $(HANDOFF_BUMP_FLOW_SOURCES) $(HANDOFF_BUMP_SOURCES) \
 	$(HANDOFF)/lef/palila_lpm.lef scripts/handoff_bumps.py tools/handoff.mk
 
 $(HANDOFF)/bumps/palila_lpm_bumps.csv $(HANDOFF)/checks/bumps.txt &: $(STAMPS)/handoff-bumps
 	@mkdir -p $(HANDOFF)/bumps $(HANDOFF)/checks
-	$(HANDOFF_BUMP_CHECK) --bumps build/palila_lpm/bumps.txt --out $(HANDOFF)/bumps/palila_lpm_bumps.csv \
+	$(HANDOFF_BUMP_CHECK) --bumps $(HANDOFF_BUMP_LIST) --out $(HANDOFF)/bumps/palila_lpm_bumps.csv \
 		> $(HANDOFF)/checks/bumps.txt.part || { cat $(HANDOFF)/checks/bumps.txt.part; exit 1; }
 	@cat $(HANDOFF)/checks/bumps.txt.part
 	mv $(HANDOFF)/checks/bumps.txt.part $(HANDOFF)/checks/bumps.txt
@@ -506,7 +512,7 @@ $(HANDOFF)/MANIFEST.csv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 #   bumps        the first VDD bump of the grid script's list moves 1 um east, off its feed points
 #   chains       the stitch's log gives chain 17 one flop less than it holds
 #   view supplies the top's slow view loses its nominal voltage
-#   bumps check  sign-off's committed feed points move one point 10 nm east of the grid script's
+#   bumps check  sign-off's committed feed points move one point 1 or 10 nm east of the grid script's
 #   dont-touch   the netlist with the renamed enable flop gives no list, and a list naming one clamp that the
 #                netlist lacks marks one instance too few
 HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
@@ -574,11 +580,11 @@ $(HANDOFF_FAULTS)/faults.log: $(STAMPS)/handoff-faults
 	! $(call handoff_clamp_session,slow) CLAMP_NETLIST=$(HANDOFF_FAULTS)/palila_lpm_renamed.v \
 		CLAMP_OUT=$(HANDOFF_FAULTS)/clamps.tsv $(HANDOFF_CLAMP_TIMER) > $(HANDOFF_FAULTS)/clamps.log 2>&1
 	grep -m 1 'FAIL  found 23 of 24 enable flops' $(HANDOFF_FAULTS)/clamps.log | sed 's/^/clamp timing: /' >> $@.part
-	awk '!moved && $$1 == "VDD" { $$3 = sprintf("%.3f", $$3 + 1); moved = 1 } { print }' build/palila_lpm/bumps.txt \
+	awk '!moved && $$1 == "VDD" { $$3 = sprintf("%.3f", $$3 + 1); moved = 1 } { print }' $(HANDOFF_BUMP_LIST) \
 		> $(HANDOFF_FAULTS)/bumps.txt
 	! $(HANDOFF_BUMP_CHECK) --bumps $(HANDOFF_FAULTS)/bumps.txt --out $(HANDOFF_FAULTS)/bumps.csv \
 		> $(HANDOFF_FAULTS)/bumps.log
-	grep -m 1 'FAIL  1 bumps without 5 feed points' $(HANDOFF_FAULTS)/bumps.log | sed 's/^/bumps: /' >> $@.part
+	grep -m 1 'FAIL  1 bumps without [0-9]* feed points' $(HANDOFF_FAULTS)/bumps.log | sed 's/^/bumps: /' >> $@.part
 	awk '/^scan: chain 17 holds/ { $$5 = $$5 - 1 } { print }' $(HANDOFF_TOP_STITCH) > $(HANDOFF_FAULTS)/place.log
 	! $(HANDOFF_CHAINS) CHAINS_STITCH_LOGS="top $(HANDOFF_FAULTS)/place.log partition build/lpm_bank/layout.log" \
 		CHAINS_OUT=$(HANDOFF_FAULTS)/chains.csv $(HANDOFF_OPENROAD) scripts/handoff_chains.tcl \
@@ -588,8 +594,8 @@ $(HANDOFF_FAULTS)/faults.log: $(STAMPS)/handoff-faults
 	! $(HANDOFF_SUPPLIES) $(HANDOFF_SUPPLIES_palila_lpm) --lib $(HANDOFF_FAULTS)/palila_lpm_slow_nominal.lib \
 		--out $(HANDOFF_FAULTS)/palila_lpm_slow_supplies.lib > $(HANDOFF_FAULTS)/view_supplies.log 2>&1
 	grep -m 1 'FAIL  .*: 0 nom_voltage lines' $(HANDOFF_FAULTS)/view_supplies.log | sed 's/^/view supplies: /' >> $@.part
-	$(MAKE) --no-print-directory bumps-check-fault > $(HANDOFF_FAULTS)/bumps_check.log 2>&1
-	grep -m 1 'fault_bumps.toml .* differ: ' $(HANDOFF_FAULTS)/bumps_check.log | sed 's/^/bumps check: /' >> $@.part
+	$(MAKE) --no-print-directory $(HANDOFF_BUMP_SOURCES_FAULT) > $(HANDOFF_FAULTS)/bumps_check.log 2>&1
+	grep -m 1 'fault_[a-z]*.toml .* differ: ' $(HANDOFF_FAULTS)/bumps_check.log | sed 's/^/bumps check: /' >> $@.part
 	! $(HANDOFF_DONT_TOUCH) --netlist $(HANDOFF_FAULTS)/palila_lpm_renamed.v --out $(HANDOFF_FAULTS)/dont_touch.tcl \
 		> $(HANDOFF_FAULTS)/dont_touch.log 2>&1
 	grep -m 1 'FAIL  dont-touch: u_bank5: enable flops 5, expected 6' $(HANDOFF_FAULTS)/dont_touch.log \
