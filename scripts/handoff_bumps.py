@@ -4,8 +4,8 @@ import re
 import sys
 import tomllib
 
-# The grid script writes one line for each bump and, for sign-off, five feed points along the strap under each
-# pad, which stand committed in the sign-off configuration. The list is written from the bumps and checked
+# The grid script writes one line for each bump and, for sign-off, five feed points along each M9 strap or finger
+# under each pad, which stand committed in the sign-off configuration. The list is written from the bumps and checked
 # against both files of feed points.
 parser = argparse.ArgumentParser()
 parser.add_argument("--bumps", required=True, help="the grid script's bump list (net layer x_um y_um)")
@@ -13,10 +13,14 @@ parser.add_argument("--sources", required=True, help="sign-off's feed points, as
 parser.add_argument("--flow-sources", required=True, help="the feed points that the grid script wrote")
 parser.add_argument("--lef", required=True, help="the top's abstract, for the die")
 parser.add_argument("--size", type=float, required=True, help="um, the side of a bump's pad")
+parser.add_argument("--fingers", type=int, default=1,
+                    help="M9 fingers under a pad, on tracks --finger-pitch apart and centred on the bump")
+parser.add_argument("--finger-pitch", type=float, default=0.0, help="um between the fingers' centres")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
-FEED_POINTS = 5
+# Five feed points along each finger under the pad.
+FEED_POINTS = 5 * args.fingers
 failures = []
 
 
@@ -67,8 +71,10 @@ claimed = set()
 short = []
 outside = []
 for net, layer, x, y in bumps:
+    tracks = [x + args.finger_pitch * (k - (args.fingers - 1) / 2) for k in range(args.fingers)]
     points = [point for point in committed.get(net, [])
-              if point[0] == layer and abs(point[1] - x) < 1e-6 and abs(point[2] - y) <= half]
+              if point[0] == layer and any(abs(point[1] - track) < 1e-6 for track in tracks)
+              and abs(point[2] - y) <= half]
     if len(points) != FEED_POINTS:
         short.append(f"{net} ({x:.3f}, {y:.3f}) {len(points)}")
     claimed.update((net, *point) for point in points)
