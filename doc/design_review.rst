@@ -6,7 +6,8 @@ ordinary operation (O), limits, errors and mode changes (L), and the budgets (B)
 review (S) covered the refinements that followed. After RTL freeze, the changes for capacity,
 the broadcast registers and the isolation cells were reviewed (F), and the new hash was
 reviewed again on its own (H). The count of unrequested rail losses of release 1.2 was reviewed
-on its own against the specification and the patched RTL (E). Each row gives the case, its severity, the
+on its own against the specification and the patched RTL (E). The bump array of release 1.3 was
+reviewed against release 1.2's grid and the locked drop limits (G). Each row gives the case, its severity, the
 fix or the reason for none, and the test or run that covers it.
 
 .. list-table::
@@ -310,3 +311,25 @@ fix or the reason for none, and the test or run that covers it.
      - As RDATA does, RDATA_EXT keeps the last answer until the next command. The interface
        says so.
      - bench: power (rst_n clears a count of 3, and the next COUNTERS returns 0).
+   * - G1
+     - The 104 sites of one 50 um array on release 1.2's M8 and M9 mesh. Each bump feeds twice
+       the current through the same mesh: about 2.30% ``VDD``, 2.42% ``VSS`` under the south row
+       and 2.12% ``VDD_SW`` at the top, 2.96 to 3.10% in sum.
+     - serious
+     - M8 and M9 carry twice the metal of each rail (2 um straps every 6.25 um a rail), the pads
+       are five fingers of the site's rail, and V8 arrays stand at every full crossing
+       (specification, release 1.3 change).
+     - sign-off's drop check of the release 1.3 top within 1.8%, and make ir-total (at most
+       3% summed), both in make signoff.
+   * - G2
+     - Raising the top's 1.8% share to cover G1 would relax a locked limit.
+     - serious
+     - The shares stay: 0.6% for the partition and 1.8% for the top. The mesh meets them.
+     - sign-off's drop check under the locked limits, in make signoff.
+   * - G3
+     - ``VDD`` carries more current in ``banks_off``, where banks 0 to 3 take about 0.34
+       probes a sub-bank against 0.22.
+     - minor
+     - ``VDD``'s sites are sized from the ``banks_off`` load, and its drop there is stated,
+       scaled from the measured drop by the rail's power (specification, release 1.3 change).
+     - the specification's derivation, and make ir-total on the release 1.3 top.

@@ -978,6 +978,134 @@ gates, now for 3,507 of its 4,507 flops. Each new register vector is a segment o
 chain of its own clock (three on ``clk`` and one on ``hclk``).
 
 
+Release 1.3 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 puts every bump on one array of 50 um pitch, the package's, so no two bumps of any
+rails stand closer than 50 um centre to centre. Release 1.2's three rails each kept 50 um among
+their own bumps, but their arrays interleave and bumps of different rails stand 25.8 um apart.
+The change is made as after hand-off: a metal-only change of the supply layers on release 1.2's
+routed top. Every cell, fill cell, placement, the clock tree, the netlist and every wire and via
+on M1 to M7 stay as release 1.2 has them; only M8, V8, M9, the supply pins and the bump list
+change.
+
+**The array.** Thirteen columns and eight rows of 50 um fit the 635.850 x 412.290 um die
+(12 x 50 = 600 um and 7 x 50 = 350 um), 104 sites. The columns are centred on the die,
+x = (635.850 - 600) / 2 = 17.925 um. Rows 4 to 7 are centred on the north row
+(y = 225.720 to 406.080 um, centre 315.900 um), so row 0 stands at 315.900 - 275 = 40.900 um
+and every north site's 16 um pad lies inside the north row. Rows 0 to 3 (40.9 to 190.9 um)
+stand over the south row, and the strip (0 to 35.1 um) is fed from row 0 through the mesh.
+
+**Each rail's current.** The IR analysis loads each rail at its peak: every macro read each
+cycle at 3 mW, plus the cells at the workload's activity. A partition then draws 27.83 mW: its
+Liberty power at the workload is 3.83 mW (3.55 mW of it the macros') and the eight macros'
+charge adds 24 mW (the partition's sign-off, workload power). The top's own cells draw
+4.42 mW (release 1.2's run R10: 227.09 mW in all), all of it from ``VDD``: the strip's logic,
+the copies and the clamps in the channel between the rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 12 14
+
+   * - rail
+     - load
+     - power
+     - sites
+     - per site
+   * - ``VDD``
+     - banks 0 to 3, the strip and the channel's clamps: 4 x 27.83 + 4.42
+     - 115.8 mW
+     - 26
+     - 4.45 mW
+   * - ``VDD_SW``
+     - banks 4 to 7: 4 x 27.83
+     - 111.3 mW
+     - 26
+     - 4.28 mW
+   * - ``VSS``
+     - the whole die
+     - 227.1 mW
+     - 52
+     - 4.37 mW
+   * - ``VDD``, ``banks_off``
+     - banks 0 to 3 take 0.34 probes a sub-bank against 0.22, so all power but the macros'
+       3 mW charge is scaled by 0.34 / 0.22 = 1.545, the top's cells too:
+       4 x (24 + 3.83 x 1.545) + 4.42 x 1.545
+     - 126.5 mW
+     - 26
+     - 4.87 mW
+
+``VSS`` carries the sum of both supplies, so it takes half the sites, and ``VDD`` and
+``VDD_SW`` a quarter each: 52, 26 and 26, within 5% of one load per site with all banks on.
+``VDD_SW`` sites lie only over the north row, so a switched partition draws only from
+``VDD_SW`` bumps, and no ``VDD`` site lies over it. The rails alternate in a checkerboard,
+``VSS`` where column plus row is even, so each supply site has ``VSS`` sites as its nearest
+neighbours and every supply bump's return current has a ground bump 50 um away.
+
+``VDD`` is sized from the larger figure, ``banks_off``: 126.5 mW on 26 sites, 9.3% more than
+with all banks on, and 11% more a site than ``VDD_SW``. It cannot take more of the south half's
+52 sites, since ``VSS`` there returns the same current, so the mesh is what is sized for it: its
+drop at the ``banks_off`` load must meet the limits. Static drop scales with current, so
+``VDD``'s drop in ``banks_off`` is its measured drop times 126.5 / 115.8 = 1.093, in both levels
+(the partition's own load grows by less, 7.5%). ``VSS`` carries 126.5 mW in ``banks_off``
+against 227.1 mW, and under the south row at most 1.093 times its current there, so its drop
+there is at most 1.093 times the measured one. ``VDD_SW`` is off. ``make ir-total`` holds both
+scaled sums to 3% (the Makefile's ``BANKS_OFF_VDD_LOAD``), and the run record of release 1.3
+gives them.
+
+**The mesh.** With half its bumps on release 1.2's mesh (2 um straps of each rail every
+12.5 um on M8 and M9) each bump feeds twice the current through the same mesh, and the top's
+drop would about double from 1.15 to 1.31% to about 2.1 to 2.4% a rail, over the top's 1.8%
+share. The change keeps the shares and doubles each rail's metal on M8 and M9 instead:
+
+* M9 runs on tracks 3.125 um apart, 2 um wide (M9's widest), the rails alternating: ``VSS`` on
+  even tracks, the supply on odd ones, ``VDD`` below the switched region's floor and
+  ``VDD_SW`` above it, with a 0.54 um gap. Each rail has a 2 um strap every 6.25 um, twice
+  release 1.2's. The tracks run through the sites: 16 tracks to the 50 um pitch with each site
+  on a ``VSS`` track.
+* A bump pad is 16 um square, and M9 is at most 2 um wide, so the pad is five fingers: the
+  site's five tracks under the pad carry its rail, 2 um wide with gaps of 1.125 um (the deck
+  asks 1 um beside wide metal). A track of another rail is cut 8 um each side of the site's
+  centre. The pad's current leaves along five straps, not one.
+* M8 keeps release 1.2's straps on their tracks, drawn again across the whole core so that the
+  pads at the edges reach them, and gets one more 2 um strap in the middle of each gap, on the
+  rail of the strap below it where that rail may run there. Each rail has twice the M8 metal.
+* V8 arrays stand at every full crossing of an M8 and an M9 strap of one rail.
+* The V7 vias and M7 stay. A V7 via is drawn on M7, and M7 stays exactly as release 1.2 has it,
+  so no V7 is added at the new M8 straps. The new straps carry current between V8 arrays, and
+  the old straps keep every V7 onto M7.
+
+With twice the metal of each rail, half the bumps bring the drop back near release 1.2's. The
+run record of release 1.3 gives sign-off's drop per rail on this grid.
+
+**ECO targets.** The change adds, removes and moves no cell. Only the supply nets ``VDD``,
+``VDD_SW`` and ``VSS`` have new wiring, and no signal net is routed again. Sign-off counts a
+net as rerouted when any of its wiring changed, the supply nets' special wiring included, so
+the change reroutes exactly the three supply nets and its goal is 3, not 0. That no signal net
+changes is held by the frozen check: every signal wire and via lies on M1 to M7, which must
+stay as release 1.2 has them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - item
+     - derivation
+     - figure
+   * - cells added, removed and moved
+     - a change of M8, V8 and M9 only
+     - 0
+   * - nets rerouted
+     - ``VDD``, ``VDD_SW`` and ``VSS``, whose M8, V8 and M9 are redrawn; no signal net, since
+       no wire or via on M1 to M7 changes
+     - 3
+   * - bumps
+     - 26 ``VDD``, 26 ``VDD_SW`` and 52 ``VSS``, against 52, 39 and 96 in release 1.2
+     - 104
+   * - nearest pair of bumps
+     - one array of 50 um pitch, against 25.8 um in release 1.2
+     - 50 um
+
 Clocks
 ------
 
@@ -1127,10 +1255,12 @@ Power grid and bumps
 
 * A partition has M1 and M2 rails and M5 and M6 straps, with M5 over the macros' M4 supply
   pins and its own supply pins on M6.
-* The top has M7 straps onto the partitions' M6 pins, an M8 and M9 mesh, and bumps on M9 at
-  a 50 um pitch. The pitch holds for each rail's own bumps, which stand on that rail's straps.
-  The three rails' grids interleave, so bumps of different rails stand at least 25.8 um apart,
-  centre to centre.
+* The top has M7 straps onto the partitions' M6 pins, an M8 and M9 mesh, and bumps on M9.
+  From release 1.3 every bump stands on one array of 50 um pitch, the package's: 13 columns and
+  8 rows from (17.925, 40.900) um, 26 ``VDD``, 26 ``VDD_SW`` and 52 ``VSS`` sites in a
+  checkerboard, so no two bumps stand closer than 50 um (release 1.3 change). In releases 1.1
+  and 1.2 the pitch held only for each rail's own bumps, and bumps of different rails stood
+  25.8 um apart.
 * ``VDD_SW`` bumps and straps cover only the north row. ``VDD`` covers the south row and the
   strip, and ``VSS`` the whole die. A switched partition draws only from its own rail's bumps.
 

@@ -29,9 +29,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# Sign-off counts a supply net whose wiring changed as rerouted: VDD, VDD_SW and VSS are the change itself.
+# No signal net may change, which the frozen layers M1 to M7 hold, since every signal wire lies on them.
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 3
 
 # MODES
 [[mode]]
