@@ -12,6 +12,9 @@ parser.add_argument("--scale", type=float, default=1.25)
 parser.add_argument("--limit", type=float, default=3.0, help="percent of the supply, each rail")
 parser.add_argument("--rails", default="VDD:VDD,VDD_SW:VDD,VSS:VSS",
                     help="top rail and the partition's pin net that it feeds")
+parser.add_argument("--case", action="append", default=[],
+                    help="MODE:RAIL:FACTOR, another mode's load on a rail as a multiple of the measured run's; "
+                         "both levels' drops on that rail are scaled by it and held to the same limit")
 args = parser.parse_args()
 
 DROP = re.compile(r"^(?P<pct>[0-9.]+) % \(at most [0-9.]+\)")
@@ -48,5 +51,21 @@ for pair in args.rails.split(","):
     failed += status == "FAIL"
     print(f"{status}  {rail}: {args.scale} x ({top[rail]:.3f} % top + {partition[pin_net]:.3f} % partition) "
           f"= {total:.3f} % (at most {args.limit})")
-print(f"ir_total: {'FAIL' if failed else 'PASS'}, {failed} of {len(args.rails.split(','))} rails over")
+checked = len(args.rails.split(","))
+for case in args.case:
+    try:
+        mode, rail, factor = case.split(":")
+        factor = float(factor)
+    except ValueError:
+        sys.exit(f"ir_total: cannot read --case {case} (MODE:RAIL:FACTOR)")
+    pin_net = dict(pair.split(":") for pair in args.rails.split(",")).get(rail)
+    if pin_net is None or rail not in top or pin_net not in partition:
+        sys.exit(f"ir_total: case {case}: rail {rail} missing from --rails or the reports")
+    total = args.scale * factor * (top[rail] + partition[pin_net])
+    status = "PASS" if total <= args.limit else "FAIL"
+    failed += status == "FAIL"
+    checked += 1
+    print(f"{status}  {rail} in {mode}: {args.scale} x {factor} x ({top[rail]:.3f} % top + "
+          f"{partition[pin_net]:.3f} % partition) = {total:.3f} % (at most {args.limit})")
+print(f"ir_total: {'FAIL' if failed else 'PASS'}, {failed} of {checked} rails and cases over")
 sys.exit(1 if failed else 0)
