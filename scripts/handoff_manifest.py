@@ -20,7 +20,9 @@ parser.add_argument("--top-signoff", required=True, help="the top's sign-off run
 parser.add_argument("--partition-signoff", required=True, help="the partition's sign-off run folder")
 parser.add_argument("--top-layout", default=f"build/{TOP}", help="the folder of the top's final DEF and GDS")
 parser.add_argument("--top-configuration", default=f"signoff/{TOP}.toml", help="the top's sign-off configuration")
-parser.add_argument("--top-change", help="the RTL change of a functional ECO that built the top")
+parser.add_argument("--top-change", action="append", default=[],
+                    help="a change that built the top from an earlier release: an ECO's RTL patch, or its script "
+                         "and inputs; once for each")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -57,8 +59,8 @@ for level in reports:
 # An ECO's top names its configuration and change in every entry that its sign-off run covers.
 configurations = {TOP: args.top_configuration, PARTITION: f"signoff/{PARTITION}.toml"}
 if args.top_change:
-    runs[TOP] += f" with {args.top_configuration}, ECO {args.top_change}"
-    for path in (args.top_configuration, args.top_change):
+    runs[TOP] += f" with {args.top_configuration}, ECO {' + '.join(args.top_change)}"
+    for path in (args.top_configuration, *args.top_change):
         if not os.path.isfile(path):
             failures.append(f"{path} is missing")
 
@@ -246,7 +248,7 @@ with open(args.out, "w", newline="") as out:
 
 for failure in failures:
     print(f"FAIL  {failure}")
-change = f", ECO {args.top_change}" if args.top_change else ""
+change = f", ECO {' + '.join(args.top_change)}" if args.top_change else ""
 print(f"handoff_manifest: {len(rows)} files, commit {commit[:12]}, tree {tree}, "
       f"{TOP} {reports[TOP].get('verdict')}{change}, {PARTITION} {reports[PARTITION].get('verdict')}")
 sys.exit(1 if failures else 0)
