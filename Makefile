@@ -1,9 +1,26 @@
 # TOP OF THE RELEASE
-# Release 1.2 is a functional ECO on release 1.1's routed top. make signoff builds it, signs it off and runs the
-# project's own checks on it, and make handoff hands it over. TOP_RELEASE=1.1 takes release 1.1's own top
-# instead, whose sign-off run is build/signoff/palila_lpm.
-TOP_RELEASE ?= eco
-ifeq ($(TOP_RELEASE),eco)
+# Release 1.3 moves the bumps onto one 50 um array by a metal-only change of the supply layers on release 1.2's
+# routed top, which is a functional ECO on release 1.1's routed top. make signoff builds all three, signs off
+# release 1.3's and runs the project's own checks on it, and make handoff hands it over. TOP_RELEASE=eco takes
+# release 1.2's top instead (run folder build/signoff/palila_lpm_eco), and TOP_RELEASE=1.1 release 1.1's own
+# top (build/signoff/palila_lpm).
+TOP_RELEASE ?= bumps
+ifeq ($(TOP_RELEASE),bumps)
+SHIPPED_TOP = build/bumps
+SHIPPED_TOP_CONFIGURATION = signoff/palila_lpm_bumps.toml
+SHIPPED_TOP_SIGNOFF = build/signoff/palila_lpm_bumps
+SHIPPED_TOP_CHANGE = eco/rail_loss_count.patch flow/palila_lpm/eco_bumps.tcl eco/bump_map.txt
+SHIPPED_TOP_GOAL = bumps-gds
+SHIPPED_TOP_BENCH = NETSIM_BENCH_ROOT=build/eco/src NETSIM_OPTIONS=+rail_loss_count
+SHIPPED_TOP_STITCH = build/eco/layout.log
+SHIPPED_TOP_SOURCES_CHECK = bumps-sources-check
+SHIPPED_TOP_BUMP_LIST = build/bumps/bumps.txt
+SHIPPED_TOP_BUMP_SOURCES = signoff/palila_lpm_bumps.bumps.toml
+SHIPPED_TOP_BUMP_FLOW_SOURCES = build/bumps/bump_sources.toml
+SHIPPED_TOP_BUMP_PADS = --fingers 5 --finger-pitch 3.125
+SHIPPED_TOP_OWN_CHECKS = bumps-array-check bumps-array-check-fault bumps-sources-check-fault
+SHIPPED_TOP_IR_CASES = --case banks_off:VDD:$(BANKS_OFF_VDD_LOAD) --case banks_off:VSS:$(BANKS_OFF_VDD_LOAD)
+else ifeq ($(TOP_RELEASE),eco)
 SHIPPED_TOP = build/eco
 SHIPPED_TOP_CONFIGURATION = signoff/palila_lpm_eco.toml
 SHIPPED_TOP_SIGNOFF = build/signoff/palila_lpm_eco
@@ -11,6 +28,13 @@ SHIPPED_TOP_CHANGE = eco/rail_loss_count.patch
 SHIPPED_TOP_GOAL = eco-gds
 SHIPPED_TOP_BENCH = NETSIM_BENCH_ROOT=build/eco/src NETSIM_OPTIONS=+rail_loss_count
 SHIPPED_TOP_STITCH = build/eco/layout.log
+SHIPPED_TOP_SOURCES_CHECK = bumps-check
+SHIPPED_TOP_BUMP_LIST = build/palila_lpm/bumps.txt
+SHIPPED_TOP_BUMP_SOURCES = signoff/palila_lpm.bumps.toml
+SHIPPED_TOP_BUMP_FLOW_SOURCES = build/palila_lpm/bump_sources.toml
+SHIPPED_TOP_BUMP_PADS =
+SHIPPED_TOP_OWN_CHECKS =
+SHIPPED_TOP_IR_CASES =
 else ifeq ($(TOP_RELEASE),1.1)
 SHIPPED_TOP = build/palila_lpm
 SHIPPED_TOP_CONFIGURATION = signoff/palila_lpm.toml
@@ -19,9 +43,21 @@ SHIPPED_TOP_CHANGE =
 SHIPPED_TOP_GOAL =
 SHIPPED_TOP_BENCH =
 SHIPPED_TOP_STITCH = build/palila_lpm/place.log
+SHIPPED_TOP_SOURCES_CHECK = bumps-check
+SHIPPED_TOP_BUMP_LIST = build/palila_lpm/bumps.txt
+SHIPPED_TOP_BUMP_SOURCES = signoff/palila_lpm.bumps.toml
+SHIPPED_TOP_BUMP_FLOW_SOURCES = build/palila_lpm/bump_sources.toml
+SHIPPED_TOP_BUMP_PADS =
+SHIPPED_TOP_OWN_CHECKS =
+SHIPPED_TOP_IR_CASES =
 else
-$(error TOP_RELEASE is eco or 1.1, not $(TOP_RELEASE))
+$(error TOP_RELEASE is bumps, eco or 1.1, not $(TOP_RELEASE))
 endif
+
+# LOAD OF VDD IN BANKS_OFF
+# VDD's load in banks_off as a multiple of its load in the measured run (all banks on), from the specification's
+# section on the release 1.3 change. The summed drop of VDD, and of VSS under the south row, is held at it too.
+BANKS_OFF_VDD_LOAD = 1.093
 
 # TOP UNDER THE OWN CHECKS
 # The project's own checks of the routed top read its final files (final.def, final.v) in CHECK_TOP and its
@@ -135,32 +171,46 @@ floorplan-check-fault: build/lpm_bank/4_place.def
 		--flow-script flow/lpm_bank/floorplan.tcl > build/lpm_bank/fault_orientation.log
 	grep -q "FAIL  macro orientation" build/lpm_bank/fault_orientation.log
 
-# RELEASE 1.1 REBUILT
-# The ECO starts from release 1.1's routed top as make rebuilds it from the committed files, so that DEF must be
-# the one that run R9 signed off, byte for byte. The checksum is sha256sum's of R9's build/palila_lpm/final.def.
+# RELEASES 1.1 AND 1.2 REBUILT
+# The ECOs start from the earlier releases' routed tops as make rebuilds them from the committed files, so those
+# DEFs must be the ones that were signed off, byte for byte. Release 1.1's checksum is sha256sum's of run R9's
+# build/palila_lpm/final.def. Run R10 did not record the sum of release 1.2's build/eco/final.def, so its checksum
+# is that of the rebuilds from the committed files, which gave the same DEF on two machines; R10's own
+# figures are the link to that run (runs/palila_lpm-release.rst).
 RELEASE_11_DEF_SHA256 = 470325b7ed062dd32ce130086752a78acf65843139539987882a7b234717a098
+RELEASE_12_DEF_SHA256 = 8f87f9f606c7643622c8c42039e83f0aeca7875deeb232d0715c69f33872a40f
 
-release-check: build/palila_lpm/final.def
+release-check: build/palila_lpm/final.def build/eco/final.def
 	echo "$(RELEASE_11_DEF_SHA256)  build/palila_lpm/final.def" | sha256sum -c -
+	echo "$(RELEASE_12_DEF_SHA256)  build/eco/final.def" | sha256sum -c -
 
-# One changed line of the DEF must fail the comparison.
-release-check-fault: build/palila_lpm/final.def
+# One changed line of either DEF must fail the comparison.
+release-check-fault: build/palila_lpm/final.def build/eco/final.def
 	sed 's/^DESIGN palila_lpm ;$$/DESIGN palila_lpm_changed ;/' build/palila_lpm/final.def > build/palila_lpm/fault_release.def
 	! echo "$(RELEASE_11_DEF_SHA256)  build/palila_lpm/fault_release.def" | sha256sum -c - \
 		> build/palila_lpm/fault_release.log 2>&1
 	grep -q "fault_release.def: FAILED" build/palila_lpm/fault_release.log
+	sed 's/^DESIGN palila_lpm ;$$/DESIGN palila_lpm_changed ;/' build/eco/final.def > build/eco/fault_release.def
+	! echo "$(RELEASE_12_DEF_SHA256)  build/eco/fault_release.def" | sha256sum -c - \
+		> build/eco/fault_release.log 2>&1
+	grep -q "fault_release.def: FAILED" build/eco/fault_release.log
 
 # DROP OF BOTH LEVELS
 # The partition's and the top's whole sign-off runs give each rail's drop. A top rail over its share
 # must fail the sum.
+# The shipped top's sum is also held in the other modes that its specification names.
+IR_CASES ?= $(if $(filter $(SHIPPED_TOP),$(CHECK_TOP)),$(SHIPPED_TOP_IR_CASES))
 ir-total:
 	$(PYTHON) scripts/ir_total.py --top $(CHECK_TOP_SIGNOFF)/report.json \
-		--partition build/signoff/lpm_bank/report.json
+		--partition build/signoff/lpm_bank/report.json $(IR_CASES)
 
 ir-total-fault:
 	! $(PYTHON) scripts/ir_total.py --top tests/cases/ir_total_top_over.json \
 		--partition build/signoff/lpm_bank/report.json > build/signoff/ir_total_fault.log
 	grep -q "FAIL  VDD:" build/signoff/ir_total_fault.log
+	! $(PYTHON) scripts/ir_total.py --top $(CHECK_TOP_SIGNOFF)/report.json \
+		--partition build/signoff/lpm_bank/report.json --case banks_off:VDD:5 > build/signoff/ir_total_fault_case.log
+	grep -q "FAIL  VDD in banks_off:" build/signoff/ir_total_fault_case.log
 
 # BUMPS
 # Sign-off's feed points are committed, so they must equal the bump list that the grid script writes.
@@ -214,4 +264,5 @@ SIGNOFF_THREADS ?= $(THREADS)
 signoff: lpm_bank-backend palila_lpm-gds $(SHIPPED_TOP_GOAL)
 	TOP_CONFIGURATION=$(SHIPPED_TOP_CONFIGURATION) TOP_SIGNOFF=$(SHIPPED_TOP_SIGNOFF) \
 		TOP_CHECKS="CHECK_TOP=$(SHIPPED_TOP) CHECK_TOP_SIGNOFF=$(SHIPPED_TOP_SIGNOFF) $(SHIPPED_TOP_BENCH)" \
+		TOP_SOURCES_CHECK=$(SHIPPED_TOP_SOURCES_CHECK) TOP_OWN_CHECKS="$(SHIPPED_TOP_OWN_CHECKS)" \
 		sh scripts/signoff.sh $(SIGNOFF_THREADS) $(if $(RELEASE),--release)

@@ -8,6 +8,10 @@ release=${2:-}
 top_configuration=${TOP_CONFIGURATION:?named by make signoff}
 top_signoff=${TOP_SIGNOFF:?named by make signoff}
 top_checks=${TOP_CHECKS:-}
+# The check that the shipped top's committed bump feed points are its layout's, run before its sign-off, and
+# the shipped top's own bump checks with their faults.
+top_sources_check=${TOP_SOURCES_CHECK:?named by make signoff}
+top_own_checks=${TOP_OWN_CHECKS:-}
 mkdir -p build/signoff
 rm -f build/signoff/own_*.result
 
@@ -37,7 +41,7 @@ own_check() {
 (
     status=0
     signoff run -j "$signoff_threads" signoff/lpm_bank.toml $release --out build/signoff/lpm_bank || status=1
-    make --no-print-directory THREADS="$signoff_threads" bumps-check || status=1
+    make --no-print-directory THREADS="$signoff_threads" $top_checks "$top_sources_check" || status=1
     signoff run -j "$signoff_threads" "$top_configuration" $release --out "$top_signoff" || status=1
     echo "$status" > build/signoff/levels.status
 ) > build/signoff/levels.log 2>&1 &
@@ -47,7 +51,8 @@ levels=$!
 # Each check comes with the bad input that it must fail on.
 layout_checks="floorplan-check floorplan-check-top floorplan-check-routed floorplan-check-clamp-fault \
 vt-share vt-share-routed vt-share-top unit-sim lpm_bank-scan-sim lpm_bank-scan-sim-fault palila_lpm-scan-sim \
-palila_lpm-scan-sim-fault netlist-power-x netlist-power-x-fault eco-unit-sim release-check release-check-fault"
+palila_lpm-scan-sim-fault netlist-power-x netlist-power-x-fault eco-unit-sim release-check release-check-fault \
+$top_own_checks"
 for target in $layout_checks; do
     own_check "$target"
 done
