@@ -133,6 +133,22 @@ doc-pictures: build/lpm_bank/final.def flow/picture.tcl build/palila_lpm/final.d
 		PICTURE_WIDTH=1400 PICTURE_NO_SUPPLY=1 QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit \
 		flow/palila_lpm/picture.tcl > build/palila_lpm/doc_picture.log 2>&1
 
+# The shipped top's layout with its supply layers, and its drop map of each rail, drawn from its whole sign-off
+# run's terminal voltages. Each map fails if the run's file is missing or unread.
+DROP_MAP_SIGNOFF ?= $(SHIPPED_TOP_SIGNOFF)
+.PHONY: drop-maps shipped-picture
+shipped-picture: $(SHIPPED_TOP)/final.def
+	LAYOUT_THREADS=$(THREADS) PICTURE_DEF=$(SHIPPED_TOP)/final.def PICTURE_PNG=doc/images/palila_lpm_shipped.png \
+		PICTURE_WIDTH=1400 QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit \
+		flow/palila_lpm/picture.tcl > $(SHIPPED_TOP)/doc_picture.log 2>&1
+
+drop-maps: $(SHIPPED_TOP)/final.def $(SHIPPED_TOP_BUMP_LIST) scripts/drop_map.py
+	for net in VDD VDD_SW VSS; do \
+		$(PYTHON) scripts/drop_map.py --voltage $(DROP_MAP_SIGNOFF)/ir/$$net.voltage.csv --net $$net --volts 0.7 \
+			$$( [ $$net = VSS ] && echo --ground ) --limit 1.8 --def $(SHIPPED_TOP)/final.def \
+			--partition-size 148.122,180.36 --bumps $(SHIPPED_TOP_BUMP_LIST) --out doc/images/drop_$$net.png || exit 1; \
+	done
+
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: build/lpm_bank/4_place.def
 	$(PYTHON) scripts/check_floorplan.py partition build/lpm_bank/4_place.def \
