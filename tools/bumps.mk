@@ -12,6 +12,8 @@ $(BUMP_FINAL) &: $(STAMPS)/bumps-layout
 	@mkdir -p $(BUMP_TOP)
 	$(TOP_LAYOUT) flow/palila_lpm/eco_bumps.tcl > $(BUMP_TOP)/layout.log 2>&1 \
 		|| { grep -E 'ERROR|Error' $(BUMP_TOP)/layout.log; exit 1; }
+	@# The netlist is copied with its source's date, older than the stamp: touched, make sees the group built.
+	touch $(BUMP_FINAL)
 
 $(STAMPS)/bumps-gds: $(BUMP_TOP)/final.def build/lpm_bank/lpm_bank.lef build/lpm_bank/final.gds flow/palila_lpm/gds.py
 
