@@ -14,10 +14,11 @@ Hand-off
 --------
 
 ``make handoff`` puts every view for chip integration in ``build/handoff``. All of them come
-from the databases that the two sign-off runs judged, that of the top that ships (release 1.2's
-ECO, ``build/signoff/palila_lpm_eco``) and the partition's (``build/signoff/lpm_bank``), and each
-is read back by the kind of tool that uses it. The manifest names the ECO's configuration and
-patch in every row of the top that comes from the ECO's sign-off run.
+from the databases that the two sign-off runs judged, that of the top that ships (release 1.3's
+supply-layer ECO on release 1.2's top, ``build/signoff/palila_lpm_bumps``) and the partition's
+(``build/signoff/lpm_bank``), and each is read back by the kind of tool that uses it. The manifest
+names the top's configuration and the changes that built it (release 1.2's RTL patch, the
+supply-layer script and the bump map) in every row of the top that comes from its sign-off run.
 ``build/handoff/MANIFEST.csv`` lists every file with its level, corner or mode, source, sign-off
 run, notes, the commit of the checkout and whether that checkout was clean. The target fails if a
 source differs from the content that its sign-off run judged, or if any check below fails.
@@ -153,10 +154,12 @@ netlist UPF names that net.
 Bumps and scan chains
 ~~~~~~~~~~~~~~~~~~~~~
 
-``bumps/palila_lpm_bumps.csv`` lists the 187 bumps, 52 on ``VDD``, 39 on ``VDD_SW`` and 96 on
-``VSS``, by their centre on M9 and a 16 um pad. Each has its five feed points of sign-off's drop
-analysis under its pad. The list is handed off only when every pad lies inside the die, which is
-why the west ``VSS`` strap at x = 6.08 um carries no bump.
+``bumps/palila_lpm_bumps.csv`` lists the 104 bumps, 26 on ``VDD``, 26 on ``VDD_SW`` and 52 on
+``VSS``, by their centre on M9 and a 16 um pad, all on one array of 50 um pitch (below, Floorplan
+and pins). Each pad is five 2 um M9 fingers 3.125 um apart, and each finger carries five feed
+points of sign-off's drop analysis under the pad, 25 a bump. The list is handed off only when every
+pad lies inside the die and every bump has its 25 feed points. Releases 1.1 and 1.2 had 187 bumps
+(52, 39 and 96) on three interleaved arrays.
 
 ``scan/palila_lpm_chains.csv`` has one row for each flop: chain, ``scan_in`` and ``scan_out``
 port, clock, chain length, the flop's position counted from ``scan_in`` (1 is the first flop to
@@ -193,14 +196,34 @@ partition's abstract (148.122 x 180.360 um), and with it the die is 635.850 x 41
      - south, within 90 um of the centre
      - M5
 
-The top routes signals on M2 to M7, and over a partition only on M7. M8 and M9 carry the grid, with
-2 um straps at a 12.5 um pitch for each pair of rails. Bumps stand 50 um apart on the M9 straps
-of their own rail, and the drop analysis feeds each at five points along 14 um of its strap.
-``VDD_SW`` bumps and straps cover only the north row, ``VDD`` the south row and the strip, and
-``VSS`` the whole die. There are 187 bumps (52 ``VDD``, 39 ``VDD_SW``, 96 ``VSS``), and every
-16 um pad lies inside the die, so the west ``VSS`` strap at x = 6.08 um carries none.
-``flow/palila_lpm/pdn.tcl`` writes the bump list to ``build/palila_lpm/bumps.txt``, and the
-hand-off gives it as ``bumps/palila_lpm_bumps.csv``.
+The top routes signals on M2 to M7, and over a partition only on M7. M8 and M9 carry the grid. From
+release 1.3 each rail has a 2 um strap every 6.25 um on both layers, the rails alternating on
+tracks 3.125 um apart (``VDD`` below the north row's floor, ``VDD_SW`` above it), with V8 arrays
+at every crossing of one rail's straps. ``VDD_SW`` bumps and straps cover only the north row,
+``VDD`` the south row and the strip, and ``VSS`` the whole die.
+
+**Bump map for the package.** Every bump stands on one array of 50 um pitch in x and y, 13
+columns by 8 rows, site (c, r) at (17.925 + 50 c, 40.900 + 50 r) um from the die's lower left
+corner, with a 16 um pad on M9. Every site holds a bump, so no two bumps stand closer than 50 um.
+Rows 4 to 7 lie over the north row and hold only ``VDD_SW`` and ``VSS``; rows 0 to 3 lie over
+the south row and hold only ``VDD`` and ``VSS``. ``VSS`` stands where c + r is even:
+
+.. code-block:: text
+
+    row  y (um)   c = 0 to 12, x = 17.925 to 617.925 um
+     7   390.900  SW G  SW G  SW G  SW G  SW G  SW G  SW
+     6   340.900  G  SW G  SW G  SW G  SW G  SW G  SW G
+     5   290.900  SW G  SW G  SW G  SW G  SW G  SW G  SW
+     4   240.900  G  SW G  SW G  SW G  SW G  SW G  SW G
+     3   190.900  D  G  D  G  D  G  D  G  D  G  D  G  D
+     2   140.900  G  D  G  D  G  D  G  D  G  D  G  D  G
+     1    90.900  D  G  D  G  D  G  D  G  D  G  D  G  D
+     0    40.900  G  D  G  D  G  D  G  D  G  D  G  D  G
+
+    D = VDD (26), SW = VDD_SW (26), G = VSS (52)
+
+``eco/bump_map.txt`` holds the same map, ``flow/palila_lpm/eco_bumps.tcl`` writes the bump list to
+``build/bumps/bumps.txt``, and the hand-off gives it as ``bumps/palila_lpm_bumps.csv``.
 
 
 Clocks and resets
@@ -585,12 +608,12 @@ netlists.
 What is signed off and what is not
 ----------------------------------
 
-Run R10, one ``make signoff RELEASE=1`` from a clean checkout of commit 3adf1c1, rebuilt release
-1.1's two levels and built release 1.2's ECO on its top. It gave SIGNOFF PASS on the partition and
-on the ECO's top under the sign-off command's release bars, in every mode, and every one of the
-project's own checks passed on the ECO's layout. Release 1.1's own top was signed off by run R9.
-Hand-off run H5 built the views in R10's checkout. Points for chip integration, each with what
-was not checked:
+Run R11, one ``make signoff RELEASE=1`` from a clean checkout of commit 952026c, rebuilt release
+1.1's two levels, built release 1.2's ECO on its top and release 1.3's supply-layer ECO on that.
+It gave SIGNOFF PASS on the partition and on release 1.3's top under the sign-off command's
+release bars, in every mode, and every one of the project's own checks passed on release 1.3's
+layout. Releases 1.1 and 1.2 were signed off by runs R9 and R10. Hand-off run H6 built the views
+in R11's checkout. Points for chip integration, each with what was not checked:
 
 * The SRAM is the platform's placeholder macro. It has a typical timing view only (figures that
   rest on it carry a 10% derate and are estimates), no layout (an empty cell in both GDS) and only
@@ -598,18 +621,18 @@ was not checked:
   figures must then be taken again.
 * The kit has no DRC sign-off deck beyond the flow's. Sign-off ran that deck on 538 of the top's
   2,688 windows and 57 of the partition's 285, and judged no rule beyond those that stock blocks
-  break (run R10). It has no LVS deck either: sign-off traced the GDS's metal and vias to the
+  break (run R11). Whether the top's windows cover each kind of release 1.3's M9 pad and V8 array
+  was not traced. It has no LVS deck either: sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device, and at the top it did not look inside the partitions.
 * Sign-off proved each level equal to its RTL with ``scan_en`` and ``scan_mode`` low and the scan
   outputs left out, and 20 of the partition's 10,587 compare points rest on 20,000 random cycles
   rather than a proof. Its crossing check covers the structure only, and its power leaves glitch
-  power out (run R10). The ECO's top was also proved equal to the patched RTL's synthesized
-  netlist.
+  power out (run R11). The top was also proved equal to the patched RTL's synthesized netlist.
 * Hold at the fast corner is +20.4 ps at the top's sign-off and +16.8 ps in flat timing of the
-  whole hierarchy (``make flat-timing``, inside the partitions), both in run R10. Timed flat, the
+  whole hierarchy (``make flat-timing``, inside the partitions), both in run R11. Timed flat, the
   budgets' reference is the mean clock arrival over every flop, the partitions' included, so a
   chip flow that times the block flat should expect the port figures to shift.
-* The worst slew after the slew ECO is 295 ps against 320 ps, at ``rebuffer6913/A`` (run R10).
+* The worst slew after the slew ECO is 294 ps against 320 ps, at ``rebuffer6913/A`` (run R11).
   Wires that cross the south row on M7 cannot take a repeater over the partitions.
 * The 384 clamps (``g_return[b].g_switched.u_clamp.g_bit[i].u_and`` and
   ``u_scan_clamp.g_bit[i].u_and``, b = 4 to 7) and their 24 enable flops keep their RTL names
@@ -630,8 +653,7 @@ was not checked:
   optimistic, at ``pm_sw_off_req`` (run H5). No chip-level flow has read them.
 * The resolved constraints name the top's reference flop of ``clk`` as the router picked it,
   which lies within 0.22 ps of the one that sign-off's own procedure picks (run H5).
-* Each rail's bumps stand 50 um apart on the M9 straps of that rail, which is how the
-  specification reads its 50 um bump pitch. Bumps of different rails interleave, and the nearest
-  pair (``VDD`` at 62.33, 25 um and ``VSS`` at 56.08, 50 um) lies 25.8 um apart, centre to centre,
-  with 16 um pads. The package's bump rule must allow that, or the bumps must move to one common
-  grid and the drop be taken again.
+* Every bump stands on one array of 50 um pitch (Floorplan and pins), so the nearest pair is
+  50 um apart, centre to centre, with 16 um pads. The top's static drop from these bumps is
+  0.869% ``VDD``, 0.888% ``VDD_SW`` and 1.135% ``VSS`` (run R11); it is static only, with ideal
+  supplies at the 25 feed points of each bump, and the package's own resistance is not in it.

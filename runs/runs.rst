@@ -493,6 +493,28 @@ the run was made from, or the working tree before the named commit.
      - -
      - -
      - palila_lpm-handoff.rst
+   * - R11
+     - 952026c
+     - clean make signoff RELEASE=1: releases 1.1 and 1.2 rebuilt, the supply-layer ECO of release 1.3 signed off
+     - +78.0
+     - 0
+     - +20.4
+     - 0
+     - 0
+     - 16,462
+     - 4,321
+     - palila_lpm-bumps.rst
+   * - H6
+     - 952026c
+     - make handoff and make handoff-fault on R11, the top from the supply-layer ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - palila_lpm-bumps.rst, palila_lpm-handoff.rst
 
 P3 has two rows, because the same routed partition was first timed by sign-off and later judged by the whole sign-off run. Cell area is the standard-cell area in um2 from sign-off's report (the top's own cells in T and R rows), given for the runs whose report it was taken from, and a dash elsewhere. Cells are the synthesized netlist's, buffers and ties included (a dash where the run's netlist was not kept). For runs stopped in drc, DRC counts
 the raw markers of rules beyond a stock block's in the windows checked so far; the finished check of

@@ -17,16 +17,30 @@ south row to the north row's pins in the channel between the rows. Release 1.2's
 cells to the strip and moves none, which does not show at this scale. The routed partition
 alone is in [doc/images/lpm_bank.png](doc/images/lpm_bank.png).
 
-**Release 1.2 is signed off.** Run R10, one `make signoff RELEASE=1` from a clean checkout of
-commit 3adf1c1 with an empty build folder, rebuilt release 1.1's two levels from the RTL to GDS
-(the top's final DEF equal to run R9's, byte for byte), built release 1.2's functional ECO on
-that routed top, and gave SIGNOFF PASS on the partition `lpm_bank` and on the ECO's top
-(`signoff/palila_lpm_eco.toml`, the top that ships, its frozen check included) under the sign-off
-command's release bars, in every mode. All 23 of the project's own checks passed in the same run,
-those that read the routed top on the ECO's layout. The hand-off views were then built from that run's databases in the
-same checkout (`make handoff`, run H5). Release 1.1's own top stays signed off by run R9. The
-records are [runs/palila_lpm-eco.rst](runs/palila_lpm-eco.rst) and
+**Release 1.3 is signed off.** Run R11, one `make signoff THREADS=8 SIGNOFF_THREADS=14 RELEASE=1`
+from a clean checkout of commit 952026c with an empty build folder, rebuilt release 1.1's two levels
+from the RTL to GDS, release 1.2's functional ECO on that top (both tops' final DEFs at the checksums
+that `make release-check` holds), then release 1.3's supply-layer ECO on release 1.2's top, and gave
+SIGNOFF PASS on the partition `lpm_bank` and on release 1.3's top (`signoff/palila_lpm_bumps.toml`,
+the top that ships, its frozen check included) under the sign-off command's release bars, in every
+mode. All 26 of the project's own checks passed in the same run, those that read the routed top on
+release 1.3's layout. The hand-off views were then built from that run's databases in the same
+checkout (run H6). Releases 1.1 and 1.2 stay signed off by runs R9 and R10.
+In R11 a make rule ran the ECO's session again in 13 own checks, which rewrote the top's DEF, with
+the same content, while its sign-off read it; run R12 repeats the clean run with the rule mended
+(runs/palila_lpm-bumps.rst). The records are
+[runs/palila_lpm-bumps.rst](runs/palila_lpm-bumps.rst) and
 [runs/palila_lpm-release.rst](runs/palila_lpm-release.rst).
+
+Release 1.3 moves every bump onto one array of 50 um pitch, the package's, so no two bumps stand
+closer than 50 um; in release 1.2 bumps of different rails stood 25.8 um apart. Only M8, V8, M9
+and the bump list change.
+
+![Release 1.3's top with its supply layers](doc/images/palila_lpm_shipped.png)
+
+The second picture is release 1.3's top with its supply layers, drawn from a rebuild whose final
+DEF equals run R11's byte for byte: the M9 fingers of the 104 bump pads over the two rows, with the
+bumps' pins. Each rail's drop map is under Release 1.3 below.
 
 Release 1.2 adds a count of unrequested losses of the switched rail, which line-card software
 reads with the other counters (COUNTERS, RDATA_EXT[31:24]) to know when banks 4 to 7 must be
@@ -34,52 +48,104 @@ reloaded. The interface states every case, and the integration notes give the pr
 
 ## Targets and results
 
-Every figure below comes from run R10, on release 1.2's ECO top and the rebuilt partition, unless
-the table says otherwise. "bench" is the testbench as the sign-off command ran it in R10. The runs are listed in [runs/runs.rst](runs/runs.rst).
+Every figure below comes from run R11, on release 1.3's top and the rebuilt partition, unless
+the table says otherwise. "bench" is the testbench as the sign-off command ran it in R11. The runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition, slow corner, 5% OCV | 943 ps | setup +98.1 ps, hold +11.6 ps (extracted, sign-off) | R10 |
-| core clock, top routed, all three modes | 943 ps, hold at the fast corner | setup +78.3 ps, hold +20.4 ps (sign-off; the partitions by their views) | R10 |
-| core clock, whole hierarchy flat | 943 ps, hold at the fast corner | setup +78.3 ps, hold +16.8 ps (inside the partitions; +32.4 ps into them in banks_off, +32.7 ps in func); every mode passes at both corners | R10, make flat-timing |
+| core clock, partition, slow corner, 5% OCV | 943 ps | setup +98.1 ps, hold +11.6 ps (extracted, sign-off) | R11 |
+| core clock, top routed, all three modes | 943 ps, hold at the fast corner | setup +78.0 ps, hold +20.4 ps (sign-off; the partitions by their views); release 1.2 +78.3 and +20.4 ps | R11 |
+| core clock, whole hierarchy flat | 943 ps, hold at the fast corner | setup +78.0 ps, hold +16.8 ps (inside the partitions; +32.8 ps into them in banks_off, +33.7 ps in func); every mode passes at both corners | R11, make flat-timing |
 | core clock, top at placement, three seeds | closure target: within 47 ps (5%) of the period | -9.5, +79.0 and +5.1 ps (seeds 1, 2, 3, on the partition's earlier views) | C3, make palila_lpm-place-seeds |
-| slew, capacitance | the kit's limits | worst slew 295 ps against 320 ps after the slew ECO (1 driver) | R10 |
+| slew, capacitance | the kit's limits | worst slew 294 ps against 320 ps after the slew ECO (1 driver) | R11 |
 | latency without conflict | at most 12 cycles | 11 cycles, checked on every lookup | bench |
 | sustained rate, all banks on | 2.0 cycles a lookup | 1.751 | bench workload |
 | sustained rate, banks 4 to 7 off | 3.0 cycles a lookup | 2.19 | bench banks_off |
-| partition aspect | at most 1.6:1 | 1.22:1 (148.122 x 180.360 um) | R10 |
-| starting utilization | 53% | 53.8% of the partition's core | R10 |
-| channels | at most 12 um | 10.26 to 10.42 um | R10 |
-| die | about 670 x 410 um, at most 262,156 um2 from RTL freeze | 635.850 x 412.290 um (262,155 um2) | R10 |
-| SLVT share | at most 28% of cells | partition 0% of 18,224 placed and of 21,826 routed cells, top 16.9% of 28,974 routed cells | R10 |
-| static IR, partition's share | 0.6% | 0.065% `VDD`, 0.063% `VSS` with ideal supplies at its M6 pins | R10 |
-| static IR, top from its bumps | 1.8% | 1.15% `VDD`, 1.25% `VDD_SW`, 1.31% `VSS`, each rail from its own bumps 50 um apart | R10 |
+| partition aspect | at most 1.6:1 | 1.22:1 (148.122 x 180.360 um) | R11 |
+| starting utilization | 53% | 53.8% of the partition's core | R11 |
+| channels | at most 12 um | 10.26 to 10.42 um | R11 |
+| die | about 670 x 410 um, at most 262,156 um2 from RTL freeze | 635.850 x 412.290 um (262,155 um2) | R11 |
+| SLVT share | at most 28% of cells | partition 0% of 18,224 placed and of 21,826 routed cells, top 16.9% of 28,974 routed cells | R11 |
+| static IR, partition's share | 0.6% | 0.065% `VDD`, 0.063% `VSS` with ideal supplies at its M6 pins | R11 |
+| static IR, top from its bumps | 1.8% | 0.869% `VDD`, 0.888% `VDD_SW`, 1.135% `VSS` from the 104 bumps of one 50 um array (release 1.2: 1.15, 1.25 and 1.31% from 187 bumps); `VDD` in `banks_off` 0.950%, scaled by its load (1.093) | R11 |
 | static IR, both levels at 1.25 times peak | 3% a rail | 1.52% `VDD`, 1.64% `VDD_SW`, 1.72% `VSS` | R10, make ir-total |
 | idle standard-cell power | at most 15% of full load | 3.55 mW against 30.31 mW, 11.7% | R10, make idle-power |
-| instances | about 218,000 | 232,476 leaf instances: 25,156 in each partition (3,322 taps and 8 macros included) and 31,228 in the top's own logic (2,254 taps included), fill left out | R10 |
+| instances | about 218,000 | 232,476 leaf instances: 25,156 in each partition (3,322 taps and 8 macros included) and 31,228 in the top's own logic (2,254 taps included), fill left out; release 1.3 adds, removes and moves none | R10, R11 frozen check |
 | ECO of release 1.2 on release 1.1's routed top | goals derived in the specification: at most 250 cells added, 30 removed, 0 moved, 500 nets rerouted | 238 added (32 registers, 147 gates, 59 hold buffers), 27 removed, 0 moved, 433 nets rerouted; ports, pins, pin order, outline and placement unchanged | R10, frozen check |
+| bumps | one array of 50 um pitch, the package's | 104 bumps on 13 x 8 sites from (17.925, 40.900) um: 26 `VDD`, 26 `VDD_SW` (north row only), 52 `VSS`; nearest pair 50.000 um (release 1.2: 187 bumps, 52, 39 and 96, nearest pair 25.769 um) | R11, make bumps-array-check |
+| supply-layer ECO of release 1.3 on release 1.2's routed top | goals derived in the specification: 0 cells added, removed and moved, 3 nets rerouted (the supply nets); M1 to M7 and V1 to V6 unchanged | 0, 0 and 0 cells, 3 nets; ports, netlist, placement, base layers, clock tree, pins, pin order, outline and every layer up to M7 with its vias unchanged (21 of 21 items) | R11, frozen check |
 | capacity at 8 entries, 1% refused inserts | about 10,000 routes (at least 9,500) | random /24 10,500, clustered /24 10,441, host pools 10,231, strided hosts 10,375, second-octet /24 10,317; mixed table 4,620 routes in 10,445 entries; `banks_off` 5,260 to 5,820 | model/capacity.py, 1,000 tables, seed 1 |
 | isolation clamps by name | every output of banks 4 to 7 | 384 of 384 clamps, 24 enable flops of at most 16 clamps, each switched output driving its clamp alone | R10, make floorplan-check-routed |
 | four-state power-down run | no unknown at always-on flops or outputs | 0 unknown over 163,448 clock edges at 9,411 always-on flops and 92 outputs, 8,128 payload and macro-fed flops checked when loaded, 20,729 lookups; the loss count read after each step as the model gives it (0 0 1 1 3 9) | R10, make netlist-power-x |
-| mutants, partition | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | R10 |
-| mutants, top (patched RTL) | 85% of 30, 70% of 20 control | 29 of 30, 18 of 20, the one drawn in the new logic caught | R10 |
-| coverage | 90% lines and branches | partition 99.0% and 98.6%; top (patched RTL) 99.1% and 98.7% | R10 |
-| DRC | no class beyond a stock block's | none beyond a stock block's: partition on 57 of 285 windows, top on 538 of 2,688 | R10 |
-| LVS, routing | no marker | both levels pass (metal and vias traced to the cells' pins, no device extracted, since the kit has no LVS deck) | R10 |
+| mutants, partition | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | R11 |
+| mutants, top (patched RTL) | 85% of 30, 70% of 20 control | 29 of 30, 18 of 20, the one drawn in the new logic caught | R11 |
+| coverage | 90% lines and branches | partition 99.0% and 98.6%; top (patched RTL) 99.1% and 98.7% | R11 |
+| DRC | no class beyond a stock block's | none beyond a stock block's: partition on 57 of 285 windows, top on 538 of 2,688 | R11 |
+| LVS, routing | no marker | both levels pass (metal and vias traced to the cells' pins, no device extracted, since the kit has no LVS deck) | R11 |
 
-## Release 1.3, in progress
+## Release 1.3
 
-Release 1.3 moves every bump onto one 50 um array (`eco/bump_map.txt`) by a supply-layer ECO on release
-1.2's routed top (`flow/palila_lpm/eco_bumps.tcl`, configuration `signoff/palila_lpm_bumps.toml`). It is not
-built by `make signoff` yet and is not signed off. What has been run on it: sign-off's frozen check passes
-(nothing up to M7 changes), its goals check fails on nets rerouted (3, the three supply nets, against a goal
-of 0), the bump-array check passes, and an own drop estimate, which is not sign-off's, gives 0.88% `VDD`,
-0.90% `VDD_SW` and 1.15% `VSS`. DRC, timing and the whole sign-off run have not been run on it.
+Release 1.3 is the design at commit 952026c, the commit of runs R11 and H6. Later commits change
+the README files, `doc/`, `runs/`, the pictures, and one make rule: `tools/bumps.mk` touches the
+ECO's outputs after its session, so that make no longer runs the session a second time (R11 ran
+it twice, to the same DEF).
+
+It is a metal-only ECO of the supply layers on release 1.2's routed top, made as a block owner
+makes one after hand-off. Releases 1.1 and 1.2 keep their RTL, patch, scripts and make targets,
+and `make release-check` holds both rebuilt tops' final DEFs to their checksums (release 1.2's is
+that of its rebuilds: run R10 did not record its own). `flow/palila_lpm/eco_bumps.tcl` reads
+`eco/bump_map.txt` and release 1.2's final database, finds the supply shapes by query, and
+redraws M8, V8, M9 and the supply pins: M8 and M9 with twice the metal of each rail (2 um straps
+every 6.25 um a rail), each bump pad as five 2 um M9 fingers of its rail, V8 arrays at every full
+crossing, and the V7 vias and M7 kept, since a V7 via is drawn on M7, which must not change. The
+site split and the mesh are derived from each rail's current in the specification (release 1.3
+change). The configuration `signoff/palila_lpm_bumps.toml` has the same locked limits, its own
+bump feed points, a frozen table whose start is release 1.2's routed top (ports, netlist,
+placement, base layers, clock tree, pins, pin order, outline, and M1 to M7 with V1 to V6), and
+goals of 0 cells added, removed and moved and 3 nets rerouted. Sign-off counts the three supply
+nets as rerouted, because their wiring is the change, so the goal of 0 that was first set failed
+and is now 3, derived in the specification; the frozen layers hold every signal wire.
+
+Closed in release 1.3:
+
+- One bump array of 50 um pitch: 104 bumps (26 `VDD`, 26 `VDD_SW` over the north row only, 52
+  `VSS`), nearest pair 50.000 um against 25.769 um (R11, `make bumps-array-check`, which fails on
+  release 1.2's list and on a `VDD_SW` bump over the south row). The map for the package is in
+  the integration notes (Floorplan and pins).
+- The top's drop from its bumps: 0.869% `VDD`, 0.888% `VDD_SW` and 1.135% `VSS` (limit 1.8%),
+  against 1.15, 1.25 and 1.31% in release 1.2 with 187 bumps; summed with the partition's at 1.25
+  times peak SUM_ALL, and in `banks_off`, with `VDD`'s load 1.093 times, SUM_OFF (R11, `make
+  ir-total`, limit 3%). Design review cases G1 to G3.
+- Timing again on the new supply shapes, every mode at both corners: setup +78.0 ps and hold
+  +20.4 ps at sign-off, in flat timing of the whole hierarchy setup +78.0 ps and hold +16.8 ps (R11).
+- SIGNOFF PASS on the ECO under the release bars, its frozen check included, and every own script
+  on its layout (R11); `make handoff` from its database (H6), whose manifest names the patch, the
+  supply-layer script and the bump map, and whose LEF has the supply pins at the bumps.
+
+Each rail's drop map from run R11's sign-off (worst terminal: white cross; this rail's bumps:
+white squares; the other rails': grey; scale from 0 at dark blue to 1.8% at red along the foot;
+each partition is filled with the drop at its one supply terminal, since the top's analysis
+treats it as a block):
+
+| `VDD`, worst 0.869% (6.08 mV) at u_bank1 (238.653, 123.477) um | `VDD_SW`, worst 0.888% (6.22 mV) at u_bank5 (238.653, 314.097) um | `VSS`, worst 1.135% (7.94 mV) at u_bank6 (397.197, 313.713) um |
+|---|---|---|
+| ![VDD](doc/images/drop_VDD.png) | ![VDD_SW](doc/images/drop_VDD_SW.png) | ![VSS](doc/images/drop_VSS.png) |
+
+Sign-off's drop lines, run R11:
+
+```
+drop/VDD 0.869 % (at most 1.8), 6.08 mV at u_bank1 (238.653, 123.477)
+drop/VDD_SW 0.888 % (at most 1.8), 6.22 mV at u_bank5 (238.653, 314.097)
+drop/VSS 1.1349 % (at most 1.8), 7.94 mV at u_bank6 (397.197, 313.713)
+SIGNOFF PASS palila_lpm_bumps: 31 passed; not applicable: antenna, rebuilt, faults
+```
 
 ## Release 1.2
 
-Release 1.2 is the design at commit 3adf1c1, the commit of runs R10 and H5. Later commits change
-only the two README files, `doc/` and `runs/`.
+Release 1.2 is the design at commit 3adf1c1, the commit of runs R10 and H5, and its top is the
+base of release 1.3's ECO. Run R10, one `make signoff RELEASE=1` from a clean checkout of that
+commit, gave SIGNOFF PASS on the partition and on release 1.2's top
+(`signoff/palila_lpm_eco.toml`) with all 23 own checks passing, and run H5 built its hand-off.
 
 It is a functional ECO on release 1.1's routed top, made as a block owner makes one after
 hand-off. The RTL in `rtl/`, the bench, the scripts and the make targets of release 1.1 are
@@ -152,7 +218,7 @@ Closed in release 1.1, and still so in release 1.2:
 
 ## Open
 
-These hold for release 1.2, and chip integration must know them.
+These hold for release 1.3, and chip integration must know them.
 
 The integration notes list each of these with its figure and run, under "What is signed off
 and what is not".
@@ -170,8 +236,8 @@ and what is not".
 - The timing views lie within 12.4 ps of the top's own port timing and 1.2 ps of the
   partition's, at most 5.3 ps optimistic (run H5), but no chip-level flow has read them, nor
   the don't-touch list.
-- Each rail's bumps stand 50 um apart, but bumps of different rails interleave at 25.8 um,
-  which the package's bump rule must allow.
+- Sign-off's DRC ran on 538 of the top's 2,688 windows, drawn by its seed; whether those windows
+  cover each kind of release 1.3's M9 pads and V8 arrays was not traced.
 
 ## Weaknesses that pass their checks
 
