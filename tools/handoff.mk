@@ -16,6 +16,7 @@ HANDOFF_BUMP_SOURCES ?= $(SHIPPED_TOP_BUMP_SOURCES)
 HANDOFF_BUMP_FLOW_SOURCES ?= $(SHIPPED_TOP_BUMP_FLOW_SOURCES)
 HANDOFF_BUMP_PADS ?= $(SHIPPED_TOP_BUMP_PADS)
 HANDOFF_BUMP_SOURCES_FAULT ?= $(SHIPPED_TOP_SOURCES_CHECK)-fault
+HANDOFF_IR_CASES ?= $(SHIPPED_TOP_IR_CASES)
 HANDOFF_BANK_SIGNOFF ?= build/signoff/lpm_bank
 HANDOFF_LEVELS = palila_lpm lpm_bank
 HANDOFF_CORNERS = slow typical fast
@@ -267,11 +268,12 @@ $(HANDOFF)/checks/liberty_vs_layout.txt $(HANDOFF)/checks/liberty_vs_layout.csv 
 		--table $(HANDOFF)/checks/liberty_vs_layout.txt
 
 # DROP OF BOTH LEVELS
-# A sum over the limit is handed over as it stands. Only a sum that could not be made fails here.
+# A sum over the limit is handed over as it stands. Only a sum that could not be made fails here. The shipped
+# top's other modes that its specification names are summed too.
 $(HANDOFF)/ir/ir_total.txt: $(HANDOFF_TOP_SIGNOFF)/report.json $(HANDOFF_BANK_SIGNOFF)/report.json scripts/ir_total.py
 	@mkdir -p $(@D)
 	-$(PYTHON) scripts/ir_total.py --top $(HANDOFF_TOP_SIGNOFF)/report.json \
-		--partition $(HANDOFF_BANK_SIGNOFF)/report.json > $@.part 2>&1
+		--partition $(HANDOFF_BANK_SIGNOFF)/report.json $(HANDOFF_IR_CASES) > $@.part 2>&1
 	@grep -q '^ir_total: \(PASS\|FAIL\),' $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 
