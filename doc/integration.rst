@@ -608,12 +608,12 @@ netlists.
 What is signed off and what is not
 ----------------------------------
 
-Run R11, one ``make signoff RELEASE=1`` from a clean checkout of commit 952026c, rebuilt release
+Run R12, one ``make signoff RELEASE=1`` from a clean checkout of commit 695aa1c, rebuilt release
 1.1's two levels, built release 1.2's ECO on its top and release 1.3's supply-layer ECO on that.
 It gave SIGNOFF PASS on the partition and on release 1.3's top under the sign-off command's
 release bars, in every mode, and every one of the project's own checks passed on release 1.3's
 layout. Releases 1.1 and 1.2 were signed off by runs R9 and R10. Hand-off run H6 built the views
-in R11's checkout. Points for chip integration, each with what was not checked:
+in R12's checkout. Points for chip integration, each with what was not checked:
 
 * The SRAM is the platform's placeholder macro. It has a typical timing view only (figures that
   rest on it carry a 10% derate and are estimates), no layout (an empty cell in both GDS) and only
@@ -621,18 +621,18 @@ in R11's checkout. Points for chip integration, each with what was not checked:
   figures must then be taken again.
 * The kit has no DRC sign-off deck beyond the flow's. Sign-off ran that deck on 538 of the top's
   2,688 windows and 57 of the partition's 285, and judged no rule beyond those that stock blocks
-  break (run R11). Whether the top's windows cover each kind of release 1.3's M9 pad and V8 array
+  break (run R12). Whether the top's windows cover each kind of release 1.3's M9 pad and V8 array
   was not traced. It has no LVS deck either: sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device, and at the top it did not look inside the partitions.
 * Sign-off proved each level equal to its RTL with ``scan_en`` and ``scan_mode`` low and the scan
   outputs left out, and 20 of the partition's 10,587 compare points rest on 20,000 random cycles
   rather than a proof. Its crossing check covers the structure only, and its power leaves glitch
-  power out (run R11). The top was also proved equal to the patched RTL's synthesized netlist.
+  power out (run R12). The top was also proved equal to the patched RTL's synthesized netlist.
 * Hold at the fast corner is +20.4 ps at the top's sign-off and +16.8 ps in flat timing of the
-  whole hierarchy (``make flat-timing``, inside the partitions), both in run R11. Timed flat, the
+  whole hierarchy (``make flat-timing``, inside the partitions), both in run R12. Timed flat, the
   budgets' reference is the mean clock arrival over every flop, the partitions' included, so a
   chip flow that times the block flat should expect the port figures to shift.
-* The worst slew after the slew ECO is 294 ps against 320 ps, at ``rebuffer6913/A`` (run R11).
+* The worst slew after the slew ECO is 294 ps against 320 ps, at ``rebuffer6913/A`` (run R12).
   Wires that cross the south row on M7 cannot take a repeater over the partitions.
 * The 384 clamps (``g_return[b].g_switched.u_clamp.g_bit[i].u_and`` and
   ``u_scan_clamp.g_bit[i].u_and``, b = 4 to 7) and their 24 enable flops keep their RTL names
@@ -655,5 +655,5 @@ in R11's checkout. Points for chip integration, each with what was not checked:
   which lies within 0.22 ps of the one that sign-off's own procedure picks (run H5).
 * Every bump stands on one array of 50 um pitch (Floorplan and pins), so the nearest pair is
   50 um apart, centre to centre, with 16 um pads. The top's static drop from these bumps is
-  0.869% ``VDD``, 0.888% ``VDD_SW`` and 1.135% ``VSS`` (run R11); it is static only, with ideal
+  0.869% ``VDD``, 0.888% ``VDD_SW`` and 1.135% ``VSS`` (run R12); it is static only, with ideal
   supplies at the 25 feed points of each bump, and the package's own resistance is not in it.

@@ -72,8 +72,8 @@ sdc, power)
 =========================  ============================================================
 
 
-Run R11, release 1.3
---------------------
+Run R11
+-------
 
 Run R11 is ``make signoff THREADS=8 SIGNOFF_THREADS=14 RELEASE=1`` in a fresh clone of commit
 952026c with an empty build folder. It rebuilt release 1.1's two levels, release 1.2's ECO on that
@@ -117,14 +117,14 @@ top drop VDD, limit 1.8%        1.15%                  0.869%, 6.08 mV at u_bank
 top drop VDD_SW                 1.25%                  0.888%, 6.22 mV at u_bank5
 top drop VSS                    1.31%                  1.135%, 7.94 mV at u_bank6
 partition drop VDD, VSS         0.065%, 0.063%         0.065%, 0.063%
-summed at 1.25 x peak, 3%       1.52/1.64/1.72%        IRTOTAL
-VDD and VSS in banks_off        -                      IROFF
+summed at 1.25 x peak, 3%       1.52/1.64/1.72%        1.167/1.191/1.497%
+VDD and VSS in banks_off        -                      1.276%, 1.636%
 top setup, slow corner          +78.3 ps               +78.0 ps
 top hold, fast corner           +20.4 ps               +20.4 ps
 flat setup, flat hold           +78.3, +16.8 ps        +78.0, +16.8 ps
 worst slew                      295 ps                 294 ps
 top power at the workload       227.1 mW               227.1 mW
-idle power                      3.55 of 30.31 mW       IDLE
+idle power                      3.55 of 30.31 mW       3.55 of 30.33 mW
 mutants, top                    29/30, 18/20           29/30, 18/20
 coverage, top                   99.1% / 98.7%          99.1% / 98.7%
 ==============================  =====================  =====================
@@ -139,3 +139,38 @@ The frozen check found, against release 1.2's routed top: 0 changes in ports, ne
 base layers, clock tree, pins, pin order and outline, and 0 on each of M1 to M7 and V1 to V6.
 Goals: 0 cells added, 0 removed, 0 moved, 3 nets rerouted (the supply nets), within 0, 0, 0 and
 3. The top's three survivors are R10's mutants 22, 97 and 106.
+
+All 26 of the project's own checks passed, each with its fault seen to fail where it has one,
+those that read the routed top on release 1.3's layout. The three new ones are the bump-array
+check with its two bad inputs (release 1.2's bump list, failing at 25.769 um, and a ``VDD_SW``
+bump over the south row) and the committed feed points' fault; the summed drop now also holds
+``VDD`` and ``VSS`` at their ``banks_off`` load. The run took 69 minutes, 19:36 to 20:45, with
+one ``--only`` run of the same layout (its DRC, seven threads) beside it for its first 15 minutes.
+
+
+Run R12, release 1.3
+--------------------
+
+Run R12 is the same command in a fresh clone of commit 695aa1c, which holds the mended make rule
+(commit d8e8b59), with an empty build folder and nothing else running but the hand-off test of
+R11's checkout during its first 11 minutes (six threads). The ECO's session ran once. It gave the
+same verdicts and figures as R11: SIGNOFF PASS on both levels under the release bars, all 26 own
+checks passing, and the three tops' final DEFs at the same checksums (release 1.1 470325b7...,
+release 1.2 8f87f9f6..., release 1.3 b4e8eab3...)::
+
+    SIGNOFF PASS lpm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 2200 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS palila_lpm_bumps: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  VDD: 1.25 x (0.869 % top + 0.065 % partition) = 1.167 % (at most 3.0)
+    PASS  VDD_SW: 1.25 x (0.888 % top + 0.065 % partition) = 1.191 % (at most 3.0)
+    PASS  VSS: 1.25 x (1.135 % top + 0.063 % partition) = 1.497 % (at most 3.0)
+    PASS  VDD in banks_off: 1.25 x 1.093 x (0.869 % top + 0.065 % partition) = 1.276 % (at most 3.0)
+    PASS  VSS in banks_off: 1.25 x 1.093 x (1.135 % top + 0.063 % partition) = 1.636 % (at most 3.0)
+    PASS  idle power: idle 3.548 mW, full load 30.329 mW, ratio 11.70% (at most 15%)
+
+The run took 70 minutes, 20:46 to 21:57. ``VDD``'s drop at the top in ``banks_off``, scaled by
+the rail's load, is 0.869% x 1.093 = 0.950%, within the top's 1.8%. Release 1.3 is commit 695aa1c.
+The drop maps in ``doc/images`` are drawn from R12's voltage files (``make drop-maps``) and are
+byte for byte those drawn from R11's.

@@ -8,7 +8,36 @@ built the folder. H2, on the layout after the post-freeze changes, added resolve
 check of the UPF against the netlist, the bump and scan-chain lists and the timing of the clamp
 enables for the power manager, and did not complete. H3 is the hand-off of release 1.0, on the
 layouts of run R6, and H4 the hand-off of release 1.1, on the layouts of run R9. H5 is the
-hand-off of release 1.2, whose top is the ECO's, on the layouts of run R10.
+hand-off of release 1.2, whose top is the ECO's, on the layouts of run R10, and H6 that of
+release 1.3, whose top is the supply-layer ECO's, on the layouts of run R12.
+
+
+Run H6, release 1.3
+-------------------
+
+``make handoff THREADS=8`` and then ``make handoff-fault THREADS=8`` ran in run R12's clean
+checkout of commit 695aa1c, right after its ``make signoff``. The top's views come from the
+supply-layer ECO's database and sign-off run (``build/bumps``, ``build/signoff/palila_lpm_bumps``).
+The bump list is the ECO's: 104 bumps, each a pad of five M9 fingers with five feed points along
+each finger, and the top's LEF has each supply pin as the five fingers under each of its bumps.
+The hand-off took 4 minutes and its faults 2.4 minutes. The folder holds 62 files and the
+manifest, each row of the top that comes from its sign-off run naming the patch, the supply-layer
+script and the bump map::
+
+    handoff_manifest: 62 files, commit 695aa1cd48e3, tree clean, palila_lpm PASS, ECO eco/rail_loss_count.patch + flow/palila_lpm/eco_bumps.tcl + eco/bump_map.txt, lpm_bank PASS
+    palila_lpm: dont-touch: 408 instances kept, 408 listed
+    upf check: 384 element pins, 384 clamps traced to their enables
+    flops: 29493 on 20 chains, 29493 scan flops in the netlist
+    bumps: 104 (26 VDD, 26 VDD_SW, 52 VSS), 2600 feed points, die 635.850 x 412.290 um: PASS
+    handoff_compare: 2754 figures, 0 failures (at most 10 ps optimistic, 30 ps either way)
+
+The top's views lie within 12.44 ps of its own port timing (``hrdata[8]``, the least clock to
+output at the slow corner) and at most 5.23 ps optimistic (``pm_sw_off_req``), as in H5. Each of
+the fifteen faults failed its check, the bump fault with "1 bumps without 25 feed points under the
+pad" and the feed-point fault on the ECO's committed feed points. ``ir/ir_total.txt`` holds the
+three rails' sums at full load (1.167, 1.191 and 1.497%) but not the ``banks_off`` sums, which
+make signoff's own check holds (run R12); the hand-off rule gives them from commit 0f1c92d on.
+A test of the same targets on run R11's checkout, before R12, gave the same results.
 
 
 Run H5, release 1.2

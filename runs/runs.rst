@@ -495,7 +495,18 @@ the run was made from, or the working tree before the named commit.
      - palila_lpm-handoff.rst
    * - R11
      - 952026c
-     - clean make signoff RELEASE=1: releases 1.1 and 1.2 rebuilt, the supply-layer ECO of release 1.3 signed off
+     - clean make signoff RELEASE=1: releases 1.1 and 1.2 rebuilt, the supply-layer ECO of release 1.3 passed, its DEF rewritten during its sign-off by a make rule
+     - +78.0
+     - 0
+     - +20.4
+     - 0
+     - 0
+     - 16,462
+     - 4,321
+     - palila_lpm-bumps.rst
+   * - R12
+     - 695aa1c
+     - clean make signoff RELEASE=1 as R11, with the ECO's make rule mended: the release 1.3 run
      - +78.0
      - 0
      - +20.4
@@ -505,8 +516,8 @@ the run was made from, or the working tree before the named commit.
      - 4,321
      - palila_lpm-bumps.rst
    * - H6
-     - 952026c
-     - make handoff and make handoff-fault on R11, the top from the supply-layer ECO
+     - 695aa1c
+     - make handoff and make handoff-fault on R12, the top from the supply-layer ECO
      - -
      - -
      - -

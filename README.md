@@ -17,18 +17,18 @@ south row to the north row's pins in the channel between the rows. Release 1.2's
 cells to the strip and moves none, which does not show at this scale. The routed partition
 alone is in [doc/images/lpm_bank.png](doc/images/lpm_bank.png).
 
-**Release 1.3 is signed off.** Run R11, one `make signoff THREADS=8 SIGNOFF_THREADS=14 RELEASE=1`
-from a clean checkout of commit 952026c with an empty build folder, rebuilt release 1.1's two levels
+**Release 1.3 is signed off.** Run R12, one `make signoff THREADS=8 SIGNOFF_THREADS=14 RELEASE=1`
+from a clean checkout of commit 695aa1c with an empty build folder, rebuilt release 1.1's two levels
 from the RTL to GDS, release 1.2's functional ECO on that top (both tops' final DEFs at the checksums
 that `make release-check` holds), then release 1.3's supply-layer ECO on release 1.2's top, and gave
 SIGNOFF PASS on the partition `lpm_bank` and on release 1.3's top (`signoff/palila_lpm_bumps.toml`,
 the top that ships, its frozen check included) under the sign-off command's release bars, in every
 mode. All 26 of the project's own checks passed in the same run, those that read the routed top on
 release 1.3's layout. The hand-off views were then built from that run's databases in the same
-checkout (run H6). Releases 1.1 and 1.2 stay signed off by runs R9 and R10.
-In R11 a make rule ran the ECO's session again in 13 own checks, which rewrote the top's DEF, with
-the same content, while its sign-off read it; run R12 repeats the clean run with the rule mended
-(runs/palila_lpm-bumps.rst). The records are
+checkout (run H6). Releases 1.1 and 1.2 stay signed off by runs R9 and R10. Run R11, the same
+command on commit 952026c, passed as well, but there a make rule ran the ECO's session again in 13
+own checks, which rewrote the top's DEF (with the same content) while its sign-off read it; R12
+repeats it with the rule mended. The records are
 [runs/palila_lpm-bumps.rst](runs/palila_lpm-bumps.rst) and
 [runs/palila_lpm-release.rst](runs/palila_lpm-release.rst).
 
@@ -39,7 +39,7 @@ and the bump list change.
 ![Release 1.3's top with its supply layers](doc/images/palila_lpm_shipped.png)
 
 The second picture is release 1.3's top with its supply layers, drawn from a rebuild whose final
-DEF equals run R11's byte for byte: the M9 fingers of the 104 bump pads over the two rows, with the
+DEF equals run R12's byte for byte: the M9 fingers of the 104 bump pads over the two rows, with the
 bumps' pins. Each rail's drop map is under Release 1.3 below.
 
 Release 1.2 adds a count of unrequested losses of the switched rail, which line-card software
@@ -48,47 +48,46 @@ reloaded. The interface states every case, and the integration notes give the pr
 
 ## Targets and results
 
-Every figure below comes from run R11, on release 1.3's top and the rebuilt partition, unless
-the table says otherwise. "bench" is the testbench as the sign-off command ran it in R11. The runs are listed in [runs/runs.rst](runs/runs.rst).
+Every figure below comes from run R12, on release 1.3's top and the rebuilt partition, unless
+the table says otherwise. "bench" is the testbench as the sign-off command ran it in R12. The runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition, slow corner, 5% OCV | 943 ps | setup +98.1 ps, hold +11.6 ps (extracted, sign-off) | R11 |
-| core clock, top routed, all three modes | 943 ps, hold at the fast corner | setup +78.0 ps, hold +20.4 ps (sign-off; the partitions by their views); release 1.2 +78.3 and +20.4 ps | R11 |
-| core clock, whole hierarchy flat | 943 ps, hold at the fast corner | setup +78.0 ps, hold +16.8 ps (inside the partitions; +32.8 ps into them in banks_off, +33.7 ps in func); every mode passes at both corners | R11, make flat-timing |
+| core clock, partition, slow corner, 5% OCV | 943 ps | setup +98.1 ps, hold +11.6 ps (extracted, sign-off) | R12 |
+| core clock, top routed, all three modes | 943 ps, hold at the fast corner | setup +78.0 ps, hold +20.4 ps (sign-off; the partitions by their views); release 1.2 +78.3 and +20.4 ps | R12 |
+| core clock, whole hierarchy flat | 943 ps, hold at the fast corner | setup +78.0 ps, hold +16.8 ps (inside the partitions; +32.8 ps into them in banks_off, +33.7 ps in func); every mode passes at both corners | R12, make flat-timing |
 | core clock, top at placement, three seeds | closure target: within 47 ps (5%) of the period | -9.5, +79.0 and +5.1 ps (seeds 1, 2, 3, on the partition's earlier views) | C3, make palila_lpm-place-seeds |
-| slew, capacitance | the kit's limits | worst slew 294 ps against 320 ps after the slew ECO (1 driver) | R11 |
+| slew, capacitance | the kit's limits | worst slew 294 ps against 320 ps after the slew ECO (1 driver) | R12 |
 | latency without conflict | at most 12 cycles | 11 cycles, checked on every lookup | bench |
 | sustained rate, all banks on | 2.0 cycles a lookup | 1.751 | bench workload |
 | sustained rate, banks 4 to 7 off | 3.0 cycles a lookup | 2.19 | bench banks_off |
-| partition aspect | at most 1.6:1 | 1.22:1 (148.122 x 180.360 um) | R11 |
-| starting utilization | 53% | 53.8% of the partition's core | R11 |
-| channels | at most 12 um | 10.26 to 10.42 um | R11 |
-| die | about 670 x 410 um, at most 262,156 um2 from RTL freeze | 635.850 x 412.290 um (262,155 um2) | R11 |
-| SLVT share | at most 28% of cells | partition 0% of 18,224 placed and of 21,826 routed cells, top 16.9% of 28,974 routed cells | R11 |
-| static IR, partition's share | 0.6% | 0.065% `VDD`, 0.063% `VSS` with ideal supplies at its M6 pins | R11 |
-| static IR, top from its bumps | 1.8% | 0.869% `VDD`, 0.888% `VDD_SW`, 1.135% `VSS` from the 104 bumps of one 50 um array (release 1.2: 1.15, 1.25 and 1.31% from 187 bumps); `VDD` in `banks_off` 0.950%, scaled by its load (1.093) | R11 |
-| static IR, both levels at 1.25 times peak | 3% a rail | 1.52% `VDD`, 1.64% `VDD_SW`, 1.72% `VSS` | R10, make ir-total |
-| idle standard-cell power | at most 15% of full load | 3.55 mW against 30.31 mW, 11.7% | R10, make idle-power |
-| instances | about 218,000 | 232,476 leaf instances: 25,156 in each partition (3,322 taps and 8 macros included) and 31,228 in the top's own logic (2,254 taps included), fill left out; release 1.3 adds, removes and moves none | R10, R11 frozen check |
+| partition aspect | at most 1.6:1 | 1.22:1 (148.122 x 180.360 um) | R12 |
+| starting utilization | 53% | 53.8% of the partition's core | R12 |
+| channels | at most 12 um | 10.26 to 10.42 um | R12 |
+| die | about 670 x 410 um, at most 262,156 um2 from RTL freeze | 635.850 x 412.290 um (262,155 um2) | R12 |
+| SLVT share | at most 28% of cells | partition 0% of 18,224 placed and of 21,826 routed cells, top 16.9% of 28,974 routed cells | R12 |
+| static IR, partition's share | 0.6% | 0.065% `VDD`, 0.063% `VSS` with ideal supplies at its M6 pins | R12 |
+| static IR, top from its bumps | 1.8% | 0.869% `VDD`, 0.888% `VDD_SW`, 1.135% `VSS` from the 104 bumps of one 50 um array (release 1.2: 1.15, 1.25 and 1.31% from 187 bumps); `VDD` in `banks_off` 0.950%, scaled by its load (1.093) | R12 |
+| static IR, both levels at 1.25 times peak | 3% a rail | 1.167% `VDD`, 1.191% `VDD_SW`, 1.497% `VSS`; in `banks_off`, at 1.093 times `VDD`'s load, 1.276% `VDD` and 1.636% `VSS` (release 1.2: 1.52, 1.64 and 1.72%) | R12, make ir-total |
+| idle standard-cell power | at most 15% of full load | 3.55 mW against 30.33 mW, 11.7% | R12, make idle-power |
+| instances | about 218,000 | 232,476 leaf instances: 25,156 in each partition (3,322 taps and 8 macros included) and 31,228 in the top's own logic (2,254 taps included), fill left out; release 1.3 adds, removes and moves none | R10, R12 frozen check |
 | ECO of release 1.2 on release 1.1's routed top | goals derived in the specification: at most 250 cells added, 30 removed, 0 moved, 500 nets rerouted | 238 added (32 registers, 147 gates, 59 hold buffers), 27 removed, 0 moved, 433 nets rerouted; ports, pins, pin order, outline and placement unchanged | R10, frozen check |
-| bumps | one array of 50 um pitch, the package's | 104 bumps on 13 x 8 sites from (17.925, 40.900) um: 26 `VDD`, 26 `VDD_SW` (north row only), 52 `VSS`; nearest pair 50.000 um (release 1.2: 187 bumps, 52, 39 and 96, nearest pair 25.769 um) | R11, make bumps-array-check |
-| supply-layer ECO of release 1.3 on release 1.2's routed top | goals derived in the specification: 0 cells added, removed and moved, 3 nets rerouted (the supply nets); M1 to M7 and V1 to V6 unchanged | 0, 0 and 0 cells, 3 nets; ports, netlist, placement, base layers, clock tree, pins, pin order, outline and every layer up to M7 with its vias unchanged (21 of 21 items) | R11, frozen check |
+| bumps | one array of 50 um pitch, the package's | 104 bumps on 13 x 8 sites from (17.925, 40.900) um: 26 `VDD`, 26 `VDD_SW` (north row only), 52 `VSS`; nearest pair 50.000 um (release 1.2: 187 bumps, 52, 39 and 96, nearest pair 25.769 um) | R12, make bumps-array-check |
+| supply-layer ECO of release 1.3 on release 1.2's routed top | goals derived in the specification: 0 cells added, removed and moved, 3 nets rerouted (the supply nets); M1 to M7 and V1 to V6 unchanged | 0, 0 and 0 cells, 3 nets; ports, netlist, placement, base layers, clock tree, pins, pin order, outline and every layer up to M7 with its vias unchanged (21 of 21 items) | R12, frozen check |
 | capacity at 8 entries, 1% refused inserts | about 10,000 routes (at least 9,500) | random /24 10,500, clustered /24 10,441, host pools 10,231, strided hosts 10,375, second-octet /24 10,317; mixed table 4,620 routes in 10,445 entries; `banks_off` 5,260 to 5,820 | model/capacity.py, 1,000 tables, seed 1 |
-| isolation clamps by name | every output of banks 4 to 7 | 384 of 384 clamps, 24 enable flops of at most 16 clamps, each switched output driving its clamp alone | R10, make floorplan-check-routed |
-| four-state power-down run | no unknown at always-on flops or outputs | 0 unknown over 163,448 clock edges at 9,411 always-on flops and 92 outputs, 8,128 payload and macro-fed flops checked when loaded, 20,729 lookups; the loss count read after each step as the model gives it (0 0 1 1 3 9) | R10, make netlist-power-x |
-| mutants, partition | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | R11 |
-| mutants, top (patched RTL) | 85% of 30, 70% of 20 control | 29 of 30, 18 of 20, the one drawn in the new logic caught | R11 |
-| coverage | 90% lines and branches | partition 99.0% and 98.6%; top (patched RTL) 99.1% and 98.7% | R11 |
-| DRC | no class beyond a stock block's | none beyond a stock block's: partition on 57 of 285 windows, top on 538 of 2,688 | R11 |
-| LVS, routing | no marker | both levels pass (metal and vias traced to the cells' pins, no device extracted, since the kit has no LVS deck) | R11 |
+| isolation clamps by name | every output of banks 4 to 7 | 384 of 384 clamps, 24 enable flops of at most 16 clamps, each switched output driving its clamp alone | R12, make floorplan-check-routed |
+| four-state power-down run | no unknown at always-on flops or outputs | 0 unknown over 163,448 clock edges at 9,411 always-on flops and 92 outputs, 8,128 payload and macro-fed flops checked when loaded, 20,729 lookups; the loss count read after each step as the model gives it (0 0 1 1 3 9) | R10; passed again in R12 on the same netlist (20,729 lookups, 0 unknown over 163,448 edges), make netlist-power-x |
+| mutants, partition | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | R12 |
+| mutants, top (patched RTL) | 85% of 30, 70% of 20 control | 29 of 30, 18 of 20, the one drawn in the new logic caught | R12 |
+| coverage | 90% lines and branches | partition 99.0% and 98.6%; top (patched RTL) 99.1% and 98.7% | R12 |
+| DRC | no class beyond a stock block's | none beyond a stock block's: partition on 57 of 285 windows, top on 538 of 2,688 | R12 |
+| LVS, routing | no marker | both levels pass (metal and vias traced to the cells' pins, no device extracted, since the kit has no LVS deck) | R12 |
 
 ## Release 1.3
 
-Release 1.3 is the design at commit 952026c, the commit of runs R11 and H6. Later commits change
-the README files, `doc/`, `runs/`, the pictures, and one make rule: `tools/bumps.mk` touches the
-ECO's outputs after its session, so that make no longer runs the session a second time (R11 ran
-it twice, to the same DEF).
+Release 1.3 is the design at commit 695aa1c, the commit of runs R12 and H6. Later commits change
+only the README files, `doc/` and `runs/`, and one hand-off rule (commit 0f1c92d: the hand-off's
+summed drop also gives the `banks_off` sums, which H6's does not).
 
 It is a metal-only ECO of the supply layers on release 1.2's routed top, made as a block owner
 makes one after hand-off. Releases 1.1 and 1.2 keep their RTL, patch, scripts and make targets,
@@ -109,20 +108,20 @@ and is now 3, derived in the specification; the frozen layers hold every signal 
 Closed in release 1.3:
 
 - One bump array of 50 um pitch: 104 bumps (26 `VDD`, 26 `VDD_SW` over the north row only, 52
-  `VSS`), nearest pair 50.000 um against 25.769 um (R11, `make bumps-array-check`, which fails on
+  `VSS`), nearest pair 50.000 um against 25.769 um (R12, `make bumps-array-check`, which fails on
   release 1.2's list and on a `VDD_SW` bump over the south row). The map for the package is in
   the integration notes (Floorplan and pins).
 - The top's drop from its bumps: 0.869% `VDD`, 0.888% `VDD_SW` and 1.135% `VSS` (limit 1.8%),
   against 1.15, 1.25 and 1.31% in release 1.2 with 187 bumps; summed with the partition's at 1.25
-  times peak SUM_ALL, and in `banks_off`, with `VDD`'s load 1.093 times, SUM_OFF (R11, `make
-  ir-total`, limit 3%). Design review cases G1 to G3.
+  times peak 1.167, 1.191 and 1.497%, and in `banks_off`, with `VDD`'s load 1.093 times, 1.276%
+  `VDD` and 1.636% `VSS` (R12, `make ir-total`, limit 3%). Design review cases G1 to G3.
 - Timing again on the new supply shapes, every mode at both corners: setup +78.0 ps and hold
-  +20.4 ps at sign-off, in flat timing of the whole hierarchy setup +78.0 ps and hold +16.8 ps (R11).
+  +20.4 ps at sign-off, in flat timing of the whole hierarchy setup +78.0 ps and hold +16.8 ps (R12).
 - SIGNOFF PASS on the ECO under the release bars, its frozen check included, and every own script
-  on its layout (R11); `make handoff` from its database (H6), whose manifest names the patch, the
+  on its layout (R12); `make handoff` from its database (H6), whose manifest names the patch, the
   supply-layer script and the bump map, and whose LEF has the supply pins at the bumps.
 
-Each rail's drop map from run R11's sign-off (worst terminal: white cross; this rail's bumps:
+Each rail's drop map from run R12's sign-off (worst terminal: white cross; this rail's bumps:
 white squares; the other rails': grey; scale from 0 at dark blue to 1.8% at red along the foot;
 each partition is filled with the drop at its one supply terminal, since the top's analysis
 treats it as a block):
@@ -131,7 +130,7 @@ treats it as a block):
 |---|---|---|
 | ![VDD](doc/images/drop_VDD.png) | ![VDD_SW](doc/images/drop_VDD_SW.png) | ![VSS](doc/images/drop_VSS.png) |
 
-Sign-off's drop lines, run R11:
+Sign-off's drop lines, run R12:
 
 ```
 drop/VDD 0.869 % (at most 1.8), 6.08 mV at u_bank1 (238.653, 123.477)
@@ -332,13 +331,14 @@ ASAP7 platform of OpenROAD-flow-scripts from `FLOW_HOME` (by default `/opt/orfs/
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, unit benches, the bench, coverage and mutants at both levels and of the ECO's patched RTL, the partition through placement with its checks and their faults, equivalence of the placed partition, early sign-off of both levels and of the patched top, and the floorplan and scan check |
-| `make signoff` | release 1.1's two levels from a clean checkout to GDS (with the top's slew ECO stage), release 1.2's functional ECO on that top, the whole sign-off runs of the partition and of the ECO's top, then the project's own scripts and their faults on the ECO's layout; `RELEASE=1` applies sign-off's release bars, and `TOP_RELEASE=1.1` signs off release 1.1's own top instead |
+| `make signoff` | release 1.1's two levels from a clean checkout to GDS (with the top's slew ECO stage), release 1.2's functional ECO on that top, release 1.3's supply-layer ECO on release 1.2's, the whole sign-off runs of the partition and of release 1.3's top, then the project's own scripts and their faults on release 1.3's layout; `RELEASE=1` applies sign-off's release bars, and `TOP_RELEASE=eco` or `TOP_RELEASE=1.1` signs off release 1.2's or release 1.1's top instead |
 | `make handoff` | after `make signoff` in the same checkout: the hand-off views of the partition and of the top that ships in `build/handoff`, each read back, with a manifest |
 | `make handoff-fault` | the hand-off's planted faults, each of which must fail its check |
+| `make drop-maps`, `make shipped-picture` | the committed drop map of each rail from the shipped top's sign-off run, and the picture of its layout with the supply layers |
 | `make power-steps` | the bench's power run at nine clock phases, with each power step's least and greatest time |
 
-Release 1.2 was built with `make signoff THREADS=8 SIGNOFF_THREADS=14 RELEASE=1`, then `make
-handoff THREADS=8` and `make handoff-fault THREADS=8` in the same checkout. `THREADS` (default 4)
+Releases 1.2 and 1.3 were built with `make signoff THREADS=8 SIGNOFF_THREADS=14 RELEASE=1`, then
+`make handoff THREADS=8` and `make handoff-fault THREADS=8` in the same checkout. `THREADS` (default 4)
 pins the thread count of every layout run, so a run repeats exactly; `SIGNOFF_THREADS` sets the
 sign-off runs' share in `make signoff`. Each stage is redone when the content of its inputs changes.
 Results go to `build/`, which is never committed.
@@ -356,10 +356,10 @@ Results go to `build/`, which is never committed.
 | model/ | the Python reference model, its tests and the capacity study |
 | constraints/ | SDC by level and mode |
 | upf/ | the power intent |
-| flow/ | floorplan, grid, scan, placement, clock tree, routing, both ECOs and hand-off scripts |
+| flow/ | floorplan, grid, scan, placement, clock tree, routing, the three ECOs' scripts and hand-off scripts |
 | tools/ | everything that names the tools: synthesis script, make includes, hooks |
-| signoff/ | sign-off configurations (the partition, release 1.1's top and the ECO's top) and locked limits |
-| eco/ | release 1.2's patch of the RTL and tests, and the ECO's design description |
+| signoff/ | sign-off configurations (the partition, release 1.1's top, release 1.2's and release 1.3's tops, the last with its bump feed points) and locked limits |
+| eco/ | release 1.2's patch of the RTL and tests and the ECO's design description, and release 1.3's bump map |
 | scripts/ | the project's own checks, the hand-off's scripts, and the CI and sign-off drivers |
 | runs/ | the run table and a record of each run that decided something |
 | doc/ | specification, interface, integration notes and the design review |
