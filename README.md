@@ -120,6 +120,8 @@ Closed in release 1.3:
 - SIGNOFF PASS on the ECO under the release bars, its frozen check included, and every own script
   on its layout (R12); `make handoff` from its database (H6), whose manifest names the patch, the
   supply-layer script and the bump map, and whose LEF has the supply pins at the bumps.
+- CI is unchanged in its 22 steps in three lanes. It passed all 22 in 10 min 4 s on a clean clone
+  of commit 20ff3ed with no HOME, on the 15-core build machine with nothing else running.
 
 Each rail's drop map from run R12's sign-off (worst terminal: white cross; this rail's bumps:
 white squares; the other rails': grey; scale from 0 at dark blue to 1.8% at red along the foot;
@@ -275,6 +277,15 @@ and what is not".
 - The ECO's figure for cells added rests on the gate count that synthesis gives the patched
   cones (147), not on a count from first principles, and its own timing report uses the router's
   extraction (setup +65.1 ps against sign-off's +78.3 ps).
+
+- The `banks_off` drop is scaled, not measured: sign-off analyses the drop at the `func`
+  workload only, and `VDD`'s 1.093 times load rests on the probe rates (0.34 against 0.22 a
+  sub-bank) applied to all of a partition's power but the macros' 3 mW charge, and to the top's
+  cells (specification, release 1.3 change).
+- The top's drop analysis takes each partition as one supply terminal, so the drop maps give one
+  figure for each partition, and the drop inside it is the partition's own (0.065% at most).
+- The goal of 3 rerouted nets counts the supply nets; that no signal net changed rests on the
+  frozen check of M1 to M7 and V1 to V6, not on the goal.
 
 ## RTL freeze
 
