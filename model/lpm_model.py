@@ -10,6 +10,7 @@ PROBES = 6
 SPILL_WORDS = 5
 MAX_SPILL = 16
 COUNTER_MAX = 0xFFFF
+LOSS_MAX = 0xFF
 
 DATA_MASK = (1 << 56) - 1
 WORD_MASK = (1 << 64) - 1
@@ -425,6 +426,11 @@ STATUS_TO_RESULT = {ST_OK: OK, ST_UNCORRECTABLE: UNCORRECTABLE_RESULT}
 # POWER STATES
 (PS_OFF, PS_UP_WAIT_GOOD, PS_UP_RESET, PS_UP_SWEEP, PS_ON, PS_DOWN_MAP, PS_DOWN_WAIT_GOOD) = range(7)
 
+# a fall of power good in these states is an unrequested loss of the rail
+POWERED_STATES = (PS_UP_RESET, PS_UP_SWEEP, PS_ON, PS_DOWN_MAP)
+# the reset of banks 4 to 7 is asserted in these
+RESET_STATES = (PS_OFF, PS_UP_WAIT_GOOD, PS_UP_RESET, PS_DOWN_WAIT_GOOD)
+
 LookupResult = collections.namedtuple("LookupResult", "hit next_hop length")
 
 
@@ -434,6 +440,11 @@ def location(bank=0, sub_bank=0, bucket=0, slot=0):
 
 def route_word(length, next_hop=0):
     return ((next_hop & 0xFFFF) << 16) | (length & 0x3F)
+
+
+def ext_register(rdata_ext):
+    # RDATA_EXT as read on the bus: loss count, victim valid and owner
+    return ((rdata_ext >> 13) & 0xFF) << 24 | ((rdata_ext >> 12) & 1) << 16 | (rdata_ext & 0xFFF)
 
 
 def pick(default, statuses, precedence):
@@ -448,6 +459,10 @@ class LpmModel:
         self.entries = entries
         self.hash_function = hash_function
         self.before_copy = None
+        self.during_clear = None
+        self.hold = set()
+        self.manager_follows = True
+        self.answer = (0, 0, 0)
         self.banks = [Bank(number, entries) for number in range(BANKS)]
         self.victims = VictimTable()
         self.reset(power_good)
@@ -459,37 +474,70 @@ class LpmModel:
         self.uncorrectable = 0
         self.refused_inserts = 0
         self.spilled_inserts = 0
+        self.rail_losses = 0
         self.map_four = True
         self.down_blocked = False
         self.off_request = False
         self.power_good = power_good
         for bank in self.banks[:4]:
             bank.sweep()
-        self.state = PS_OFF
-        for bank in self.banks[4:]:
-            bank.power_off()
-        if power_good:
-            self._power_up()
+        self._enter(PS_OFF)
+        self._run()
 
-    def _power_up(self):
-        self.victims.clear_banks(range(4, 8))
-        for bank in self.banks[4:]:
-            bank.sweep()
-        self.state = PS_ON
+    # SEQUENCER
+    # The steps follow one another at once, except in a state that a test holds, and the power
+    # manager answers a request at once unless manager_follows is cleared.
+    def _enter(self, state):
+        self.state = state
+        if state != PS_ON:
+            self.map_four = True
+        if state in RESET_STATES:
+            self.victims.clear_banks(range(4, 8))
+        if state == PS_OFF:
+            for bank in self.banks[4:]:
+                bank.power_off()
+        if state == PS_UP_SWEEP:
+            for bank in self.banks[4:]:
+                bank.sweep()
+        if state == PS_DOWN_WAIT_GOOD:
+            self.off_request = True
 
-    def _power_down(self):
-        self.map_four = True
-        self.victims.clear_banks(range(4, 8))
-        for bank in self.banks[4:]:
-            bank.power_off()
-        self.state = PS_OFF
+    def _next_state(self):
+        if self.state == PS_OFF and self.power_good and not self.off_request:
+            return PS_UP_RESET
+        if self.state == PS_UP_WAIT_GOOD and self.power_good:
+            return PS_UP_RESET
+        if self.state == PS_DOWN_WAIT_GOOD and not self.power_good:
+            return PS_OFF
+        steps = {PS_UP_RESET: PS_UP_SWEEP, PS_UP_SWEEP: PS_ON, PS_DOWN_MAP: PS_DOWN_WAIT_GOOD}
+        return steps.get(self.state, self.state)
+
+    def _run(self):
+        while self.state not in self.hold:
+            following = self._next_state()
+            if following == self.state:
+                break
+            self._enter(following)
+
+    def release(self):
+        self.hold = set()
+        self._run()
 
     def set_power_good(self, level):
         self.power_good = level
-        if not level and self.state not in (PS_OFF, PS_DOWN_WAIT_GOOD):
-            self._power_down()
-        elif level and self.state == PS_OFF and not self.off_request:
-            self._power_up()
+        if not level and self.state in POWERED_STATES:
+            self.rail_losses = min(self.rail_losses + 1, LOSS_MAX)
+            self._enter(PS_OFF)
+        self._run()
+
+    # AHB SIDE
+    # hresetn alone clears the result and read-data registers and leaves the core alone.
+    def fabric_reset(self):
+        self.answer = (0, 0, 0)
+
+    @property
+    def rdata_ext_register(self):
+        return ext_register(self.answer[2])
 
     @property
     def banks_on(self):
@@ -499,7 +547,7 @@ class LpmModel:
         return bank < 4 or self.banks_on
 
     def _bank_in_reset(self, bank):
-        return bank >= 4 and not self.banks_on
+        return bank >= 4 and self.state in RESET_STATES
 
     # TARGETS
     def target(self, group, dest, map_four):
@@ -609,26 +657,35 @@ class LpmModel:
         elif opcode == CMD_POWER_DOWN:
             result = REFUSED
             if self.state == PS_ON and not self.down_blocked:
-                self.off_request = True
-                self._power_down()
-                self.power_good = False
+                self._enter(PS_DOWN_MAP)
+                self._run()
+                if self.state == PS_DOWN_WAIT_GOOD and self.manager_follows:
+                    self.set_power_good(False)
                 result = OK
         elif opcode == CMD_POWER_UP:
             result = REFUSED
             if self.state == PS_OFF:
                 self.off_request = False
-                self.power_good = True
-                self._power_up()
+                self._enter(PS_UP_WAIT_GOOD)
+                self._run()
+                if self.state == PS_UP_WAIT_GOOD and self.manager_follows:
+                    self.set_power_good(True)
                 result = OK
         elif opcode == CMD_COUNTERS:
             rdata = ((self.refused_inserts << 16 | self.spilled_inserts) << 32
                      | self.uncorrectable << 16 | self.corrected)
+            rdata_ext = self.rail_losses << 13
             if clear:
                 self.corrected = self.uncorrectable = 0
                 self.refused_inserts = self.spilled_inserts = 0
+                self.rail_losses = 0
+                # an event in the cycle of the clear is kept
+                if self.during_clear is not None:
+                    self.during_clear(self)
             result = OK
         else:
             result = BAD_COMMAND
+        self.answer = (result, rdata, rdata_ext)
         return result, rdata, rdata_ext
 
     def _route_error(self, prefix, length):

@@ -703,6 +703,196 @@ class SpreadCopyTest(unittest.TestCase):
         self.assertEqual({model.lookup(d) for d in covered(prefix, 21)}, {(0, 0, 0)})
 
 
+# UNREQUESTED LOSSES OF THE RAIL
+def losses(model, clear=False):
+    result, _, ext = model.command(m.CMD_COUNTERS | (m.FLAG_CLEAR if clear else 0))
+    assert result == m.OK
+    return m.ext_register(ext) >> 24
+
+
+class RailLossTest(unittest.TestCase):
+    def held_in(self, state):
+        model = m.LpmModel(power_good=False)
+        model.hold = {state}
+        model.set_power_good(True)
+        self.assertEqual(model.state, state)
+        return model
+
+    def test_loss_in_each_powered_state(self):
+        for state in (m.PS_UP_RESET, m.PS_UP_SWEEP):
+            model = self.held_in(state)
+            model.set_power_good(False)
+            self.assertEqual((model.state, losses(model)), (m.PS_OFF, 1), state)
+        model = m.LpmModel()
+        model.set_power_good(False)
+        self.assertEqual((model.state, losses(model)), (m.PS_OFF, 1))
+        model = m.LpmModel()
+        model.simple(m.CMD_MAP_EIGHT)
+        model.hold = {m.PS_DOWN_MAP}
+        self.assertEqual(model.simple(m.CMD_POWER_DOWN), m.OK)
+        self.assertEqual(model.state, m.PS_DOWN_MAP)
+        model.set_power_good(False)
+        self.assertEqual((model.state, losses(model)), (m.PS_OFF, 1))
+        self.assertFalse(model.off_request)
+
+        # the off request never rose, so the banks come back by themselves
+        model.release()
+        model.set_power_good(True)
+        self.assertEqual((model.state, losses(model)), (m.PS_ON, 1))
+
+    def test_fall_in_up_wait_good(self):
+        # the rail is back before POWER_UP and falls again before the sequencer has seen it
+        model = m.LpmModel()
+        self.assertEqual(model.simple(m.CMD_POWER_DOWN), m.OK)
+        model.set_power_good(True)
+        self.assertEqual(model.state, m.PS_OFF)
+        model.hold = {m.PS_UP_WAIT_GOOD}
+        self.assertEqual(model.simple(m.CMD_POWER_UP), m.OK)
+        model.set_power_good(False)
+        self.assertEqual((model.state, losses(model)), (m.PS_UP_WAIT_GOOD, 0))
+        model.release()
+        model.set_power_good(True)
+        self.assertEqual((model.state, losses(model)), (m.PS_ON, 0))
+
+        # a fall one step later, in UP_RESET, is a loss
+        model = m.LpmModel()
+        model.simple(m.CMD_POWER_DOWN)
+        model.set_power_good(True)
+        model.hold = {m.PS_UP_RESET}
+        model.simple(m.CMD_POWER_UP)
+        self.assertEqual(model.state, m.PS_UP_RESET)
+        model.set_power_good(False)
+        self.assertEqual((model.state, losses(model)), (m.PS_OFF, 1))
+
+    def test_requested_and_idle_falls_count_none(self):
+        model = m.LpmModel(power_good=False)
+        model.set_power_good(False)
+        model.set_power_good(True)
+        self.assertEqual(losses(model), 0)
+        model.simple(m.CMD_MAP_EIGHT)
+        self.assertEqual(model.simple(m.CMD_POWER_DOWN), m.OK)
+        self.assertEqual((model.state, model.power_good), (m.PS_OFF, False))
+        self.assertEqual(model.simple(m.CMD_POWER_UP), m.OK)
+        self.assertEqual((model.state, losses(model)), (m.PS_ON, 0))
+
+        # the requested fall arrives while DOWN_WAIT_GOOD waits for it
+        model.manager_follows = False
+        model.simple(m.CMD_POWER_DOWN)
+        self.assertEqual(model.state, m.PS_DOWN_WAIT_GOOD)
+        model.set_power_good(False)
+        self.assertEqual((model.state, losses(model)), (m.PS_OFF, 0))
+
+    def test_saturation(self):
+        model = m.LpmModel()
+        model.set_power_good(False)
+        model.hold = {m.PS_UP_RESET}
+        seen = {}
+        for count in range(2, 258):
+            model.set_power_good(True)
+            model.set_power_good(False)
+            if count >= 254:
+                seen[count] = losses(model)
+        self.assertEqual(seen, {254: 254, 255: 255, 256: 255, 257: 255})
+        self.assertEqual(losses(model, clear=True), 255)
+        self.assertEqual(losses(model), 0)
+
+    def test_loss_against_a_clear(self):
+        # before the clear cycle the loss is returned and cleared, in it the loss is kept
+        model = m.LpmModel()
+        model.set_power_good(False)
+        self.assertEqual(losses(model, clear=True), 1)
+        self.assertEqual(losses(model), 0)
+        model.set_power_good(True)
+        model.during_clear = lambda model: model.set_power_good(False)
+        self.assertEqual(losses(model, clear=True), 0)
+        model.during_clear = None
+        self.assertEqual(losses(model), 1)
+
+    def test_resets(self):
+        model = m.LpmModel()
+        for _ in range(3):
+            model.set_power_good(False)
+            model.set_power_good(True)
+        self.assertEqual(losses(model), 3)
+        model.reset()
+        self.assertEqual(losses(model), 0)
+
+        # hresetn alone, with one more loss while it is low
+        model.set_power_good(False)
+        model.set_power_good(True)
+        self.assertEqual(losses(model), 1)
+        self.assertEqual(model.rdata_ext_register, 1 << 24)
+        model.set_power_good(False)
+        model.fabric_reset()
+        self.assertEqual(model.rdata_ext_register, 0)
+        self.assertEqual(losses(model), 2)
+
+    def test_count_only_in_counters(self):
+        model = m.LpmModel()
+        model.set_power_good(False)
+        model.set_power_good(True)
+        model.command(m.CMD_VICTIM_WRITE, prefix=ip("10.0.0.0"), route=m.route_word(8, 1), location=2,
+                      data=(1 << 16) | 0x123)
+        self.assertEqual(losses(model), 1)
+        for opcode in (m.CMD_NOP, m.CMD_MAP_FOUR, m.CMD_ENTRY_READ):
+            self.assertEqual(model.command(opcode)[2], 0)
+        model.command(m.CMD_VICTIM_READ, location=2)
+        self.assertEqual(model.rdata_ext_register, (1 << 16) | 0x123)
+
+    def test_power_run(self):
+        # the counts that the bench's power test reads, step by step
+        model = m.LpmModel(power_good=False)
+        model.set_power_good(True)
+        model.simple(m.CMD_MAP_EIGHT)
+        counts = [losses(model)]
+
+        # POWER_DOWN and POWER_UP with commands between
+        model.simple(m.CMD_POWER_DOWN)
+        model.simple(m.CMD_POWER_UP)
+        model.simple(m.CMD_MAP_EIGHT)
+        counts.append(losses(model))
+
+        # rst_n while the power manager has not answered a POWER_DOWN, whose fall comes late
+        model.manager_follows = False
+        model.simple(m.CMD_POWER_DOWN)
+        model.reset()
+        model.manager_follows = True
+        self.assertEqual(model.state, m.PS_ON)
+        model.set_power_good(False)
+        model.set_power_good(True)
+        counts.append(losses(model, clear=True))
+
+        # a loss in ON with lookups running
+        model.simple(m.CMD_MAP_EIGHT)
+        model.lookup(ip("10.1.2.3"))
+        model.set_power_good(False)
+        model.lookup(ip("10.1.2.3"))
+        model.set_power_good(True)
+        counts.append(losses(model, clear=True))
+
+        # three rounds of power-down, power-up and a loss in ON
+        for _ in range(3):
+            model.simple(m.CMD_MAP_EIGHT)
+            model.simple(m.CMD_POWER_DOWN)
+            model.simple(m.CMD_POWER_UP)
+            model.simple(m.CMD_MAP_EIGHT)
+            model.set_power_good(False)
+            model.set_power_good(True)
+        counts.append(losses(model, clear=True))
+
+        # nine losses during commands of a route with copies in both halves
+        model.simple(m.CMD_MAP_EIGHT)
+        prefix = spread_route(model)
+        for _ in range(9):
+            drop_power_good_at_copy(model, 2)
+            self.assertEqual(model.insert(prefix, 21, 5), m.BANK_OFF)
+            model.before_copy = None
+            model.set_power_good(True)
+            model.simple(m.CMD_MAP_EIGHT)
+        counts.append(losses(model, clear=True))
+        self.assertEqual(counts, [0, 0, 1, 1, 3, 9])
+
+
 # POWER GOOD LOST DURING A COMMAND
 class PowerGoodLostTest(unittest.TestCase):
     def setUp(self):

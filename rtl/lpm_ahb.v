@@ -27,7 +27,7 @@ module lpm_ahb (
     input             cmd_done,
     input       [3:0] cmd_result,
     input      [63:0] cmd_rdata,
-    input      [15:0] cmd_rdata_ext,
+    input      [20:0] cmd_rdata_ext,
 
     // CORE STATUS LEVELS
     input             core_ready,
@@ -100,6 +100,7 @@ reg [31:0] rdata_low;
 reg [31:0] rdata_high;
 reg        rdata_valid;
 reg [11:0] rdata_owner;
+reg  [7:0] rdata_lost;
 
 // AHB SIDE OF THE CROSSING
 reg        launch;
@@ -119,7 +120,7 @@ reg [63:0] payload_data;
 // Held while ack is high. No reset, so a core reset never changes an answer in capture.
 reg  [3:0] answer_result;
 reg [63:0] answer_rdata;
-reg [12:0] answer_ext;
+reg [20:0] answer_ext;
 
 // DATA PHASE
 reg        data_valid;
@@ -177,7 +178,7 @@ always @* begin
             WORD_RDATA_LO: hrdata = rdata_low;
             WORD_RDATA_HI: hrdata = rdata_high;
             WORD_POWER: hrdata = {24'b0, power_sync};
-            WORD_RDATA_EXT: hrdata = {15'b0, rdata_valid, 4'b0, rdata_owner};
+            WORD_RDATA_EXT: hrdata = {rdata_lost, 7'b0, rdata_valid, 4'b0, rdata_owner};
             default: hrdata = 32'b0;
         endcase
     end
@@ -238,6 +239,7 @@ always @(posedge hclk) begin
         rdata_high <= 32'b0;
         rdata_valid <= 1'b0;
         rdata_owner <= 12'b0;
+        rdata_lost <= 8'b0;
     end else begin
         launch <= start;
         if (launch) begin
@@ -249,6 +251,7 @@ always @(posedge hclk) begin
             rdata_high <= answer_rdata[63:32];
             rdata_valid <= answer_ext[12];
             rdata_owner <= answer_ext[11:0];
+            rdata_lost <= answer_ext[20:13];
         end
         if (req && ack_sync) begin
             drain <= 3'd4;
@@ -348,11 +351,11 @@ always @(posedge clk) begin
     if (!rst && answer_reset) begin
         answer_result <= RESULT_RESET;
         answer_rdata <= 64'b0;
-        answer_ext <= 13'b0;
+        answer_ext <= 21'b0;
     end else if (!rst && answer_done) begin
         answer_result <= cmd_result;
         answer_rdata <= cmd_rdata;
-        answer_ext <= cmd_rdata_ext[12:0];
+        answer_ext <= cmd_rdata_ext;
     end
 end
 

@@ -24,7 +24,8 @@ module lpm_power_ctrl (
     output           bank_reset_high,
     input            init_done_high,
     output reg       banks_on,
-    output reg [2:0] state
+    output reg [2:0] state,
+    output           rail_lost              // power good fell without a power-down
 );
 
 // STATES
@@ -156,5 +157,6 @@ end
 // open onto a collapsing rail. In scan shift the clamps open whenever power good is high.
 assign clamp_open = (clamp_enable | scan_mode) & pg_sync;
 assign bank_reset_high = reset_hold & ~scan_mode;
+assign rail_lost = power_lost;
 
 endmodule

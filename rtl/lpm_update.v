@@ -14,7 +14,7 @@ module lpm_update (
     output reg        cmd_done,
     output reg  [3:0] cmd_result,
     output reg [63:0] cmd_rdata,
-    output reg [15:0] cmd_rdata_ext,
+    output reg [20:0] cmd_rdata_ext,
 
     // PARTITION REQUESTS
     output reg [15:0] upd_reserve,
@@ -40,6 +40,7 @@ module lpm_update (
     input             pwr_refused,
     output reg        down_blocked,
     input       [7:0] bank_reset,
+    input             rail_lost,
 
     // ERROR COUNTS
     input       [3:0] ecc_corrected_inc,
@@ -187,6 +188,7 @@ reg  [15:0] count_corrected;
 reg  [15:0] count_uncorrectable;
 reg  [15:0] count_refused;
 reg  [15:0] count_spilled;
+reg   [7:0] count_lost;                 // unrequested losses of the switched rail
 
 wire is_insert = cmd_op == OP_INSERT;
 wire is_delete = cmd_op == OP_DELETE;
@@ -359,7 +361,7 @@ always @(posedge clk) begin
         cmd_done <= 1'b0;
         cmd_result <= RESULT_OK;
         cmd_rdata <= 64'b0;
-        cmd_rdata_ext <= 16'b0;
+        cmd_rdata_ext <= 21'b0;
         upd_reserve <= 16'b0;
         upd_req_valid <= 1'b0;
         upd_req_load <= 1'b0;
@@ -403,7 +405,7 @@ always @(posedge clk) begin
             ST_IDLE: begin
                 if (cmd_valid) begin
                     cmd_rdata <= 64'b0;
-                    cmd_rdata_ext <= 16'b0;
+                    cmd_rdata_ext <= 21'b0;
                     state <= ST_READY;
                 end
             end
@@ -469,7 +471,7 @@ always @(posedge clk) begin
                     end
                     OP_VICTIM_READ: begin
                         cmd_rdata <= {victim_read_next_hop, 10'b0, victim_read_length, victim_read_prefix};
-                        cmd_rdata_ext <= {3'b0, victim_read_valid, victim_read_owner};
+                        cmd_rdata_ext <= {8'b0, victim_read_valid, victim_read_owner};
                         cmd_result <= RESULT_OK;
                         cmd_done <= 1'b1;
                         state <= ST_IDLE;
@@ -492,6 +494,7 @@ always @(posedge clk) begin
                     end
                     OP_COUNTERS: begin
                         cmd_rdata <= {count_refused, count_spilled, count_uncorrectable, count_corrected};
+                        cmd_rdata_ext[20:13] <= count_lost;
                         cmd_result <= RESULT_OK;
                         cmd_done <= 1'b1;
                         state <= ST_IDLE;
@@ -767,6 +770,7 @@ wire [15:0] raised_refused = saturated_sum(count_refused, 4'd1);
 wire [15:0] raised_spilled = saturated_sum(count_spilled, 4'd1);
 wire [15:0] kept_refused = refused_insert ? raised_refused : count_refused;
 wire [15:0] kept_spilled = spilled_insert ? raised_spilled : count_spilled;
+wire  [7:0] kept_lost = rail_lost & ~&count_lost ? count_lost + 8'd1 : count_lost;
 
 always @(posedge clk) begin
     if (rst) begin
@@ -776,6 +780,7 @@ always @(posedge clk) begin
         count_uncorrectable <= 16'b0;
         count_refused <= 16'b0;
         count_spilled <= 16'b0;
+        count_lost <= 8'b0;
     end else begin
         corrected_inc <= ecc_corrected_inc;
         uncorrectable_inc <= ecc_uncorrectable_inc;
@@ -783,6 +788,7 @@ always @(posedge clk) begin
         count_uncorrectable <= clear_counts ? {12'b0, uncorrectable_inc} : kept_uncorrectable;
         count_refused <= clear_counts ? {15'b0, refused_insert} : kept_refused;
         count_spilled <= clear_counts ? {15'b0, spilled_insert} : kept_spilled;
+        count_lost <= clear_counts ? {7'b0, rail_lost} : kept_lost;
     end
 end
 

@@ -78,7 +78,7 @@ wire [63:0]  cmd_data;
 wire         cmd_done;
 wire [3:0]   cmd_result;
 wire [63:0]  cmd_rdata;
-wire [15:0]  cmd_rdata_ext;
+wire [20:0]  cmd_rdata_ext;
 
 wire [15:0]  upd_reserve;
 wire         upd_req_valid;
@@ -105,6 +105,7 @@ wire         clock_stop;
 wire         bank_reset_high;
 wire         banks_on;
 wire [2:0]   power_state;
+wire         rail_lost;
 wire         inflight_high;
 wire         init_done_high;
 
@@ -695,6 +696,7 @@ lpm_update u_update (
     .pwr_refused(pwr_refused),
     .down_blocked(down_blocked),
     .bank_reset(bank_reset_q),
+    .rail_lost(rail_lost),
     .ecc_corrected_inc(ecc_corrected_inc),
     .ecc_uncorrectable_inc(ecc_uncorrectable_inc),
     .lkp_key_valid(lkp_key_valid),
@@ -724,7 +726,8 @@ lpm_power_ctrl u_power_ctrl (
     .bank_reset_high(bank_reset_high),
     .init_done_high(init_done_high),
     .banks_on(banks_on),
-    .state(power_state)
+    .state(power_state),
+    .rail_lost(rail_lost)
 );
 
 // AHB-LITE SLAVE AND COMMAND CROSSING

@@ -85,6 +85,8 @@ module palila_lpm_tb;
   bit          core_checks = 0;                 // outputs judged once rst_n has acted
   bit          fabric_checks = 0;               // and once hresetn has
   bit          verbose;
+  bit          loss_checks = 1;                 // rail loss count read in the power test
+  bit          loss_cases = 1;                  // and its own cases at the end of it
 
   // CLOCKS
   real clk_high_ns;
@@ -638,12 +640,14 @@ module palila_lpm_tb;
 
   // COMMANDS
   int          commands_issued;
+  int          started_op;
   logic [63:0] last_rdata;
   logic [31:0] last_rdata_ext;
 
   task automatic command_start(int op, logic [2:0] flags, logic [31:0] prefix, logic [31:0] route,
                                logic [15:0] loc, logic [63:0] data, output bit refused);
     cmd_active = 1;
+    started_op = op;
     bus.delete();
     bus_add(1'b1, ADDR_PREFIX, prefix);
     bus_add(1'b1, ADDR_ROUTE, route);
@@ -684,6 +688,9 @@ module palila_lpm_tb;
     bus_run();
     last_rdata = {bus[1].rdata, bus[0].rdata};
     last_rdata_ext = bus[2].rdata;
+    if (started_op != OP_COUNTERS && last_rdata_ext[31:24] !== 8'h00)
+      fail($sformatf("RDATA_EXT %08h after opcode %0d: a rail loss count outside COUNTERS", last_rdata_ext,
+                     started_op));
     cmd_active = 0;
   endtask
 
@@ -2977,6 +2984,294 @@ module palila_lpm_tb;
     end
   endtask
 
+  // RAIL LOSS COUNT
+  // COUNTERS returns the unrequested losses of the switched rail in RDATA_EXT[31:24]. The cases below
+  // run without lookups, with the power manager answering fast, and leave banks 4 to 7 on.
+  int loss_flip;                       // first offset whose loss a clear left in the count
+  int loss_trials;                     // COUNTERS with clear against a loss
+  int down_falls [3];                  // before POWER_DOWN, in DOWN_MAP, in DOWN_WAIT_GOOD
+  int up_falls [2];                    // leaving UP_WAIT_GOOD waiting, after it
+  string losses_read = "";             // counts checked in the power test's own steps
+
+  task automatic loss_read(bit clear, output int count);
+    command_expect(OP_COUNTERS, R_OK, {clear, 2'b00});
+    if (last_rdata_ext[23:0] !== 24'h0)
+      fail($sformatf("RDATA_EXT %08h after COUNTERS", last_rdata_ext));
+    count = int'(last_rdata_ext[31:24]);
+  endtask
+
+  task automatic loss_expect(int wanted, bit clear = 0);
+    int count;
+    loss_read(clear, count);
+    if (count != wanted)
+      fail($sformatf("COUNTERS: %0d rail losses, expected %0d", count, wanted));
+  endtask
+
+  task automatic loss_step(int wanted, bit clear = 0);
+    loss_expect(wanted, clear);
+    losses_read = {losses_read, $sformatf(" %0d", wanted)};
+  endtask
+
+  // The bus returns in the data phase of the CMD write, whose request rises on the second hclk edge after,
+  // and the next clk edge takes it into the core. Offsets count from that clk edge, so that every trial sees
+  // the same crossing delay.
+  task automatic offset_wait(int offset);
+    repeat (2)
+      @(posedge hclk);
+    @(posedge clk);
+    wait_cycles(offset);
+  endtask
+
+  task automatic rail_fall(string what);
+    map_four = 1;
+    pm_set(1'b0);
+    power_wait(32'hEF, 32'h02, 400.0, what);
+  endtask
+
+  task automatic rail_return();
+    pm_set(1'b1);
+    power_wait(32'hEF, 32'h8B, 3000.0, "power-up by itself when power good returns");
+  endtask
+
+  // One loss in ON, one in UP_RESET with power good back for 6 of its 16 cycles, and one in UP_SWEEP.
+  // Power good low in OFF and its return count nothing.
+  task automatic loss_each_state();
+    loss_expect(0);
+    rail_fall("OFF after power good fell in ON");
+    loss_expect(1, 1'b1);
+    pm_set(1'b1);
+    wait_cycles(6);
+    rail_fall("OFF after power good fell in UP_RESET");
+    loss_expect(1, 1'b1);
+    pm_set(1'b1);
+    power_wait(32'hE0, 32'h60, 400.0, "UP_SWEEP after power good returned");
+    rail_fall("OFF after power good fell in UP_SWEEP");
+    loss_expect(1, 1'b1);
+    wait_cycles(50);
+    rail_return();
+    loss_expect(0);
+  endtask
+
+  // Power good falls at each clk cycle from the end of the CMD write of a COUNTERS with clear until two
+  // cycles past the first loss that the clear leaves. Either the COUNTERS returns the loss and clears it,
+  // or the loss is left in the count.
+  task automatic loss_against_clear();
+    bit seen_returned;
+    bit seen_left;
+    bit refused;
+    int result;
+    int returned;
+    int left;
+    seen_returned = 0;
+    seen_left = 0;
+    loss_flip = -1;
+    loss_trials = 0;
+    for (int offset = 0; offset < 40 && (loss_flip < 0 || offset <= loss_flip + 2); offset++) begin
+      loss_trials++;
+      command_start(OP_COUNTERS, 3'b100, 32'h0, 32'h0, 16'h0, 64'h0, refused);
+      if (refused)
+        fail("COUNTERS refused");
+      offset_wait(offset);
+      map_four = 1;
+      pm_set(1'b0);
+      command_finish(result);
+      expect_result(result, R_OK, "COUNTERS with clear");
+      returned = int'(last_rdata_ext[31:24]);
+      rail_return();
+      loss_read(1'b1, left);
+      if (returned + left != 1)
+        fail($sformatf("loss %0d cycles after a COUNTERS with clear: %0d returned and %0d left, expected one",
+                       offset, returned, left));
+      if (returned == 1)
+        seen_returned = 1;
+      else begin
+        seen_left = 1;
+        if (loss_flip < 0)
+          loss_flip = offset;
+      end
+    end
+    if (!seen_returned || !seen_left)
+      fail("the losses did not straddle the clear");
+  endtask
+
+  // Power good falls around the acceptance of POWER_DOWN in the eight-bank map, where DOWN_MAP lasts two
+  // cycles without lookups. A fall before it gives REFUSED and a loss, a fall in DOWN_MAP gives OK and a
+  // loss, and a fall in DOWN_WAIT_GOOD ends the power-down and counts nothing.
+  task automatic loss_against_power_down();
+    bit refused;
+    int result;
+    int count;
+    int kind;
+    down_falls = '{0, 0, 0};
+    for (int offset = loss_flip > 1 ? loss_flip - 1 : 0;
+         offset < loss_flip + 20 && (down_falls[0] == 0 || down_falls[1] == 0 || down_falls[2] == 0); offset++) begin
+      map_eight();
+      off_req_allowed = 1;
+      command_start(OP_POWER_DOWN, 3'b000, 32'h0, 32'h0, 16'h0, 64'h0, refused);
+      if (refused)
+        fail("POWER_DOWN refused");
+      offset_wait(offset);
+      map_four = 1;
+      pm_set(1'b0);
+      command_finish(result);
+      loss_read(1'b1, count);
+      if (result == R_REFUSED && count == 1)
+        kind = 0;
+      else if (result == R_OK && count == 1)
+        kind = 1;
+      else if (result == R_OK && count == 0)
+        kind = 2;
+      else
+        fail($sformatf("loss %0d cycles after POWER_DOWN: %s with %0d losses", offset, result_name(result), count));
+      down_falls[kind]++;
+      if (kind == 2) begin
+        power_wait(32'hEF, 32'h06, 400.0, "OFF after the requested fall");
+        command_expect(OP_POWER_UP, R_OK);
+      end
+      else
+        pm_set(1'b1);
+      off_req_allowed = 0;
+      off_req_grace_until = $realtime + 40.0;
+      power_wait(32'hEF, 32'h8B, 3000.0, "ON again after a fall around POWER_DOWN");
+    end
+    if (down_falls[1] == 0)
+      fail("no fall of power good met DOWN_MAP");
+    if (down_falls[0] == 0 || down_falls[2] == 0)
+      fail("the falls did not straddle the power-down");
+  endtask
+
+  // The rail returns after a power-down while the off request is still high, so the sequencer stays in
+  // OFF, and power good falls again around the acceptance of POWER_UP. A fall that leaves the sequencer
+  // waiting in UP_WAIT_GOOD counts nothing, one after it went on to UP_RESET is a loss, and either way it
+  // comes up when the power manager raises power good again.
+  task automatic loss_against_power_up();
+    logic [31:0] value;
+    bit refused;
+    int result;
+    int count;
+    up_falls = '{0, 0};
+    for (int offset = loss_flip > 1 ? loss_flip - 1 : 0;
+         offset < loss_flip + 20 && (up_falls[0] == 0 || up_falls[1] == 0); offset++) begin
+      power_down();
+      pm_set(1'b1);
+      power_wait(32'hEF, 32'h0E, 400.0, "OFF with power good back and the off request high");
+      command_start(OP_POWER_UP, 3'b000, 32'h0, 32'h0, 16'h0, 64'h0, refused);
+      if (refused)
+        fail("POWER_UP refused");
+      offset_wait(offset);
+      pm_set(1'b0);
+      command_finish(result);
+      expect_result(result, R_OK, "POWER_UP against a fall of power good");
+      off_req_allowed = 0;
+      off_req_grace_until = $realtime + 40.0;
+      power_read(value);
+      power_wait(32'hEF, 32'h8B, 3000.0, "ON after a fall around POWER_UP");
+      loss_read(1'b1, count);
+      if (count > 1 || (count == 0) != (value[7:5] == 3'd1))
+        fail($sformatf("fall %0d cycles after POWER_UP: POWER %02h, %0d losses", offset, value[7:0], count));
+      else
+        up_falls[count]++;
+    end
+    if (up_falls[0] == 0 || up_falls[1] == 0)
+      fail("the falls did not straddle UP_WAIT_GOOD");
+  endtask
+
+  // The first loss is in ON and the others in UP_RESET, with power good high for 3 cycles and low for 2.
+  task automatic loss_saturation();
+    loss_expect(0);
+    map_four = 1;
+    pm_set(1'b0);
+    wait_cycles(3);
+    for (int losses = 2; losses <= 256; losses++) begin
+      pm_set(1'b1);
+      wait_cycles(3);
+      pm_set(1'b0);
+      wait_cycles(2);
+      if (losses >= 254)
+        loss_expect(losses > 255 ? 255 : losses);
+    end
+    loss_expect(255, 1'b1);
+    loss_expect(0);
+    rail_return();
+  endtask
+
+  // COUNTERS written from the first hclk cycle after a reset, and again until it is taken. With ext_zero,
+  // RDATA_EXT must still read 0 while it runs.
+  task automatic counters_first(bit ext_zero, output int count);
+    logic [31:0] value;
+    int result;
+    do begin
+      bus.delete();
+      bus_add(1'b1, ADDR_CMD, 32'(OP_COUNTERS));
+      bus_run(1'b1);
+    end while (bus[0].error);
+    cmd_active = 1;
+    started_op = OP_COUNTERS;
+    commands_issued++;
+    if (ext_zero) begin
+      do_ahb_read(ADDR_RDATA_EXT, value);
+      if (value !== 32'h0)
+        fail($sformatf("RDATA_EXT %08h after hresetn, before the next COUNTERS answered", value));
+    end
+    command_finish(result);
+    expect_result(result, R_OK, "COUNTERS after a reset");
+    count = int'(last_rdata_ext[31:24]);
+  endtask
+
+  // rst_n alone clears the count. hresetn alone keeps it, with a loss made while it is low, and RDATA_EXT
+  // reads 0 until the next COUNTERS returns the count.
+  task automatic loss_resets();
+    int count;
+    for (int i = 0; i < 3; i++) begin
+      rail_fall("OFF after a loss before rst_n");
+      rail_return();
+    end
+    loss_expect(3);
+    fork
+      core_reset(8, 1'b0);
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        counters_first(1'b0, count);
+      end
+    join
+    if (count != 0)
+      fail($sformatf("COUNTERS after rst_n: %0d rail losses", count));
+    power_wait(32'hEF, 32'h8B, 3000.0, "power-up by itself after rst_n");
+
+    rail_fall("OFF after a loss before hresetn");
+    rail_return();
+    loss_expect(1);
+    fork
+      fabric_reset(6, 1'b1);
+      begin
+        wait (hresetn === 1'b0);
+        map_four = 1;
+        pm_set(1'b0);
+      end
+    join
+    counters_first(1'b1, count);
+    if (count != 2)
+      fail($sformatf("COUNTERS after hresetn: %0d rail losses, expected 2", count));
+    rail_return();
+    loss_expect(2, 1'b1);
+  endtask
+
+  task automatic loss_count_cases();
+    pm_down_ns = 20.0;
+    pm_up_ns = 200.0;
+    power_active = 1;
+    loss_each_state();
+    loss_against_clear();
+    loss_against_power_down();
+    loss_against_power_up();
+    loss_saturation();
+    loss_resets();
+    power_active = 0;
+    $display("rail loss cases: %0d falls against a clear, the first left at offset %0d; falls around POWER_DOWN %0d before, %0d in DOWN_MAP, %0d in DOWN_WAIT_GOOD; around POWER_UP %0d waiting, %0d lost",
+             loss_trials, loss_flip, down_falls[0], down_falls[1], down_falls[2], up_falls[0], up_falls[1]);
+  endtask
+
   task automatic test_power();
     int id;
     bit refused;
@@ -3017,6 +3312,8 @@ module palila_lpm_tb;
     power_active = 0;
     insert_expect(high_route, 24, 16'h0505, 1'b0, 1'b0, R_INSERTED);
     map_eight();
+    if (loss_checks)
+      loss_step(0);
 
     // table in both maps, lookups through every step
     for (int i = 0; i < 120; i++) begin
@@ -3094,6 +3391,8 @@ module palila_lpm_tb;
     end
     power_wait(32'hEF, 32'h8B, 3000.0, "power up");
     power_active = 0;
+    if (loss_checks)
+      loss_step(0);
 
     // reload banks 4-7, eight-bank map, remove the four-bank copies
     foreach (power_table[i]) begin
@@ -3151,6 +3450,10 @@ module palila_lpm_tb;
     random_left = 0;
     lookups_drain();
 
+    // the power manager's fall came after rst_n had dropped the off request
+    if (loss_checks)
+      loss_step(1, 1'b1);
+
     // power good lost while banks 4-7 are on: lookups in flight to them may miss
     insert_expect(low_route, 24, 16'h0202, 1'b0, 1'b1, R_INSERTED);
     insert_expect(high_route, 24, 16'h0505, 1'b0, 1'b1, R_INSERTED);
@@ -3172,13 +3475,23 @@ module palila_lpm_tb;
     pm_set(1'b1);
     power_wait(32'hEF, 32'h8B, 3000.0, "power-up by itself when power good returns");
     power_active = 0;
+    if (loss_checks)
+      loss_step(1, 1'b1);
     insert_expect(high_route, 24, 16'h0505, 1'b0, 1'b0, R_INSERTED);
     map_eight();
     random_left = 0;
     lookups_drain();
 
     power_steps(3);
+    if (loss_checks)
+      loss_step(3, 1'b1);
     split_route_loss();
+    if (loss_checks) begin
+      loss_step(9, 1'b1);
+      $display("rail losses read after each step:%s", losses_read);
+    end
+    if (loss_cases)
+      loss_count_cases();
   endtask
 
   // AHB TEST

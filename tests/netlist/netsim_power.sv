@@ -16,6 +16,13 @@ module netsim_power;
     keep_going = $test$plusargs("keep_going");
   end
 
+  // The bench reads the rail loss count only under +rail_loss_count, so that the run also serves a
+  // netlist without the count, and its own count cases stay with the RTL runs.
+  initial begin
+    palila_lpm_tb.loss_checks = $test$plusargs("rail_loss_count");
+    palila_lpm_tb.loss_cases = 1'b0;
+  end
+
   // RAIL
   // The rail goes off when power good falls while the off request is high, and it is also off from power-on
   // while power good is low. It stays off until power good rises. A loss of power good with the request low

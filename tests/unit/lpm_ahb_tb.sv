@@ -58,7 +58,7 @@ logic [63:0] cmd_data;
 logic        cmd_done = 1'b0;
 logic  [3:0] cmd_result = 4'd0;
 logic [63:0] cmd_rdata = 64'b0;
-logic [15:0] cmd_rdata_ext = 16'b0;
+logic [20:0] cmd_rdata_ext = 21'b0;
 logic        core_ready = 1'b0;
 logic  [7:0] power_levels = 8'h00;
 
@@ -190,7 +190,7 @@ always @(posedge clk) begin
                 cmd_done <= 1'b1;
                 cmd_result <= result_of(core_tag);
                 cmd_rdata <= rdata_of(core_tag);
-                cmd_rdata_ext <= {3'b0, core_tag[12:0]};
+                cmd_rdata_ext <= core_tag[20:0];
                 core_busy <= 1'b0;
             end else begin
                 core_count <= core_count - 1;
@@ -320,7 +320,7 @@ task automatic check_answer(input logic [31:0] tag, input logic [31:0] status);
     ahb_read(ADDR_RDATA_EXT, ext);
     check(status[7:4] == result_of(tag), $sformatf("result of %h is %0d", tag, status[7:4]));
     check({high, low} == rdata_of(tag), $sformatf("read data of %h", tag));
-    check(ext == {15'b0, tag[12], 4'b0, tag[11:0]}, $sformatf("extended read data of %h", tag));
+    check(ext == {tag[20:13], 7'b0, tag[12], 4'b0, tag[11:0]}, $sformatf("extended read data of %h", tag));
     if (tag == 0) begin
         check(times_executed(tag) == zero_commands, "zero command executed a wrong number of times");
     end else begin

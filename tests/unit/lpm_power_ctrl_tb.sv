@@ -53,6 +53,7 @@ logic       bank_reset_high;
 logic       init_done_high;
 logic       banks_on;
 logic [2:0] state;
+logic       rail_lost;
 
 lpm_power_ctrl u_dut (
     .clk(clk),
@@ -73,7 +74,8 @@ lpm_power_ctrl u_dut (
     .bank_reset_high(bank_reset_high),
     .init_done_high(init_done_high),
     .banks_on(banks_on),
-    .state(state)
+    .state(state),
+    .rail_lost(rail_lost)
 );
 
 // CHECKS
@@ -98,8 +100,14 @@ logic rail_held_off = 1'b1;
 int   manager_delay = 20;
 int   manager_count = 0;
 
+logic pg_synced;
+logic pg_direct = 1'b0;                // the test drives the synchronized level itself
+logic pg_level = 1'b0;
+
 lpm_sync #(.WIDTH(1)) u_off_req_sync (hclk, off_req, off_req_hclk);
-lpm_sync #(.WIDTH(1)) u_power_good_sync (clk, power_good, pg_sync);
+lpm_sync #(.WIDTH(1)) u_power_good_sync (clk, power_good, pg_synced);
+
+assign pg_sync = pg_direct ? pg_level : pg_synced;
 
 always @(posedge hclk) begin
     if (rail_held_off) begin
@@ -165,6 +173,15 @@ assign inflight_high = inflight_left > 0;
 int  reset_run = 0;
 int  up_runs = 0;
 int  planned_closes = 0;
+int  losses [8];                       // rail_lost cycles by state
+int  quiet_falls [8];                  // falls of power good that are no loss, by state
+logic lost_before = 1'b0;
+logic rst_before = 1'b1;
+
+function automatic bit powered(input logic [2:0] value);
+    return value == UP_RESET || value == UP_SWEEP || value == ON || value == DOWN_MAP;
+endfunction
+
 logic clamp_before = 1'b0;
 logic inflight_before = 1'b0;
 logic map_active_before = 1'b0;
@@ -195,6 +212,23 @@ always @(posedge clk) begin
                 && state_before != UP_WAIT_GOOD && !pg_before) begin
             check(state == OFF, "sequencer not back to OFF after loss of power good");
         end
+
+        // rail_lost: one cycle for each entry into OFF from a powered state, and never otherwise
+        check(rail_lost === (!pg_sync && powered(state)), $sformatf("rail_lost %b in state %0d with power good %b",
+                rail_lost, state, pg_sync));
+        if (!rst_before) begin
+            check(!lost_before || state == OFF, "rail_lost not followed by OFF");
+            if (state == OFF && state_before != OFF) begin
+                check(lost_before == powered(state_before), $sformatf("entry into OFF from state %0d with rail_lost %b",
+                        state_before, lost_before));
+            end
+        end
+        if (rail_lost) begin
+            losses[state]++;
+        end
+        if (pg_before && !pg_sync && !powered(state)) begin
+            quiet_falls[state]++;
+        end
     end
     if (!clock_stop && bank_reset_high) begin
         reset_run <= reset_run + 1;
@@ -206,6 +240,8 @@ always @(posedge clk) begin
     map_active_before <= map_four_active;
     pg_before <= pg_sync;
     state_before <= state;
+    lost_before <= rail_lost;
+    rst_before <= rst;
 end
 
 // COMMANDS
@@ -342,6 +378,65 @@ initial begin
     wait_state(ON, 400, "sweep after rst_n in the map step");
     inflight_cycles = 0;
     manager_delay = 20;
+
+    // Loss of power good in the map step of a power-down.
+    inflight_cycles = 40;
+    command(POWER_MAP, 1'b0, 1'b1, "MAP_EIGHT before a loss in the map step");
+    command(POWER_DOWN, 1'b0, 1'b1, "POWER_DOWN before a loss in the map step");
+    repeat (5) @(posedge clk);
+    check(state == DOWN_MAP, "map step not waiting before the loss");
+    rail_held_off = 1'b1;
+    wait_state(OFF, 20, "loss of power good in DOWN_MAP");
+    check(!off_req, "off request raised after a loss in the map step");
+    rail_held_off = 1'b0;
+    wait_state(UP_RESET, 200, "power-up by itself after the loss in DOWN_MAP");
+    wait_state(ON, 400, "sweep after the loss in DOWN_MAP");
+    inflight_cycles = 0;
+
+    // Loss of power good during the sweep of a power-up.
+    rail_held_off = 1'b1;
+    wait_state(OFF, 20, "loss of power good before the sweep");
+    rail_held_off = 1'b0;
+    wait_state(UP_SWEEP, 200, "sweep after power good returned");
+    repeat (10) @(posedge clk);
+    rail_held_off = 1'b1;
+    wait_state(OFF, 20, "loss of power good in UP_SWEEP");
+    rail_held_off = 1'b0;
+    wait_state(ON, 400, "power-up after the loss in UP_SWEEP");
+
+    // Power good back early in OFF, with the off request still high, so the sequencer stays in OFF and
+    // a fall there counts nothing. Power good then falls in the single cycle of UP_WAIT_GOOD after
+    // POWER_UP, which is no loss either, and the sequencer waits on.
+    command(POWER_DOWN, 1'b0, 1'b1, "POWER_DOWN before the early return");
+    wait_state(OFF, 200, "rail off before the early return");
+    pg_level = 1'b0;
+    pg_direct = 1'b1;
+    repeat (3) @(posedge clk);
+    #10;
+    pg_level = 1'b1;
+    stay(OFF, 5, "power good back with the off request high");
+    pg_level = 1'b0;
+    stay(OFF, 3, "power good falling in OFF");
+    pg_level = 1'b1;
+    @(posedge clk);
+    #10;
+    pwr_cmd = POWER_UP;
+    @(posedge clk);
+    #10;
+    pwr_cmd = 2'd0;
+    pg_level = 1'b0;
+    check(pwr_ack && state == UP_WAIT_GOOD && !off_req, "POWER_UP not taken with power good high");
+    stay(UP_WAIT_GOOD, 20, "power good fell in UP_WAIT_GOOD");
+    pg_direct = 1'b0;
+    wait_state(UP_RESET, 200, "power good back after the fall in UP_WAIT_GOOD");
+    wait_state(ON, 400, "sweep after the fall in UP_WAIT_GOOD");
+
+    check(losses[UP_RESET] >= 1 && losses[UP_SWEEP] >= 1 && losses[ON] >= 1 && losses[DOWN_MAP] >= 1,
+            $sformatf("losses in UP_RESET %0d, UP_SWEEP %0d, ON %0d, DOWN_MAP %0d", losses[UP_RESET],
+            losses[UP_SWEEP], losses[ON], losses[DOWN_MAP]));
+    check(quiet_falls[OFF] >= 1 && quiet_falls[UP_WAIT_GOOD] == 1 && quiet_falls[DOWN_WAIT_GOOD] >= 1,
+            $sformatf("falls without a loss in OFF %0d, UP_WAIT_GOOD %0d, DOWN_WAIT_GOOD %0d", quiet_falls[OFF],
+            quiet_falls[UP_WAIT_GOOD], quiet_falls[DOWN_WAIT_GOOD]));
 
     // Scan shift: bank reset released, clamps follow power good alone.
     scan_mode = 1'b1;
