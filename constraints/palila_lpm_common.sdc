@@ -55,3 +55,9 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# STATUS GROUP
+# STATUS[9] and POWER cross as one group, and the hclk side takes a sample only when the next one, a period
+# later, agrees. Each path of the group is held to a quarter of the hclk period, so a sample can mix old and
+# new bits only within 500 ps of a change, and two successive samples are never both mixed.
+set_max_delay 500 -ignore_clock_latency -from [get_clocks clk] -to [get_pins u_ahb.u_status_sync.first_stage*/D]

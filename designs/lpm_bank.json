@@ -34,6 +34,7 @@
       "rtl/lpm_power_ctrl.v",
       "rtl/lpm_ahb.v",
       "rtl/lpm_sync.v",
+      "rtl/lpm_group_sync.v",
       "rtl/lpm_reset_sync.v",
       "rtl/lpm_iso_clamp.v",
       "tb/lpm_tb_pkg.sv",

@@ -16,7 +16,7 @@ module lpm_ahb (
 
     // CORE SIDE
     input             clk,
-    input             rst,                  // core reset, also the core-in-reset level
+    input             rst,                  // core reset
     output reg        cmd_valid,
     output reg  [3:0] cmd_op,
     output reg  [2:0] cmd_flags,            // {clear, copy_removal, four_bank}
@@ -68,23 +68,32 @@ lpm_reset_sync u_hreset_sync (hclk, hresetn, hreset_n);
 
 wire hrst = ~hreset_n;
 
+// CORE RESET IN HCLK
+// The core's reset reaches this side at once, so no CMD write is taken while the core is in reset,
+// and STATUS[8] shows the same level.
+wire core_out_of_reset;
+
+lpm_reset_sync u_hclk_core_reset_sync (hclk, ~rst, core_out_of_reset);
+
+wire core_in_reset = ~core_out_of_reset;
+
 // SYNCHRONIZERS
 reg        req;
 reg        ack;
 wire       req_sync;
 wire       ack_sync;
-wire [9:0] status_sync;
+wire [8:0] status_sync;
 reg        core_active;
 wire       core_active_sync;
 
 lpm_sync #(.WIDTH(1)) u_req_sync (clk, req, req_sync);
 lpm_sync #(.WIDTH(1)) u_ack_sync (hclk, ack, ack_sync);
 lpm_sync #(.WIDTH(1)) u_active_sync (hclk, core_active, core_active_sync);
-lpm_sync #(.WIDTH(10)) u_status_sync (hclk,
-        {rst, core_ready, power_state, down_blocked, pg_sync, off_req, map_four, banks_on}, status_sync);
+lpm_group_sync #(.WIDTH(9)) u_status_sync (hclk,
+        {core_ready, power_state, down_blocked, pg_sync, off_req, map_four, banks_on}, status_sync);
 
-wire       core_in_reset_sync = status_sync[9];
-wire       core_ready_sync = status_sync[8];
+// The core is never ready while in reset, so STATUS[9] reads 0 whenever STATUS[8] reads 1.
+wire       core_ready_sync = status_sync[8] & ~core_in_reset;
 wire [7:0] power_sync = status_sync[7:0];
 
 // AHB REGISTERS
@@ -136,7 +145,7 @@ wire       mapped = word <= 10'd12 && word != 10'd3;
 wire       word_access = hsize == 3'b010 && haddr[1:0] == 2'b00;
 wire       command_in_data_phase = data_valid & data_write & data_word == WORD_CMD;
 wire       busy = req | launch | ack_sync | core_active_sync | (drain != 3'd0) | command_in_data_phase;
-wire       command_refused = hwrite && word == {6'd0, WORD_CMD} && (busy || core_in_reset_sync);
+wire       command_refused = hwrite && word == {6'd0, WORD_CMD} && (busy || core_in_reset);
 wire       address_error = !mapped || !word_access || command_refused;
 
 // A transfer that meets the slave still in its own reset gets ERROR, so none is lost.
@@ -169,7 +178,7 @@ always @* begin
         case (data_word)
             WORD_ID: hrdata = 32'h4C50_4D38;
             WORD_CMD: hrdata = {25'b0, command};
-            WORD_STATUS: hrdata = {22'b0, core_ready_sync, core_in_reset_sync, result, 3'b0, busy};
+            WORD_STATUS: hrdata = {22'b0, core_ready_sync, core_in_reset, result, 3'b0, busy};
             WORD_PREFIX: hrdata = prefix;
             WORD_ROUTE: hrdata = {route_next_hop, 10'b0, route_length};
             WORD_LOCATION: hrdata = {16'b0, location};

@@ -47,10 +47,13 @@ wire        carried_hit = continuing ? merge_hit : tag_victim_hit;
 wire [15:0] carried_next_hop = continuing ? merge_next_hop : tag_victim_next_hop;
 
 // PAIRWISE COMPARES
-// The longest length wins, then the higher rank. Bank b has rank 8 - b and the victim table rank 0, so on a
-// tie the lower bank wins and the victim table loses. A bank ties with the carried result only when that
-// result came from the same bank in an earlier issue cycle, and the carried result is then kept. Each bank is
-// compared with both the running and the victim result, so continuing only selects after the compare.
+// Each candidate is ranked by its hit and length together, so a hit of length 0 beats a miss. The longest
+// hit wins, then the higher rank. Bank b has rank 8 - b and the victim table rank 0, so on a tie the lower
+// bank wins and the victim table loses. A bank ties with the carried result only when that result came from
+// the same bank in an earlier issue cycle, and the carried result is then kept. Each bank is compared with
+// both the running and the victim result, so continuing only selects after the compare.
+wire [6:0]  victim_key = {tag_victim_hit, victim_length};
+wire [6:0]  running_key = {merge_hit, merge_length};
 wire [47:0] bank_length;
 wire [63:0] ahead;          // bank b ahead of bank c at bit 8*b + c
 wire [7:0]  ahead_running;
@@ -62,17 +65,18 @@ generate
     for (b = 0; b < 8; b = b + 1) begin : g_bank
         wire [3:0] rank = 4'd8 - b;
         wire [5:0] length = bank_length[6*b +: 6];
+        wire [6:0] key = {return_hit[b], length};
 
         assign bank_length[6*b +: 6] = return_length[6*b +: 6] & {6{return_hit[b]}};
-        assign ahead_running[b] = (length > merge_length) | ((length == merge_length) & (rank > merge_rank));
-        assign ahead_victim[b] = length >= victim_length;
+        assign ahead_running[b] = (key > running_key) | ((key == running_key) & (rank > merge_rank));
+        assign ahead_victim[b] = key >= victim_key;
         assign ahead_carried[b] = continuing ? ahead_running[b] : ahead_victim[b];
 
         for (c = 0; c < 8; c = c + 1) begin : g_pair
             if (c == b) begin : g_self
                 assign ahead[8*b+c] = 1'b1;
             end else if (b < c) begin : g_lower
-                assign ahead[8*b+c] = length >= bank_length[6*c +: 6];
+                assign ahead[8*b+c] = key >= {return_hit[c], bank_length[6*c +: 6]};
             end else begin : g_higher
                 assign ahead[8*b+c] = ~ahead[8*c+b];
             end

@@ -71,10 +71,17 @@ from = ["u_ahb.req", "u_ahb.ack", "u_ahb.core_active"]
 reason = "the command crossing's four-phase request and acknowledge, and the core's busy flag"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second_stage"]
+to = ["u_ahb.u_hclk_core_reset_sync.first_stage", "u_ahb.u_hclk_core_reset_sync.second_stage"]
+reason = "the core reset is asserted at once on the AHB side and released through its two-flop reset synchronizer on hclk"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.second_stage", "core_ready_q", "u_power_ctrl.state", "u_power_ctrl.banks_on",
-        "u_power_ctrl.map_four", "u_power_ctrl.off_req", "u_power_good_sync.second_stage", "u_update.down_blocked"]
-reason = "STATUS and POWER bits, each synchronized alone; software reads them as levels and polls until they settle"
+from = ["core_ready_q", "u_power_ctrl.state", "u_power_ctrl.banks_on", "u_power_ctrl.map_four",
+        "u_power_ctrl.off_req", "u_power_good_sync.second_stage", "u_update.down_blocked"]
+to = ["u_ahb.u_status_sync.first_stage"]
+reason = "STATUS[9] and POWER as one group, each path held to 500 ps; the hclk copy takes a sample only when the next one agrees"
 
 [[crossing]]
 scheme = "qualified"

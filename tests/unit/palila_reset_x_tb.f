@@ -10,6 +10,7 @@ rtl/lpm_power_ctrl.v
 rtl/lpm_ahb.v
 rtl/lpm_clock_gate.v
 rtl/lpm_sync.v
+rtl/lpm_group_sync.v
 rtl/lpm_reset_sync.v
 rtl/lpm_iso_clamp.v
 rtl/lpm_bank.v
