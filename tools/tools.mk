@@ -13,8 +13,8 @@ EARLY_SIGNOFF = signoff run -j $(THREADS)
 BANK_RTL = rtl/lpm_bank.v rtl/lpm_subbank.v rtl/lpm_sram.v rtl/lpm_secded_decode.v rtl/lpm_secded_encode.v \
 	rtl/lpm_clock_gate.v
 TOP_RTL = rtl/palila_lpm.v rtl/lpm_lookup_in.v rtl/lpm_hash.v rtl/lpm_arbiter.v rtl/lpm_merge.v rtl/lpm_update.v \
-	rtl/lpm_victim.v rtl/lpm_power_ctrl.v rtl/lpm_ahb.v rtl/lpm_clock_gate.v rtl/lpm_sync.v rtl/lpm_reset_sync.v \
-	rtl/lpm_iso_clamp.v
+	rtl/lpm_victim.v rtl/lpm_power_ctrl.v rtl/lpm_ahb.v rtl/lpm_clock_gate.v rtl/lpm_sync.v rtl/lpm_group_sync.v \
+	rtl/lpm_reset_sync.v rtl/lpm_iso_clamp.v
 
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 SLOW_LIBS = $(foreach vt,RVT LVT,$(wildcard $(foreach group,INVBUF SIMPLE AO OA SEQ, \
