@@ -1,18 +1,14 @@
-# TOP OF THE RELEASE
-# Release 1.3 moves the bumps onto one 50 um array by a metal-only change of the supply layers on release 1.2's
-# routed top, which is a functional ECO on release 1.1's routed top. make signoff builds all three, signs off
-# release 1.3's and runs the project's own checks on it, and make handoff hands it over. TOP_RELEASE=eco takes
-# release 1.2's top instead (run folder build/signoff/palila_lpm_eco), and TOP_RELEASE=1.1 release 1.1's own
-# top (build/signoff/palila_lpm).
-TOP_RELEASE ?= bumps
-ifeq ($(TOP_RELEASE),bumps)
+# SHIPPED TOP
+# The top is laid out from the RTL, and its supply layers are then drawn on the routed database with every bump
+# on one 50 um array. make signoff signs off that top and runs the project's own checks on it, and make handoff
+# hands it over.
 SHIPPED_TOP = build/bumps
 SHIPPED_TOP_CONFIGURATION = signoff/palila_lpm_bumps.toml
 SHIPPED_TOP_SIGNOFF = build/signoff/palila_lpm_bumps
-SHIPPED_TOP_CHANGE = eco/rail_loss_count.patch flow/palila_lpm/eco_bumps.tcl eco/bump_map.txt
+SHIPPED_TOP_CHANGE = flow/palila_lpm/eco_bumps.tcl eco/bump_map.txt
 SHIPPED_TOP_GOAL = bumps-gds
-SHIPPED_TOP_BENCH = NETSIM_BENCH_ROOT=build/eco/src NETSIM_OPTIONS=+rail_loss_count
-SHIPPED_TOP_STITCH = build/eco/layout.log
+SHIPPED_TOP_BENCH = NETSIM_OPTIONS=+rail_loss_count
+SHIPPED_TOP_STITCH = build/palila_lpm/place.log
 SHIPPED_TOP_SOURCES_CHECK = bumps-sources-check
 SHIPPED_TOP_BUMP_LIST = build/bumps/bumps.txt
 SHIPPED_TOP_BUMP_SOURCES = signoff/palila_lpm_bumps.bumps.toml
@@ -20,49 +16,17 @@ SHIPPED_TOP_BUMP_FLOW_SOURCES = build/bumps/bump_sources.toml
 SHIPPED_TOP_BUMP_PADS = --fingers 5 --finger-pitch 3.125
 SHIPPED_TOP_OWN_CHECKS = bumps-array-check bumps-array-check-fault bumps-sources-check-fault
 SHIPPED_TOP_IR_CASES = --case banks_off:VDD:$(BANKS_OFF_VDD_LOAD) --case banks_off:VSS:$(BANKS_OFF_VDD_LOAD)
-else ifeq ($(TOP_RELEASE),eco)
-SHIPPED_TOP = build/eco
-SHIPPED_TOP_CONFIGURATION = signoff/palila_lpm_eco.toml
-SHIPPED_TOP_SIGNOFF = build/signoff/palila_lpm_eco
-SHIPPED_TOP_CHANGE = eco/rail_loss_count.patch
-SHIPPED_TOP_GOAL = eco-gds
-SHIPPED_TOP_BENCH = NETSIM_BENCH_ROOT=build/eco/src NETSIM_OPTIONS=+rail_loss_count
-SHIPPED_TOP_STITCH = build/eco/layout.log
-SHIPPED_TOP_SOURCES_CHECK = bumps-check
-SHIPPED_TOP_BUMP_LIST = build/palila_lpm/bumps.txt
-SHIPPED_TOP_BUMP_SOURCES = signoff/palila_lpm.bumps.toml
-SHIPPED_TOP_BUMP_FLOW_SOURCES = build/palila_lpm/bump_sources.toml
-SHIPPED_TOP_BUMP_PADS =
-SHIPPED_TOP_OWN_CHECKS =
-SHIPPED_TOP_IR_CASES =
-else ifeq ($(TOP_RELEASE),1.1)
-SHIPPED_TOP = build/palila_lpm
-SHIPPED_TOP_CONFIGURATION = signoff/palila_lpm.toml
-SHIPPED_TOP_SIGNOFF = build/signoff/palila_lpm
-SHIPPED_TOP_CHANGE =
-SHIPPED_TOP_GOAL =
-SHIPPED_TOP_BENCH =
-SHIPPED_TOP_STITCH = build/palila_lpm/place.log
-SHIPPED_TOP_SOURCES_CHECK = bumps-check
-SHIPPED_TOP_BUMP_LIST = build/palila_lpm/bumps.txt
-SHIPPED_TOP_BUMP_SOURCES = signoff/palila_lpm.bumps.toml
-SHIPPED_TOP_BUMP_FLOW_SOURCES = build/palila_lpm/bump_sources.toml
-SHIPPED_TOP_BUMP_PADS =
-SHIPPED_TOP_OWN_CHECKS =
-SHIPPED_TOP_IR_CASES =
-else
-$(error TOP_RELEASE is bumps, eco or 1.1, not $(TOP_RELEASE))
-endif
 
 # LOAD OF VDD IN BANKS_OFF
 # VDD's load in banks_off as a multiple of its load in the measured run (all banks on), from the specification's
-# section on the release 1.3 change. The summed drop of VDD, and of VSS under the south row, is held at it too.
+# section on the bump array and supply layers. The summed drop of VDD, and of VSS under the south row, is held at
+# it too.
 BANKS_OFF_VDD_LOAD = 1.093
 
 # TOP UNDER THE OWN CHECKS
 # The project's own checks of the routed top read its final files (final.def, final.v) in CHECK_TOP and its
 # whole sign-off run in CHECK_TOP_SIGNOFF. make signoff names the shipped top, and on their own the checks read
-# release 1.1's.
+# the top before its supply layers.
 CHECK_TOP ?= build/palila_lpm
 CHECK_TOP_SIGNOFF ?= build/signoff/palila_lpm
 
@@ -74,7 +38,6 @@ include tools/flat.mk
 include tools/netsim.mk
 include tools/power.mk
 include tools/handoff.mk
-include tools/eco.mk
 include tools/bumps.mk
 
 PYTHON ?= python3
@@ -82,7 +45,7 @@ SIGNOFF = signoff run -j $(THREADS)
 
 .PHONY: ir-total ir-total-fault bumps-check bumps-check-fault vt-share-top vt-share-routed
 .PHONY: all ci model-test function-bank function-top mutants-bank mutants-top vt-share vt-share-fault doc-pictures floorplan-check floorplan-check-top floorplan-check-fault signoff
-.PHONY: floorplan-check-routed floorplan-check-clamp-fault release-check release-check-fault
+.PHONY: floorplan-check-routed floorplan-check-clamp-fault
 .PHONY: bumps-array-check bumps-array-check-fault bumps-sources-check bumps-sources-check-fault
 
 all: lpm_bank-place palila_lpm-synth
@@ -187,30 +150,6 @@ floorplan-check-fault: build/lpm_bank/4_place.def
 		--flow-script flow/lpm_bank/floorplan.tcl > build/lpm_bank/fault_orientation.log
 	grep -q "FAIL  macro orientation" build/lpm_bank/fault_orientation.log
 
-# RELEASES 1.1 AND 1.2 REBUILT
-# The ECOs start from the earlier releases' routed tops as make rebuilds them from the committed files, so those
-# DEFs must be the ones that were signed off, byte for byte. Release 1.1's checksum is sha256sum's of run R9's
-# build/palila_lpm/final.def. Run R10 did not record the sum of release 1.2's build/eco/final.def, so its checksum
-# is that of the rebuilds from the committed files, which gave the same DEF on two machines; R10's own
-# figures are the link to that run (runs/palila_lpm-release.rst).
-RELEASE_11_DEF_SHA256 = 470325b7ed062dd32ce130086752a78acf65843139539987882a7b234717a098
-RELEASE_12_DEF_SHA256 = 8f87f9f606c7643622c8c42039e83f0aeca7875deeb232d0715c69f33872a40f
-
-release-check: build/palila_lpm/final.def build/eco/final.def
-	echo "$(RELEASE_11_DEF_SHA256)  build/palila_lpm/final.def" | sha256sum -c -
-	echo "$(RELEASE_12_DEF_SHA256)  build/eco/final.def" | sha256sum -c -
-
-# One changed line of either DEF must fail the comparison.
-release-check-fault: build/palila_lpm/final.def build/eco/final.def
-	sed 's/^DESIGN palila_lpm ;$$/DESIGN palila_lpm_changed ;/' build/palila_lpm/final.def > build/palila_lpm/fault_release.def
-	! echo "$(RELEASE_11_DEF_SHA256)  build/palila_lpm/fault_release.def" | sha256sum -c - \
-		> build/palila_lpm/fault_release.log 2>&1
-	grep -q "fault_release.def: FAILED" build/palila_lpm/fault_release.log
-	sed 's/^DESIGN palila_lpm ;$$/DESIGN palila_lpm_changed ;/' build/eco/final.def > build/eco/fault_release.def
-	! echo "$(RELEASE_12_DEF_SHA256)  build/eco/fault_release.def" | sha256sum -c - \
-		> build/eco/fault_release.log 2>&1
-	grep -q "fault_release.def: FAILED" build/eco/fault_release.log
-
 # DROP OF BOTH LEVELS
 # The partition's and the top's whole sign-off runs give each rail's drop. A top rail over its share
 # must fail the sum.
@@ -241,7 +180,7 @@ bumps-check-fault: build/palila_lpm/2_pdn.odb
 	! cmp build/palila_lpm/fault_bumps.toml build/palila_lpm/bump_sources.toml
 
 # BUMP ARRAY
-# Every bump of the release 1.3 top must stand on the package's array, on its site's rail, with each VDD_SW pad
+# Every bump of the shipped top must stand on the package's array, on its site's rail, with each VDD_SW pad
 # over the north row and no VDD pad over it.
 bumps-array-check: $(BUMP_TOP)/final.def $(BUMP_TOP)/bumps.txt eco/bump_map.txt build/lpm_bank/lpm_bank.lef
 	$(PYTHON) scripts/check_floorplan.py top $(BUMP_TOP)/final.def --flow-script flow/palila_lpm/place.tcl \

@@ -36,8 +36,7 @@ own_check() {
 }
 
 # SIGN-OFF OF THE PARTITION AND THE SHIPPED TOP
-# The partition first, since the top's levels check reads its run. When the shipped top is the ECO, release
-# 1.1's own top keeps the verdict of its earlier run and is not signed off here.
+# The partition first, since the top's levels check reads its run.
 (
     status=0
     signoff run -j "$signoff_threads" signoff/lpm_bank.toml $release --out build/signoff/lpm_bank || status=1
@@ -51,8 +50,7 @@ levels=$!
 # Each check comes with the bad input that it must fail on.
 layout_checks="floorplan-check floorplan-check-top floorplan-check-routed floorplan-check-clamp-fault \
 vt-share vt-share-routed vt-share-top unit-sim lpm_bank-scan-sim lpm_bank-scan-sim-fault palila_lpm-scan-sim \
-palila_lpm-scan-sim-fault netlist-power-x netlist-power-x-fault eco-unit-sim release-check release-check-fault \
-$top_own_checks"
+palila_lpm-scan-sim-fault netlist-power-x netlist-power-x-fault $top_own_checks"
 for target in $layout_checks; do
     own_check "$target"
 done

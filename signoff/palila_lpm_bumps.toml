@@ -1,22 +1,22 @@
 include = ["signoff/palila_lpm.limits.toml", "signoff/palila_lpm_bumps.bumps.toml"]
-design = "eco/design.json"
+design = "design.json"
 patience = 4
 
 [files]
-synth = "build/eco/synth.v"
+synth = "build/palila_lpm/synth.v"
 def = "build/bumps/final.def"
 gds = "build/bumps/final.gds"
 
 # FROZEN LAYOUT
-# A metal-only change on release 1.2's routed top: only V7, M8, V8, M9 and the supply pins on M9 differ.
+# The supply layers are drawn last, on the routed top: only V7, M8, V8, M9 and the supply pins on M9 differ.
 [frozen]
-start = "build/eco/final.def"
+start = "build/palila_lpm/final.def"
 keep = ["ports", "netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "the bumps move to one 50 um array on release 1.2's routed top, and only the supply layers above M7 change"
+reason = "the bumps are placed on one 50 um array after routing, and only the supply layers above M7 change"
 
-# ECO TARGETS
-# Derived in the specification's section on the release 1.3 change.
+# SUPPLY-LAYER TARGETS
+# Derived in the specification's section on the bump array and supply layers.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -51,7 +51,7 @@ sdc = ["constraints/palila_lpm_shift.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
-model = ["build/eco/src/sim/fakeram_256x128.v"]
+model = ["sim/fakeram_256x128.v"]
 
 [[macro]]
 name = "lpm_bank"
@@ -95,10 +95,17 @@ from = ["u_ahb.req", "u_ahb.ack", "u_ahb.core_active"]
 reason = "the command crossing's four-phase request and acknowledge, and the core's busy flag"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second_stage"]
+to = ["u_ahb.u_hclk_core_reset_sync.first_stage", "u_ahb.u_hclk_core_reset_sync.second_stage"]
+reason = "the core reset is asserted at once on the AHB side and released through its two-flop reset synchronizer on hclk"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.second_stage", "core_ready_q", "u_power_ctrl.state", "u_power_ctrl.banks_on",
-        "u_power_ctrl.map_four", "u_power_ctrl.off_req", "u_power_good_sync.second_stage", "u_update.down_blocked"]
-reason = "STATUS and POWER bits, each synchronized alone; software reads them as levels and polls until they settle"
+from = ["core_ready_q", "u_power_ctrl.state", "u_power_ctrl.banks_on", "u_power_ctrl.map_four",
+        "u_power_ctrl.off_req", "u_power_good_sync.second_stage", "u_update.down_blocked"]
+to = ["u_ahb.u_status_sync.first_stage"]
+reason = "STATUS[9] and POWER as one group, each path held to 500 ps; the hclk copy takes a sample only when the next one agrees"
 
 [[crossing]]
 scheme = "qualified"

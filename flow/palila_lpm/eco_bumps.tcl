@@ -1,10 +1,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# SUPPLY-LAYER ECO ON THE ROUTED TOP
-# Release 1.2's routed top gets one bump array of 50 um pitch. Only V7, M8, V8, M9 and the supply pins
-# change: every cell, fill cell, wire and via on M1 to M7 stays as it is.
-set bump_start [input_path BUMP_START build/eco/final.odb]
-set bump_netlist [input_path BUMP_NETLIST build/eco/final.v]
+# SUPPLY LAYERS ON THE ROUTED TOP
+# The routed top gets one bump array of 50 um pitch. Only M8, V8, M9 and the supply pins change: every
+# cell, fill cell, wire and via on M1 to M7 stays as it is.
+set bump_start [input_path BUMP_START build/palila_lpm/final.odb]
+set bump_netlist [input_path BUMP_NETLIST build/palila_lpm/final.v]
 set bump_map [input_path BUMP_MAP eco/bump_map.txt]
 set bump_dir [input_path BUMP_DIR build/bumps]
 file mkdir $bump_dir
@@ -68,7 +68,7 @@ set switched_floor [[lindex [$region getBoundaries] 0] yMin]
 
 # OLD SUPPLY LAYERS
 # Every M9 shape of the rails goes, with the V8 vias and the supply pins on M9. The V7 vias stay, since
-# a V7 via is drawn on M7 too, which stays exactly as release 1.2 has it. The M8 straps under them stay
+# a V7 via is drawn on M7 too, which stays exactly as routed. The M8 straps under them stay
 # on their tracks and are drawn again across the whole core, so that the pads at the edges reach them.
 set removed [dict create M8 0 M9 0 V8 0]
 set old_m8 {}
