@@ -1,11 +1,11 @@
-# SUPPLY-LAYER ECO
-# Release 1.3 moves the bumps onto one 50 um array on release 1.2's routed top. Only M8, V8, M9 and the supply
-# pins change, so the netlist, every cell and every wire and via up to M7 stay as release 1.2 has them.
+# SUPPLY LAYERS
+# The routed top's bumps are placed on one 50 um array in a laypnr session of their own. Only M8, V8, M9 and
+# the supply pins change, so the netlist, every cell and every wire and via up to M7 stay as routed.
 BUMP_TOP = build/bumps
 BUMP_FINAL = $(BUMP_TOP)/final.odb $(BUMP_TOP)/final.def $(BUMP_TOP)/final.v $(BUMP_TOP)/bumps.txt \
 	$(BUMP_TOP)/bump_sources.toml
 
-$(STAMPS)/bumps-layout: build/eco/final.odb build/eco/final.v eco/bump_map.txt flow/palila_lpm/eco_bumps.tcl \
+$(STAMPS)/bumps-layout: build/palila_lpm/final.odb build/palila_lpm/final.v eco/bump_map.txt flow/palila_lpm/eco_bumps.tcl \
 	$(TOP_SETUP)
 
 $(BUMP_FINAL) &: $(STAMPS)/bumps-layout

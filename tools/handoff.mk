@@ -2,9 +2,9 @@
 # What goes to chip integration, in build/handoff: both levels' GDS, LEF abstracts, timing views, netlists,
 # parasitics and constraints, the UPF and the static drop. Everything is taken or written from the databases
 # that the two sign-off runs judged, read back by the kind of tool that consumes it, and listed with its source
-# in MANIFEST.csv. The top is the one that ships, as TOP_RELEASE in the Makefile chooses, with its final files in
-# HANDOFF_TOP and its sign-off run in HANDOFF_TOP_SIGNOFF. The manifest names its sign-off configuration and, for
-# an ECO, the RTL change. Another sign-off run of the partition can be named as HANDOFF_BANK_SIGNOFF.
+# in MANIFEST.csv. The top is the one that ships, as the Makefile names it, with its final files in HANDOFF_TOP
+# and its sign-off run in HANDOFF_TOP_SIGNOFF. The manifest names its sign-off configuration and the script and
+# map of its supply layers. Another sign-off run of the partition can be named as HANDOFF_BANK_SIGNOFF.
 HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff_work
 HANDOFF_TOP ?= $(SHIPPED_TOP)
