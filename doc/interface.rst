@@ -493,8 +493,13 @@ an OKAY response. Idle and busy transfers, and cycles without ``hsel``, do nothi
      - [11:0] victim owner and [16] victim valid (VICTIM_READ), [31:24] count of
        unrequested losses of the switched rail (COUNTERS), each 0 after other commands
 
-The reset column is the value after ``hresetn``. POWER and STATUS[9:8] are levels from the
-core, synchronized into ``hclk``. POWER[2] is the request before the ``pm_sw_off_req`` flop,
+The reset column is the value after ``hresetn``. STATUS[8] is the core's reset as the AHB side
+sees it. It rises as soon as ``rst_n`` is asserted and falls on the second ``hclk`` edge after
+the core's reset ends, and a CMD write gets ERROR while it is high. STATUS[9] and POWER are
+levels from the core that cross into ``hclk`` as one group, so each read returns values that
+the core held together, and a change shows within five ``hclk`` cycles once the levels are
+steady. STATUS[9] reads 0 whenever STATUS[8] reads 1, so after STATUS[8] rises STATUS[9] reads 1
+in no ``hclk`` cycle. POWER[2] is the request before the ``pm_sw_off_req`` flop,
 so it is not forced low by ``scan_mode``. STATUS.busy is high from the CMD write until the
 result is captured, the crossing has drained and the core side is idle again. The result and
 read data of a command are valid when busy is low again. The core side is also briefly active

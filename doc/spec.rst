@@ -76,8 +76,8 @@ the AHB slave. The bank partition ``lpm_bank`` is hardened once and placed eight
      - four macros, SEC-DED correction, compare, longest select, read-modify-write
 
 The SRAM macro, the clock gate, the synchronizers and the isolation clamps are reached only
-through the wrappers ``lpm_sram``, ``lpm_clock_gate``, ``lpm_sync``, ``lpm_reset_sync`` and
-``lpm_iso_clamp``.
+through the wrappers ``lpm_sram``, ``lpm_clock_gate``, ``lpm_sync``, ``lpm_group_sync``,
+``lpm_reset_sync`` and ``lpm_iso_clamp``.
 
 
 Ports
@@ -824,7 +824,7 @@ is 0, so an isolated partition reports no hit, no response and no init done.
   ``scan_mode`` the scan outputs of banks 4 to 7 read 0, so a rail lost in functional mode
   never shows on ``scan_out`` during the cycles that power good takes to cross.
 
-The clamp-enable flops, the power-good synchronizer and the two reset synchronizers stay off
+The clamp-enable flops, the power-good synchronizer and the three reset synchronizers stay off
 the scan chains. A shifted pattern in a clamp-enable or power-good flop could open a clamp
 onto a bank that is off. The reset synchronizers have an asynchronous clear, which the kit's
 scan flops lack, and they must not be loaded by a shift because they drive every reset of
@@ -897,9 +897,8 @@ Each partition's clock gate at the top is enabled while a request to that bank i
 for the depth of the pipeline, while its bank reset is asserted, until its sweep is done,
 while an update uses it, and in ``scan_mode``. The sequencer's clock stop overrides the enable
 for banks 4 to 7 except in ``scan_mode``. The top's synthesis turns every register enable of
-eight bits or more into a clock gate (471 gates for 3,491 of the top's 4,475 flops in
-release 1.1), so the
-wide stage registers, the queue and the victim table are clocked only when they load. An
+eight bits or more into a clock gate (484 gates for the top's 4,525 flops), so the wide stage
+registers, the queue and the victim table are clocked only when they load. An
 idle block then toggles only the top's clock trunk, the gates' enables and a few control
 flops. The idle standard-cell power limit of 15% of full load rests on these gates.
 
@@ -921,73 +920,15 @@ the loss that it counts.
   other four counters too. That loss is not in the value returned.
 * ``rst_n`` clears it. ``hresetn`` does not touch it.
 
-Release 1.2 change
-~~~~~~~~~~~~~~~~~~
+Bump array and supply layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 adds the loss count as a functional ECO on the routed top of release 1.1. The
-change adds the count, the sequencer's ``rail_lost`` output and eight bits of read data
-across the command crossing (``answer_ext`` grows from 13 to 21 bits). The lookup path, the
-ports, the partitions and every other register field are unchanged.
-
-Release 1.1's base holds no spare cells, so the change cannot be made in metal alone. The new
-cells go into free sites of the placement rows and change the base layers there, while every
-cell of release 1.1 keeps its place. The change brings the following into the routed top,
-and the ECO's sign-off holds it to these figures.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 58 20
-
-   * - item
-     - derivation
-     - figure
-   * - registers
-     - ``count_lost``, ``cmd_rdata_ext[20:13]``, ``answer_ext[20:13]`` and ``rdata_lost``, eight
-       bits each
-     - 32
-   * - gates of the new cones
-     - the 8-bit saturating increment with its clear, the load of the count into the command's
-       read data, the answer and read-data loads with their inverters (the kit's flops give
-       only QN), and the read multiplexer of RDATA_EXT[31:24], which is copied whole from the
-       patched netlist (147 gates there)
-     - about 150
-   * - hold buffers
-     - at most one at each new register's D and one at its scan input, because each loads from
-       a near neighbour on the same leaf
-     - at most 64
-   * - cells added
-     - the three rows above
-     - at most 250
-   * - cells removed
-     - the old read multiplexer of RDATA_EXT[31:24], which drives nothing once the new one
-       feeds the output buffers
-     - at most 30
-   * - cells moved
-     - every kept cell is locked while the new ones are placed
-     - 0
-   * - nets rerouted
-     - one output net for each added cell (about 240), the kept nets that the new cells read
-       or join (about 110 register outputs, the clock leaves, the four scan links and scan
-       enables, and the eight output buffers' inputs), and the neighbours that the router
-       moves
-     - at most 500
-
-The new registers are clocked from the nearest leaf of the tree that already clocks a
-register with the same clock and enable, so the change adds no clock gate: the top keeps 471
-gates, now for 3,507 of its 4,507 flops. Each new register vector is a segment of a scan
-chain of its own clock (three on ``clk`` and one on ``hclk``).
-
-
-Release 1.3 change
-~~~~~~~~~~~~~~~~~~
-
-Release 1.3 puts every bump on one array of 50 um pitch, the package's, so no two bumps of any
-rails stand closer than 50 um centre to centre. Release 1.2's three rails each kept 50 um among
-their own bumps, but their arrays interleave and bumps of different rails stand 25.8 um apart.
-The change is made as after hand-off: a metal-only change of the supply layers on release 1.2's
-routed top. Every cell, fill cell, placement, the clock tree, the netlist and every wire and via
-on M1 to M7 stay as release 1.2 has them; only M8, V8, M9, the supply pins and the bump list
-change.
+Every bump stands on one array of 50 um pitch, the package's, so no two bumps of any rails
+stand closer than 50 um centre to centre. The grid of the floorplan stage has a bump pattern
+of its own for each rail, which keeps 50 um only among one rail's bumps, so the array is drawn
+last, on the routed top (``flow/palila_lpm/eco_bumps.tcl``). That stage changes only M8, V8,
+M9, the supply pins and the bump list. Every cell, fill cell, placement, the clock tree, the
+netlist and every wire and via on M1 to M7 stay as routed.
 
 **The array.** Thirteen columns and eight rows of 50 um fit the 635.850 x 412.290 um die
 (12 x 50 = 600 um and 7 x 50 = 350 um), 104 sites. The columns are centred on the die,
@@ -1000,7 +941,7 @@ stand over the south row, and the strip (0 to 35.1 um) is fed from row 0 through
 cycle at 3 mW, plus the cells at the workload's activity. A partition then draws 27.83 mW: its
 Liberty power at the workload is 3.83 mW (3.55 mW of it the macros') and the eight macros'
 charge adds 24 mW (the partition's sign-off, workload power). The top's own cells draw
-4.42 mW (release 1.2's run R10: 227.09 mW in all), all of it from ``VDD``: the strip's logic,
+4.42 mW (run R10: 227.09 mW in all), all of it from ``VDD``: the strip's logic,
 the copies and the clamps in the channel between the rows.
 
 .. list-table::
@@ -1050,40 +991,40 @@ drop at the ``banks_off`` load must meet the limits. Static drop scales with cur
 (the partition's own load grows by less, 7.5%). ``VSS`` carries 126.5 mW in ``banks_off``
 against 227.1 mW, and under the south row at most 1.093 times its current there, so its drop
 there is at most 1.093 times the measured one. ``VDD_SW`` is off. ``make ir-total`` holds both
-scaled sums to 3% (the Makefile's ``BANKS_OFF_VDD_LOAD``), and the run record of release 1.3
-gives them.
+scaled sums to 3% (the Makefile's ``BANKS_OFF_VDD_LOAD``).
 
-**The mesh.** With half its bumps on release 1.2's mesh (2 um straps of each rail every
+**The mesh.** With half its bumps on the floorplan grid's mesh (2 um straps of each rail every
 12.5 um on M8 and M9) each bump feeds twice the current through the same mesh, and the top's
-drop would about double from 1.15 to 1.31% to about 2.1 to 2.4% a rail, over the top's 1.8%
-share. The change keeps the shares and doubles each rail's metal on M8 and M9 instead:
+drop would about double from 1.15 to 1.31% (the floorplan grid with its own 187 bumps, run
+R10) to about 2.1 to 2.4% a rail, over the top's 1.8% share. The stage keeps the shares and
+doubles each rail's metal on M8 and M9 instead:
 
 * M9 runs on tracks 3.125 um apart, 2 um wide (M9's widest), the rails alternating: ``VSS`` on
   even tracks, the supply on odd ones, ``VDD`` below the switched region's floor and
   ``VDD_SW`` above it, with a 0.54 um gap. Each rail has a 2 um strap every 6.25 um, twice
-  release 1.2's. The tracks run through the sites: 16 tracks to the 50 um pitch with each site
-  on a ``VSS`` track.
+  the floorplan grid's. The tracks run through the sites: 16 tracks to the 50 um pitch with
+  each site on a ``VSS`` track.
 * A bump pad is 16 um square, and M9 is at most 2 um wide, so the pad is five fingers: the
   site's five tracks under the pad carry its rail, 2 um wide with gaps of 1.125 um (the deck
   asks 1 um beside wide metal). A track of another rail is cut 8 um each side of the site's
   centre. The pad's current leaves along five straps, not one.
-* M8 keeps release 1.2's straps on their tracks, drawn again across the whole core so that the
-  pads at the edges reach them, and gets one more 2 um strap in the middle of each gap, on the
+* M8 keeps the floorplan grid's straps on their tracks, drawn again across the whole core so
+  that the pads at the edges reach them, and gets one more 2 um strap in the middle of each gap, on the
   rail of the strap below it where that rail may run there. Each rail has twice the M8 metal.
 * V8 arrays stand at every full crossing of an M8 and an M9 strap of one rail.
-* The V7 vias and M7 stay. A V7 via is drawn on M7, and M7 stays exactly as release 1.2 has it,
-  so no V7 is added at the new M8 straps. The new straps carry current between V8 arrays, and
+* The V7 vias and M7 stay. A V7 via is drawn on M7, and M7 stays exactly as routed, so no V7
+  is added at the new M8 straps. The new straps carry current between V8 arrays, and
   the old straps keep every V7 onto M7.
 
-With twice the metal of each rail, half the bumps bring the drop back near release 1.2's. The
-run record of release 1.3 gives sign-off's drop per rail on this grid.
+With twice the metal of each rail, half the bumps bring the drop back near the floorplan
+grid's.
 
-**ECO targets.** The change adds, removes and moves no cell. Only the supply nets ``VDD``,
-``VDD_SW`` and ``VSS`` have new wiring, and no signal net is routed again. Sign-off counts a
-net as rerouted when any of its wiring changed, the supply nets' special wiring included, so
-the change reroutes exactly the three supply nets and its goal is 3, not 0. That no signal net
+**Targets of the supply stage.** The stage adds, removes and moves no cell. Only the supply
+nets ``VDD``, ``VDD_SW`` and ``VSS`` have new wiring, and no signal net is routed again.
+Sign-off counts a net as rerouted when any of its wiring changed, the supply nets' special
+wiring included, so the stage reroutes exactly the three supply nets and its goal is 3, not 0. That no signal net
 changes is held by the frozen check: every signal wire and via lies on M1 to M7, which must
-stay as release 1.2 has them.
+stay as routed.
 
 .. list-table::
    :header-rows: 1
@@ -1100,10 +1041,10 @@ stay as release 1.2 has them.
        no wire or via on M1 to M7 changes
      - 3
    * - bumps
-     - 26 ``VDD``, 26 ``VDD_SW`` and 52 ``VSS``, against 52, 39 and 96 in release 1.2
+     - 26 ``VDD``, 26 ``VDD_SW`` and 52 ``VSS``, against 52, 39 and 96 in the floorplan grid
      - 104
    * - nearest pair of bumps
-     - one array of 50 um pitch, against 25.8 um in release 1.2
+     - one array of 50 um pitch, against 25.8 um in the floorplan grid
      - 50 um
 
 Clocks
@@ -1112,8 +1053,15 @@ Clocks
 ``clk`` (943 ps) runs the whole core, the partitions included. ``hclk`` (2.0 ns) runs only the
 AHB slave, its half of the command crossing and the ``pm_sw_off_req`` flop. The two clocks
 are asynchronous. The only crossings are the command and status handshake, the status
-levels shown in STATUS and POWER, and the power-manager handshake, all through ``lpm_sync``
-(two plain flops) or ``lpm_reset_sync``.
+levels shown in STATUS and POWER, the core's reset and the power-manager handshake, through
+``lpm_sync`` (two plain flops), ``lpm_group_sync`` or ``lpm_reset_sync``.
+
+STATUS[9] and the POWER levels cross as one group in ``lpm_group_sync``: two flops, then a
+copy that is loaded only when two successive samples agree. Each path of the group is held to
+500 ps, a quarter of the ``hclk`` period, so a sample can mix old and new bits only within
+500 ps of a change, and the next sample, 2 ns later, holds the new value. A mixed sample then
+differs from the next one and is not passed on, so every read returns values that the core
+held together.
 
 There is one ICG per partition at the top, in ``lpm_clock_gate`` around the kit's ICG cell
 with ``scan_mode`` on its test pin. The top's clock tree is balanced to the partitions' clock
@@ -1140,7 +1088,10 @@ kit's scan flops have no asynchronous reset.
 * After release, banks 0 to 3 sweep their 256 rows (256 cycles) and ``lkup_ready`` rises
   when they are done. Banks 4 to 7 come up by themselves when power good is high.
 * The table is empty after the sweep, and the map is four-bank.
-* The AHB side stays up. A CMD write while the core is in reset gets an ERROR response.
+* The AHB side stays up. It takes the core's reset through its own ``lpm_reset_sync`` on
+  ``hclk``, which asserts at once and releases on the second ``hclk`` edge after the core's
+  reset ends. STATUS[8] shows that level, and a CMD write while it is high gets an ERROR
+  response.
 
 ``hresetn`` alone resets the AHB slave, the argument registers, the STATUS result, RDATA,
 RDATA_EXT and the AHB half of the crossing. Lookups, the table, the power state and the
@@ -1256,11 +1207,9 @@ Power grid and bumps
 * A partition has M1 and M2 rails and M5 and M6 straps, with M5 over the macros' M4 supply
   pins and its own supply pins on M6.
 * The top has M7 straps onto the partitions' M6 pins, an M8 and M9 mesh, and bumps on M9.
-  From release 1.3 every bump stands on one array of 50 um pitch, the package's: 13 columns and
-  8 rows from (17.925, 40.900) um, 26 ``VDD``, 26 ``VDD_SW`` and 52 ``VSS`` sites in a
-  checkerboard, so no two bumps stand closer than 50 um (release 1.3 change). In releases 1.1
-  and 1.2 the pitch held only for each rail's own bumps, and bumps of different rails stood
-  25.8 um apart.
+  Every bump stands on one array of 50 um pitch, the package's: 13 columns and 8 rows from
+  (17.925, 40.900) um, 26 ``VDD``, 26 ``VDD_SW`` and 52 ``VSS`` sites in a checkerboard, so no
+  two bumps stand closer than 50 um (bump array and supply layers).
 * ``VDD_SW`` bumps and straps cover only the north row. ``VDD`` covers the south row and the
   strip, and ``VSS`` the whole die. A switched partition draws only from its own rail's bumps.
 
