@@ -337,6 +337,132 @@ task automatic run_command(input logic [31:0] tag);
     check_answer(tag, status);
 endtask
 
+// POWER AS ONE MOMENT
+// A step of the sequencer is fed to the slave one bit per clk cycle, which is how skew between bits that are
+// synchronized apart looks to hclk. Power good moves one cycle ahead of the state, as in the core, so that
+// value is held too. Every read must be a value that was held, and the new one within 10 hclk cycles.
+typedef struct {
+    logic [7:0] old_value;
+    logic [7:0] moment;
+    logic [7:0] new_value;
+} power_step_t;
+
+localparam int POWER_HOLD = 24;                  // hclk cycles between steps
+localparam time POWER_SETTLE = 20000;
+
+power_step_t power_steps [14];
+logic  [7:0] power_allowed [3];
+logic  [7:0] power_final;
+time         power_settled_after;
+bit          power_streaming = 1'b0;
+int          power_reads = 0;
+int          power_mixed = 0;
+int          power_late = 0;
+
+// {state, blocked, power good, off request, four-bank map, banks on}
+initial begin
+    power_steps[0] = '{8'h8B, 8'h8B, 8'h89};     // MAP_EIGHT in ON
+    power_steps[1] = '{8'h89, 8'h89, 8'hAA};     // ON to DOWN_MAP, banks on falls
+    power_steps[2] = '{8'hAA, 8'hAA, 8'hCE};     // DOWN_MAP to DOWN_WAIT_GOOD, off request rises
+    power_steps[3] = '{8'hCE, 8'hC6, 8'h06};     // DOWN_WAIT_GOOD to OFF
+    power_steps[4] = '{8'h06, 8'h06, 8'h22};     // POWER_UP, off request falls
+    power_steps[5] = '{8'h22, 8'h2A, 8'h4A};     // UP_WAIT_GOOD to UP_RESET
+    power_steps[6] = '{8'h4A, 8'h4A, 8'h6A};     // UP_RESET to UP_SWEEP
+    power_steps[7] = '{8'h6A, 8'h6A, 8'h8B};     // UP_SWEEP to ON, banks on rises
+    power_steps[8] = '{8'h8B, 8'h8B, 8'h89};
+    power_steps[9] = '{8'h89, 8'h89, 8'hAA};
+    power_steps[10] = '{8'hAA, 8'hA2, 8'h02};    // rail lost in DOWN_MAP
+    power_steps[11] = '{8'h02, 8'h0A, 8'h4A};    // OFF to UP_RESET by itself
+    power_steps[12] = '{8'h4A, 8'h4A, 8'h6A};
+    power_steps[13] = '{8'h6A, 8'h6A, 8'h8B};
+end
+
+// The step starts on a clk edge that comes phase to phase + 250 ps after an hclk edge (hclk rises at
+// 1000 ps + 2000 k), and its bits change in an order that turn rotates.
+task automatic power_step(input power_step_t step, input int turn, input int phase);
+    logic [7:0] flips;
+    int offset;
+    int spins;
+    int b;
+    spins = 0;
+    do begin
+        @(posedge clk);
+        offset = int'(($time + 1000) % 2000);
+        spins++;
+    end while ((offset < phase || offset >= phase + 250) && spins < 200);
+    check(spins < 200, "no clk edge found at the wanted hclk phase");
+
+    power_allowed[0] = step.old_value;
+    power_allowed[1] = step.moment;
+    power_allowed[2] = step.new_value;
+    power_final = step.new_value;
+    power_settled_after = {64{1'b1}};
+    if (step.moment != step.old_value) begin
+        power_levels <= step.moment;
+        @(posedge clk);
+    end
+    flips = step.moment ^ step.new_value;
+    for (int k = 0; k < 8; k++) begin
+        b = turn[0] ? 7 - (k + turn) % 8 : (k + turn) % 8;
+        if (flips[b]) begin
+            power_levels[b] <= step.new_value[b];
+            flips[b] = 1'b0;
+            if (flips != 8'h00) begin
+                @(posedge clk);
+            end
+        end
+    end
+    power_settled_after = $time + POWER_SETTLE;
+    repeat (POWER_HOLD) @(posedge hclk);
+endtask
+
+task automatic power_read_check(input logic [31:0] value);
+    bit held;
+    power_reads++;
+    held = value[31:8] == 24'b0 && (value[7:0] == power_allowed[0] || value[7:0] == power_allowed[1]
+            || value[7:0] == power_allowed[2]);
+    if (!held) begin
+        power_mixed++;
+        if (power_mixed <= 8) begin
+            $display("FAIL at %0t ps: POWER reads %02h, held were %02h, %02h and %02h", $time, value[7:0],
+                    power_allowed[0], power_allowed[1], power_allowed[2]);
+        end
+    end else if ($time >= power_settled_after && value[7:0] != power_final) begin
+        power_late++;
+        if (power_late <= 8) begin
+            $display("FAIL at %0t ps: POWER reads %02h, 10 hclk cycles after the change to %02h", $time,
+                    value[7:0], power_final);
+        end
+    end
+endtask
+
+// One read in every hclk cycle, each address phase in the data phase of the read before.
+task automatic power_read_stream();
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    haddr = 12'h02C;
+    hsize = 3'b010;
+    @(posedge hclk);
+    #1;
+    while (power_streaming) begin
+        @(negedge hclk);
+        if (!hreadyout || hresp) begin
+            power_mixed++;
+            $display("FAIL at %0t ps: POWER read answered ERROR", $time);
+        end
+        power_read_check(hrdata);
+        @(posedge hclk);
+        #1;
+    end
+    hsel = 1'b0;
+    htrans = 2'b00;
+    @(negedge hclk);
+    power_read_check(hrdata);
+    @(posedge hclk);
+    #1;
+endtask
+
 // SEQUENCE
 logic [31:0] status;
 logic [31:0] value;
@@ -375,6 +501,34 @@ initial begin
     power_levels = 8'hA5;
     ahb_read(ADDR_STATUS, status);
     check(status[9] && !status[8], "core ready and core in reset in STATUS");
+
+    // POWER read back to back through every step of the sequencer, at eight hclk phases.
+    power_levels = 8'h8B;
+    foreach (power_allowed[i]) begin
+        power_allowed[i] = 8'h8B;
+    end
+    power_final = 8'h8B;
+    repeat (8) @(posedge hclk);
+    power_settled_after = $time;
+    power_streaming = 1'b1;
+    fork
+        power_read_stream();
+        begin
+            for (int turn = 0; turn < 8; turn++) begin
+                foreach (power_steps[s]) begin
+                    power_step(power_steps[s], turn + s, 250 * turn);
+                end
+            end
+            power_streaming = 1'b0;
+        end
+    join
+    $display("POWER read %0d times through %0d steps: %0d never held, %0d late", power_reads,
+            8 * $size(power_steps), power_mixed, power_late);
+    check(power_mixed == 0, "a POWER read mixed bits of two moments");
+    check(power_late == 0, "a POWER read kept the old value 10 hclk cycles after a change");
+    power_levels = 8'hA5;
+    repeat (4) @(posedge hclk);
+    #1;
 
     // Register map: read back, reserved bits, read-only words, bad accesses.
     ahb_read(12'h000, value);
