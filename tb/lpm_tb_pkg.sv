@@ -444,7 +444,7 @@ package lpm_tb_pkg;
       best.hit = 0;
       best.next_hop = 16'h0;
       best.length = 0;
-      for (int length = 32; length >= 1; length--) begin
+      for (int length = 32; length >= 0; length--) begin
         key = key_of(dest, length);
         present = hops.exists(key);
         if (present)

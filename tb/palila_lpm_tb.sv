@@ -2504,11 +2504,43 @@ module palila_lpm_tb;
     lookups_drain();
   endtask
 
+  // LENGTH 0
+  // A word or victim entry of length 0 matches every destination. Each is written alone into an empty table,
+  // in the bucket of one probe of the destination at a time, and then in the victim table.
+  task automatic zero_length_look_up(logic [31:0] dest, logic [15:0] hop);
+    routes.add(32'h0, 0, hop);
+    look_up(dest);
+    lookups_drain();
+    routes.remove(32'h0, 0);
+  endtask
+
+  task automatic zero_length_entries(int count);
+    logic [31:0] dest;
+    logic [11:0] target;
+    logic [15:0] hop;
+    for (int n = 0; n < count; n++) begin
+      dest = rng.next();
+      for (int g = 0; g < 6; g++) begin
+        target = place(g, dest, 1'b0);
+        hop = 16'(rng.next());
+        command_expect(OP_ENTRY_WRITE, R_OK, 3'b000, 32'h0, 32'h0, location(target, 3),
+                       {8'h00, word_data(1, 0, 32'h0, hop, 0)});
+        zero_length_look_up(dest, hop);
+        command_expect(OP_ENTRY_WRITE, R_OK, 3'b000, 32'h0, 32'h0, location(target, 3), 64'h0);
+      end
+      hop = 16'(rng.next());
+      command_expect(OP_VICTIM_WRITE, R_OK, 3'b000, 32'h0, route_word(0, hop), 16'(n), 64'h0001_0000);
+      zero_length_look_up(dest, hop);
+      command_expect(OP_VICTIM_WRITE, R_OK, 3'b000, 32'h0, 32'h0, 16'(n), 64'h0);
+    end
+  endtask
+
   task automatic test_buckets();
     int rising [8];
     int falling [8];
     logic [15:0] offset;
     start_up(1'b1);
+    zero_length_entries(4);
     for (int u = 0; u < 4096; u++)
       group_zero[u] = place(0, {12'(u), 20'h0}, 1'b0);
     for (int u = 0; u < 65536; u++)
