@@ -2590,6 +2590,85 @@ module palila_lpm_tb;
       command_expect(OP_NOP, R_OK);
   endtask
 
+  // CMD WRITE AS RST_N FALLS
+  // rst_n falls alone a set lead before an hclk edge, and a NOP has its address phase on that edge. The lead runs
+  // from 0.1 to 3.6 ns in quarter-hclk steps, so the write lands on the first or second edge after the fall.
+  // Each write must get ERROR and leave no answer behind, so STATUS keeps the NOT_FOUND of the command before.
+  task automatic command_in_reset();
+    logic [31:0] prefix;
+    logic [31:0] status;
+    realtime edge_at;
+    real lead_ns;
+    int low_cycles;
+    int spins;
+    string taken;
+    string answered;
+    int taken_count;
+    int answered_count;
+    taken = "";
+    answered = "";
+    taken_count = 0;
+    answered_count = 0;
+    prefix = 32'hC633_6400;
+    while (routes.has(prefix, 24))
+      prefix = prefix + 32'h100;
+    for (int step = 0; step < 16; step++) begin
+      lead_ns = 0.1 + 0.5 * real'(step % 8);
+      low_cycles = 4 + (step * 3 + step / 8) % 8;
+      command_expect(OP_DELETE, R_NOT_FOUND, 3'b001, prefix, route_word(24, 16'h0));
+
+      @(posedge hclk);
+      edge_at = $realtime + 4.0;
+      fork
+        begin
+          #(edge_at - lead_ns - $realtime);
+          rst_n = 1'b0;
+          flush_pending = 1;
+          map_four = 1;
+          off_req_allowed = 0;
+          off_req_grace_until = $realtime + 1.0e9;
+          @(negedge clk);
+          repeat (low_cycles)
+            @(negedge clk);
+          #(clk_low_ns * 0.3);
+          rst_n = 1'b1;
+          off_req_grace_until = $realtime + 40.0;
+        end
+        begin
+          @(posedge hclk);
+          bus.delete();
+          bus_add(1'b1, ADDR_CMD, OP_NOP);
+          bus_run();
+        end
+      join
+      if (!bus[0].error) begin
+        taken = {taken, $sformatf(" %0.1f", lead_ns)};
+        taken_count++;
+      end
+
+      // the core sweeps its banks, and any answer to the write would come before that ends
+      spins = 0;
+      do begin
+        ahb_read(ADDR_STATUS, status);
+        spins++;
+        if (spins > 1000)
+          fail("STATUS never reported the core ready after rst_n");
+      end while (status[0] || status[8] || !status[9]);
+      if (status[7:4] != 4'(R_NOT_FOUND)) begin
+        answered = {answered, $sformatf(" %0.1f (%s)", lead_ns, result_name(int'(status[7:4])))};
+        answered_count++;
+      end
+    end
+    $display("CMD writes 0.1 to 3.6 ns after rst_n fell: taken at%s, answered at%s", taken == "" ? " none" : taken,
+             answered == "" ? " none" : answered);
+    if (taken_count != 0 || answered_count != 0)
+      fail($sformatf("CMD write while the core is in reset: %0d of 16 taken with OKAY, %0d left an answer in STATUS",
+                     taken_count, answered_count));
+    power_wait(32'hEF, 32'h8B, 3000.0, "power-up by itself after rst_n");
+    map_eight();
+    look_up_spaced(4);
+  endtask
+
   task automatic test_resets();
     logic [31:0] prefix;
     logic [63:0] mask_before;
@@ -2792,6 +2871,8 @@ module palila_lpm_tb;
     command_expect(OP_NOP, R_OK);
     look_up_route(prefix, 8, (1 << 20) + 4099);
     lookups_drain();
+
+    command_in_reset();
   endtask
 
   // POWER TEST
