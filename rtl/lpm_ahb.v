@@ -89,11 +89,52 @@ wire       core_active_sync;
 lpm_sync #(.WIDTH(1)) u_req_sync (clk, req, req_sync);
 lpm_sync #(.WIDTH(1)) u_ack_sync (hclk, ack, ack_sync);
 lpm_sync #(.WIDTH(1)) u_active_sync (hclk, core_active, core_active_sync);
-lpm_group_sync #(.WIDTH(9)) u_status_sync (hclk,
-        {core_ready, power_state, down_blocked, pg_sync, off_req, map_four, banks_on}, status_sync);
 
-// The core is never ready while in reset, so STATUS[9] reads 0 whenever STATUS[8] reads 1.
-wire       core_ready_sync = status_sync[8] & ~core_in_reset;
+// POWER LEVELS IN CLK
+// The levels are taken only when they have held for two cycles, and at most once in three cycles, so the
+// copy that crosses changes at most once in 2.83 ns, more than one hclk period plus the 500 ps bound of its
+// paths. Two successive hclk samples then never both mix old and new bits. The copy is not loaded while the
+// core is in reset.
+wire [7:0] power_now = {power_state, down_blocked, pg_sync, off_req, map_four, banks_on};
+reg  [7:0] power_previous;
+reg  [7:0] power_held;
+reg  [1:0] power_age;
+
+always @(posedge clk) begin
+    power_previous <= power_now;
+end
+
+always @(posedge clk) begin
+    if (rst) begin
+        power_age <= 2'd0;
+    end else if (power_age == 2'd2 && power_now == power_previous) begin
+        power_age <= 2'd0;
+    end else if (power_age != 2'd2) begin
+        power_age <= power_age + 2'd1;
+    end
+end
+
+always @(posedge clk) begin
+    if (!rst && power_age == 2'd2 && power_now == power_previous) begin
+        power_held <= power_now;
+    end
+end
+
+lpm_group_sync #(.WIDTH(9)) u_status_sync (hclk, {core_ready, power_held}, status_sync);
+
+// After a core reset the ready bit can still show its old value while STATUS[8] has fallen, so it stays
+// blocked until the synchronized copy has shown the core not ready.
+reg ready_blocked;
+
+always @(posedge hclk) begin
+    if (core_in_reset) begin
+        ready_blocked <= 1'b1;
+    end else if (!status_sync[8]) begin
+        ready_blocked <= 1'b0;
+    end
+end
+
+wire       core_ready_sync = status_sync[8] & ~core_in_reset & ~ready_blocked;
 wire [7:0] power_sync = status_sync[7:0];
 
 // AHB REGISTERS
@@ -143,15 +184,18 @@ wire       transfer = hsel & hready & htrans[1];
 wire [9:0] word = haddr[11:2];
 wire       mapped = word <= 10'd12 && word != 10'd3;
 wire       word_access = hsize == 3'b010 && haddr[1:0] == 2'b00;
-wire       command_in_data_phase = data_valid & data_write & data_word == WORD_CMD;
+wire       data_write_valid = data_valid & data_write & ~error_first;
+wire       command_in_data_phase = data_write_valid & data_word == WORD_CMD;
 wire       busy = req | launch | ack_sync | core_active_sync | (drain != 3'd0) | command_in_data_phase;
-wire       command_refused = hwrite && word == {6'd0, WORD_CMD} && (busy || core_in_reset);
-wire       address_error = !mapped || !word_access || command_refused;
+wire       command_word = hwrite && word == {6'd0, WORD_CMD};
+wire       address_error = !mapped || !word_access || (command_word && busy);
 
 // A transfer that meets the slave still in its own reset gets ERROR, so none is lost.
 // The error flops need no reset because they follow the bus every cycle.
+// The core's reset level is asserted at any time, so only error_first takes it, and the data phase of a
+// CMD write is dropped by error_first as well: the response and the start of the command always agree.
 always @(posedge hclk) begin
-    error_first <= transfer & (hrst | address_error);
+    error_first <= transfer & (hrst | address_error | (command_word && core_in_reset));
     error_second <= error_first;
 end
 
@@ -194,7 +238,6 @@ always @* begin
 end
 
 // REGISTER WRITES
-wire data_write_valid = data_valid & data_write;
 wire start = data_write_valid & data_word == WORD_CMD;
 
 always @(posedge hclk) begin

@@ -1,4 +1,4 @@
-// Two-flop synchronizer for a group of levels that must be read together.
+// Synchronizer for a group of levels that must be read together.
 module lpm_group_sync #(
     parameter WIDTH = 1
 ) (
@@ -17,9 +17,9 @@ always @(posedge clk) begin
     previous_sample <= second_stage;
 end
 
-// A sample taken while the bits of one change were still arriving can mix old and new values. The input
-// paths are bounded well below one period of clk, so two successive samples that agree hold one value that
-// the source held, and only such a sample is passed on.
+// A sample taken while the bits of one change were still arriving can mix old and new values. The source
+// changes at most once in one period of clk plus the bound on its paths, so two successive samples are
+// never both mixed, and only a sample that the next one repeats is passed on.
 always @(posedge clk) begin
     if (second_stage == previous_sample) begin
         data_out <= second_stage;

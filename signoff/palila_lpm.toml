@@ -78,10 +78,9 @@ reason = "the core reset is asserted at once on the AHB side and released throug
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_ready_q", "u_power_ctrl.state", "u_power_ctrl.banks_on", "u_power_ctrl.map_four",
-        "u_power_ctrl.off_req", "u_power_good_sync.second_stage", "u_update.down_blocked"]
+from = ["core_ready_q", "u_ahb.power_held"]
 to = ["u_ahb.u_status_sync.first_stage"]
-reason = "STATUS[9] and POWER as one group, each path held to 500 ps; the hclk copy takes a sample only when the next one agrees"
+reason = "STATUS[9] and POWER as one group from a copy that changes at most once in three clk cycles, each path held to 500 ps; the hclk copy takes a sample only when the next one agrees"
 
 [[crossing]]
 scheme = "qualified"

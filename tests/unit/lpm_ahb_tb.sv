@@ -463,6 +463,63 @@ task automatic power_read_stream();
     #1;
 endtask
 
+// STATUS AROUND A SHORT CORE RESET
+// The core model drops its ready level at the first clk edge in reset and raises it 256 cycles after the
+// reset ends, as the sweep of banks 0 to 3 does. From rst_n's fall until that rise no STATUS read may
+// show the core ready.
+bit status_streaming = 1'b0;
+bit core_not_ready = 1'b0;
+int status_reads = 0;
+int status_stale = 0;
+
+task automatic status_read_stream();
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    haddr = ADDR_STATUS;
+    hsize = 3'b010;
+    @(posedge hclk);
+    #1;
+    while (status_streaming) begin
+        @(negedge hclk);
+        status_reads++;
+        if (hrdata[9] && core_not_ready) begin
+            status_stale++;
+            if (status_stale <= 8) begin
+                $display("FAIL at %0t ps: STATUS reads %03h while the core is not ready", $time, hrdata[9:0]);
+            end
+        end
+        @(posedge hclk);
+        #1;
+    end
+    hsel = 1'b0;
+    htrans = 2'b00;
+    @(posedge hclk);
+    #1;
+endtask
+
+task automatic short_core_reset(input int width);
+    core_not_ready = 1'b1;
+    rst_n = 1'b0;
+    #(width);
+    rst_n = 1'b1;
+endtask
+
+// POWER COPY IN CLK
+// The copy of the POWER levels that crosses into hclk must change at most once in three clk cycles, so
+// that two successive hclk samples never both mix old and new bits, whatever the spread of its paths.
+longint power_copy_last = -100000;
+int     power_copy_changes = 0;
+int     power_copy_close = 0;
+
+always @(u_dut.power_held) begin
+    if ($time - power_copy_last < 3 * 943) begin
+        power_copy_close++;
+    end
+    power_copy_last = $time;
+    power_copy_changes++;
+end
+
 // SEQUENCE
 logic [31:0] status;
 logic [31:0] value;
@@ -489,11 +546,11 @@ initial begin
     #1;
     wait_idle(status);
 
-    // Status levels from the core, one pattern per bit.
+    // Status levels from the core, one pattern per bit, each read seven hclk cycles after its change.
     core_ready = 1'b1;
     for (int bit_index = 0; bit_index < 8; bit_index++) begin
         power_levels = 8'h01 << bit_index;
-        repeat (3) @(posedge hclk);
+        repeat (7) @(posedge hclk);
         #1;
         ahb_read(12'h02C, value);
         check(value == {24'b0, power_levels}, $sformatf("POWER reads %h for %h", value, power_levels));
@@ -529,6 +586,49 @@ initial begin
     power_levels = 8'hA5;
     repeat (4) @(posedge hclk);
     #1;
+
+    // An idle POWER_DOWN holds DOWN_MAP for exactly two clk cycles, every bit changing at once.
+    repeat (20) begin
+        @(posedge clk);
+        power_levels <= 8'h89;
+        repeat (8) @(posedge clk);
+        power_levels <= 8'hAA;
+        repeat (2) @(posedge clk);
+        power_levels <= 8'hCE;
+        repeat (8) @(posedge clk);
+    end
+    power_levels <= 8'hA5;
+    repeat (8) @(posedge hclk);
+    #1;
+
+    // Short pulses of rst_n, 0.25 to 4 ns, at changing phases, with STATUS read in every hclk cycle.
+    status_streaming = 1'b1;
+    fork
+        status_read_stream();
+        begin
+            for (int width = 1; width <= 16; width++) begin
+                repeat (10) @(posedge hclk);
+                #(width * 37);
+                fork
+                    short_core_reset(width * 250);
+                    begin
+                        @(posedge clk iff rst);
+                        core_ready = 1'b0;
+                        @(posedge clk iff !rst);
+                        repeat (256) @(posedge clk);
+                        core_ready = 1'b1;
+                        core_not_ready = 1'b0;
+                    end
+                join
+            end
+            repeat (10) @(posedge hclk);
+            status_streaming = 1'b0;
+        end
+    join
+    $display("STATUS read %0d times around 16 short core resets: %0d showed the core ready too early", status_reads,
+            status_stale);
+    check(status_stale == 0, "STATUS showed the core ready while the core was not");
+    wait_idle(status);
 
     // Register map: read back, reserved bits, read-only words, bad accesses.
     ahb_read(12'h000, value);
@@ -704,6 +804,10 @@ initial begin
             cut_lost, cut_ran, reset_answers, reset_answers_ran, own_answers, first_chance_refusals);
     check(cut_lost > 0 && cut_ran > 0, "hresetn sweep missed a case");
     check(reset_answers > reset_answers_ran && reset_answers_ran > 0 && own_answers > 0, "rst_n sweep missed a case");
+
+    $display("POWER copy changed %0d times, %0d of them within three clk cycles of the one before", power_copy_changes,
+            power_copy_close);
+    check(power_copy_changes > 100 && power_copy_close == 0, "the POWER copy changed twice within three clk cycles");
 
     // Nothing ran that was not written, nothing ran twice.
     foreach (executed[t]) begin
