@@ -495,11 +495,14 @@ an OKAY response. Idle and busy transfers, and cycles without ``hsel``, do nothi
 
 The reset column is the value after ``hresetn``. STATUS[8] is the core's reset as the AHB side
 sees it. It rises as soon as ``rst_n`` is asserted and falls on the second ``hclk`` edge after
-the core's reset ends, and a CMD write gets ERROR while it is high. STATUS[9] and POWER are
-levels from the core that cross into ``hclk`` as one group, so each read returns values that
-the core held together, and a change shows within five ``hclk`` cycles once the levels are
-steady. STATUS[9] reads 0 whenever STATUS[8] reads 1, so after STATUS[8] rises STATUS[9] reads 1
-in no ``hclk`` cycle. POWER[2] is the request before the ``pm_sw_off_req`` flop,
+the core's reset ends (on the second ``clk`` edge after ``rst_n`` rises), and a CMD write gets
+ERROR while it is high. STATUS[9] and POWER are levels from the core that cross into ``hclk``
+as one group, so each read returns values that the core held together. A value that the core
+holds for 8 ns or more shows within seven ``hclk`` cycles, and a shorter one can be skipped.
+While the core is in reset, POWER keeps the values from before the reset. STATUS[9] reads 0
+whenever STATUS[8] reads 1, and after a core reset it stays 0 until the core is ready again, so
+after STATUS[8] rises STATUS[9] reads 1 in no ``hclk`` cycle until the sweep is done. POWER[2]
+is the request before the ``pm_sw_off_req`` flop,
 so it is not forced low by ``scan_mode``. STATUS.busy is high from the CMD write until the
 result is captured, the crossing has drained and the core side is idle again. The result and
 read data of a command are valid when busy is low again. The core side is also briefly active

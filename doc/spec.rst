@@ -1056,12 +1056,17 @@ are asynchronous. The only crossings are the command and status handshake, the s
 levels shown in STATUS and POWER, the core's reset and the power-manager handshake, through
 ``lpm_sync`` (two plain flops), ``lpm_group_sync`` or ``lpm_reset_sync``.
 
-STATUS[9] and the POWER levels cross as one group in ``lpm_group_sync``: two flops, then a
-copy that is loaded only when two successive samples agree. Each path of the group is held to
-500 ps, a quarter of the ``hclk`` period, so a sample can mix old and new bits only within
-500 ps of a change, and the next sample, 2 ns later, holds the new value. A mixed sample then
-differs from the next one and is not passed on, so every read returns values that the core
-held together.
+STATUS[9] and the POWER levels cross as one group. On the ``clk`` side the AHB slave copies the
+POWER levels only when they have held for two cycles, and at most once in three cycles, so the
+copy changes at most once in 2.83 ns. It is not loaded while the core is in reset. The copy
+and the core's ready level cross in ``lpm_group_sync``: three sample flops, then a copy in
+``hclk`` that is loaded only when two successive samples agree. Each path of the group is held
+to 500 ps, a quarter of the ``hclk`` period, so a sample can mix old and new bits only within
+500 ps of a change. Changes lie more than an ``hclk`` period plus 500 ps apart, so two
+successive samples are never both mixed, a mixed sample differs from the next one and is not
+passed on, and every read returns values that the core held together. After a core reset
+STATUS[9] stays low until the group has shown the core not ready, since a short reset can end
+before the group's copy has seen the ready level fall.
 
 There is one ICG per partition at the top, in ``lpm_clock_gate`` around the kit's ICG cell
 with ``scan_mode`` on its test pin. The top's clock tree is balanced to the partitions' clock
