@@ -7,8 +7,10 @@ review (S) covered the refinements that followed. After RTL freeze, the changes 
 the broadcast registers and the isolation cells were reviewed (F), and the new hash was
 reviewed again on its own (H). The count of unrequested rail losses of release 1.2 was reviewed
 on its own against the specification and the patched RTL (E). The bump array of release 1.3 was
-reviewed against release 1.2's grid and the locked drop limits (G). Each row gives the case, its severity, the
-fix or the reason for none, and the test or run that covers it.
+reviewed against release 1.2's grid and the locked drop limits (G). The repairs of the AHB slave's reset and
+status crossings and of the merge were reviewed twice against the specification, the interface and the
+repaired RTL (R). Each row gives the case, its severity, the fix or the reason for none, and the test or run
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -301,9 +303,9 @@ fix or the reason for none, and the test or run that covers it.
        chain check compares the traced chains with the placement's stitch log, which the ECO's
        32 flops are not in.
      - note
-     - The specification gives release 1.2's counts, the ECO logs the top's chain lengths after
-       its splice, and the hand-off reads that log.
-     - make handoff (chain check). make palila_lpm-scan-sim on the ECO's netlist.
+     - The top is now laid out with the count in its RTL, so the placement's stitch log holds every
+       flop of the top's chains, and the hand-off reads that log.
+     - make handoff (chain check). make palila_lpm-scan-sim on the routed netlist.
    * - E5
      - After ``rst_n`` alone, RDATA_EXT still shows the count of the last answer while the
        count is 0.
@@ -318,7 +320,7 @@ fix or the reason for none, and the test or run that covers it.
      - serious
      - M8 and M9 carry twice the metal of each rail (2 um straps every 6.25 um a rail), the pads
        are five fingers of the site's rail, and V8 arrays stand at every full crossing
-       (specification, release 1.3 change).
+       (specification, bump array and supply layers).
      - sign-off's drop check of the release 1.3 top within 1.8%, and make ir-total (at most
        3% summed), both in make signoff.
    * - G2
@@ -331,5 +333,72 @@ fix or the reason for none, and the test or run that covers it.
        probes a sub-bank against 0.22.
      - minor
      - ``VDD``'s sites are sized from the ``banks_off`` load, and its drop there is stated,
-       scaled from the measured drop by the rail's power (specification, release 1.3 change).
+       scaled from the measured drop by the rail's power (specification, bump array and supply layers).
      - the specification's derivation, and make ir-total on the release 1.3 top.
+   * - R1
+     - A CMD write whose address phase is on the first or second ``hclk`` edge after ``rst_n`` is
+       asserted gets OKAY, and the command is answered RESET after the reset (the refusal used the
+       core reset through a plain two-flop synchronizer).
+     - serious
+     - The AHB side takes the core reset through its own ``lpm_reset_sync`` on ``hclk``, asserted at
+       once, and drives the refusal and STATUS[8] from it.
+     - bench: resets (a CMD write swept over the first ``hclk`` edges after ``rst_n``, both seeds).
+   * - R2
+     - A lookup whose only match is an entry of length 0, in a bank row or in the victim table,
+       answers a miss: the merge ranked a miss and a /0 hit equal at length 0.
+     - serious
+     - The merge ranks each candidate by its hit and length together.
+     - bench: buckets (a /0 word in each probe's bank, then a /0 victim entry, four destinations).
+   * - R3
+     - STATUS and POWER levels cross bit by bit, so one ``hclk`` sample can mix two sequencer states
+       (DOWN_WAIT_GOOD to OFF read as ON with POWER[0] low).
+     - serious
+     - The levels cross as one group in ``lpm_group_sync``, whose ``hclk`` copy takes a sample only
+       when the next one agrees, with each path held to 500 ps.
+     - unit: lpm_ahb_tb.sv (POWER read in every ``hclk`` cycle through six steps, bits changing one
+       per ``clk`` cycle, at eight phases).
+   * - R4
+     - With R3's fix alone, an idle POWER_DOWN holds DOWN_MAP for two ``clk`` cycles, a bit changes
+       and changes back within 1.9 ns, and with an arrival spread over 114 ps two successive samples
+       both mix ON and DOWN_MAP the same way and are passed on.
+     - serious
+     - The ``clk`` side copies the POWER levels only when they have held for two cycles and at most
+       once in three, so the crossing's source changes at most once in 2.83 ns.
+     - unit: lpm_ahb_tb.sv (two-cycle DOWN_MAP 20 times; the copy must never change twice within
+       three ``clk`` cycles, which fails when it is loaded in every stable cycle).
+   * - R5
+     - After an ``rst_n`` pulse of up to about 4 ns, STATUS[9] reads 1 for up to two ``hclk`` cycles
+       after STATUS[8] falls, while banks 0 to 3 sweep. The original crossing has the same fault.
+     - minor
+     - After a core reset STATUS[9] stays low until the group's copy has shown the core not ready.
+     - unit: lpm_ahb_tb.sv (16 short pulses with STATUS read in every ``hclk`` cycle).
+   * - R6
+     - The core reset level is asserted at any time and reached the D pins of ``error_first`` and
+       ``data_valid`` by paths 8.5 ps apart, so a CMD write in that window got OKAY and was dropped.
+     - minor
+     - Only ``error_first`` takes the level, and the data phase of a CMD write is dropped by
+       ``error_first``, so the response and the start agree. One flop can still go metastable on it,
+       as at any asynchronous input.
+     - reasoned from the RTL; a zero-delay simulation cannot show the window.
+   * - R7
+     - With R4's fix as first made, the ``clk`` copy of POWER had no reset and was not loaded in a
+       core reset, so after a cold start the first reads returned unknown or, from a random start,
+       a value never held (0x93, ON with the rail off).
+     - serious
+     - In a core reset the copy takes the reset's levels in every cycle from the reset's third
+       cycle on, with its enable from registered copies of the reset.
+     - unit: lpm_ahb_tb.sv (six POWER reads from the first served read after both resets, none
+       unknown, each the levels held).
+   * - R8
+     - The core reset, asserted at any time, reached the eight enables of the POWER copy directly,
+       so a reset just before a load could split it into a value never held.
+     - minor
+     - Closed by R7's fix: the copy's enable takes only registered copies of the reset.
+     - reasoned from the RTL; a zero-delay simulation cannot show the window.
+   * - R9
+     - The documents claimed more than the RTL does: POWER's values after a core reset, changes of
+       the group spaced when only POWER's are, and STATUS[9:8] reading 11 in no read, although the
+       one read that the assertion of ``rst_n`` meets can.
+     - note
+     - The interface and the specification say what the RTL does, the exception included.
+     - the interface (Registers) and the specification (Clocks).

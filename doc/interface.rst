@@ -497,11 +497,12 @@ The reset column is the value after ``hresetn``. STATUS[8] is the core's reset a
 sees it. It rises as soon as ``rst_n`` is asserted and falls on the second ``hclk`` edge after
 the core's reset ends (on the second ``clk`` edge after ``rst_n`` rises), and a CMD write gets
 ERROR while it is high. STATUS[9] and POWER are levels from the core that cross into ``hclk``
-as one group, so each read returns values that the core held together. A value that the core
-holds for 8 ns or more shows within seven ``hclk`` cycles, and a shorter one can be skipped.
-While the core is in reset, POWER keeps the values from before the reset. STATUS[9] reads 0
-whenever STATUS[8] reads 1, and after a core reset it stays 0 until the core is ready again, so
-after STATUS[8] rises STATUS[9] reads 1 in no ``hclk`` cycle until the sweep is done. POWER[2]
+as one group, so each read returns values that the core held together, at most seven ``hclk``
+cycles old. A value that the core holds for 8 ns or more always shows, and a shorter one can be
+skipped. In a core reset POWER shows the reset's levels. STATUS[9] reads 0 whenever STATUS[8]
+reads 1, except in the one read whose sampling edge the assertion of ``rst_n`` meets, and after
+a core reset it stays 0 until the core is ready again. Once STATUS[8] has risen, STATUS[9]
+therefore reads 1 in no ``hclk`` cycle until the sweep after the reset is done. POWER[2]
 is the request before the ``pm_sw_off_req`` flop,
 so it is not forced low by ``scan_mode``. STATUS.busy is high from the CMD write until the
 result is captured, the crossing has drained and the core side is idle again. The result and

@@ -897,7 +897,7 @@ Each partition's clock gate at the top is enabled while a request to that bank i
 for the depth of the pipeline, while its bank reset is asserted, until its sweep is done,
 while an update uses it, and in ``scan_mode``. The sequencer's clock stop overrides the enable
 for banks 4 to 7 except in ``scan_mode``. The top's synthesis turns every register enable of
-eight bits or more into a clock gate (484 gates for the top's 4,525 flops), so the wide stage
+eight bits or more into a clock gate (485 gates for the top's 4,544 flops), so the wide stage
 registers, the queue and the victim table are clocked only when they load. An
 idle block then toggles only the top's clock trunk, the gates' enables and a few control
 flops. The idle standard-cell power limit of 15% of full load rests on these gates.
@@ -1058,15 +1058,17 @@ levels shown in STATUS and POWER, the core's reset and the power-manager handsha
 
 STATUS[9] and the POWER levels cross as one group. On the ``clk`` side the AHB slave copies the
 POWER levels only when they have held for two cycles, and at most once in three cycles, so the
-copy changes at most once in 2.83 ns. It is not loaded while the core is in reset. The copy
-and the core's ready level cross in ``lpm_group_sync``: three sample flops, then a copy in
-``hclk`` that is loaded only when two successive samples agree. Each path of the group is held
-to 500 ps, a quarter of the ``hclk`` period, so a sample can mix old and new bits only within
-500 ps of a change. Changes lie more than an ``hclk`` period plus 500 ps apart, so two
-successive samples are never both mixed, a mixed sample differs from the next one and is not
-passed on, and every read returns values that the core held together. After a core reset
-STATUS[9] stays low until the group has shown the core not ready, since a short reset can end
-before the group's copy has seen the ready level fall.
+copy changes at most once in 2.83 ns. In a core reset it takes the reset's levels in every cycle
+from the reset's third cycle on, when only power good can still change. The copy and the core's
+ready level cross in ``lpm_group_sync``: three sample flops, then a copy in ``hclk`` that is
+loaded only when two successive samples agree. Each path of the group is held to 500 ps, a
+quarter of the ``hclk`` period, so a sample can mix old and new bits only within 500 ps of a
+change. The POWER copy's changes lie more than the 2 ns ``hclk`` period plus 500 ps apart, and
+the ready level is a single bit, so two successive samples never both mix old and new bits. A
+mixed sample differs from the next one and is not passed on, and every read returns values
+that the core held together. After a core reset STATUS[9] stays low until the group has shown
+the core not ready, since a short reset can end before the group's copy has seen the ready
+level fall.
 
 There is one ICG per partition at the top, in ``lpm_clock_gate`` around the kit's ICG cell
 with ``scan_mode`` on its test pin. The top's clock tree is balanced to the partitions' clock

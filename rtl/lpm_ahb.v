@@ -93,21 +93,25 @@ lpm_sync #(.WIDTH(1)) u_active_sync (hclk, core_active, core_active_sync);
 // POWER LEVELS IN CLK
 // The levels are taken only when they have held for two cycles, and at most once in three cycles, so the
 // copy that crosses changes at most once in 2.83 ns, more than one hclk period plus the 500 ps bound of its
-// paths. Two successive hclk samples then never both mix old and new bits. The copy is not loaded while the
-// core is in reset.
+// paths. Two successive hclk samples then never both mix old and new bits. In a core reset the copy takes
+// the reset levels in every cycle from the reset's third cycle on, when only power good can still change.
+// The reset is asserted at any time, so the copy's enable follows registered copies of it.
 wire [7:0] power_now = {power_state, down_blocked, pg_sync, off_req, map_four, banks_on};
 reg  [7:0] power_previous;
 reg  [7:0] power_held;
 reg  [1:0] power_age;
+reg  [2:0] reset_seen;                  // rst one to three cycles ago
 
 always @(posedge clk) begin
     power_previous <= power_now;
+    reset_seen <= {reset_seen[1:0], rst};
 end
 
+wire power_steady = power_age == 2'd2 && power_now == power_previous;
+wire power_take = reset_seen[0] ? reset_seen[2] : power_steady;
+
 always @(posedge clk) begin
-    if (rst) begin
-        power_age <= 2'd0;
-    end else if (power_age == 2'd2 && power_now == power_previous) begin
+    if (reset_seen[0] || power_take) begin
         power_age <= 2'd0;
     end else if (power_age != 2'd2) begin
         power_age <= power_age + 2'd1;
@@ -115,7 +119,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (!rst && power_age == 2'd2 && power_now == power_previous) begin
+    if (power_take) begin
         power_held <= power_now;
     end
 end

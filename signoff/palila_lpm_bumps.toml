@@ -107,6 +107,12 @@ to = ["u_ahb.u_status_sync.first_stage"]
 reason = "STATUS[9] and POWER as one group from a copy that changes at most once in three clk cycles, each path held to 500 ps; the hclk copy takes a sample only when the next one agrees"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_power_ctrl.off_req"]
+to = ["u_off_req_sync.first_stage"]
+reason = "the sequencer's power-off request, a level taken into hclk for the pm_sw_off_req flop"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ahb.payload_*"]
 to = ["u_ahb.cmd_*"]

@@ -544,6 +544,13 @@ initial begin
     rst_n = 1'b1;
     repeat (4) @(posedge hclk);
     #1;
+
+    // After a cold start POWER must read the levels of the core's reset from the first served read on.
+    for (int read_index = 0; read_index < 6; read_index++) begin
+        ahb_read(12'h02C, value);
+        check(!$isunknown(value) && value == {24'b0, power_levels},
+                $sformatf("POWER reads %h after the resets, the core holds %h", value, power_levels));
+    end
     wait_idle(status);
 
     // Status levels from the core, one pattern per bit, each read seven hclk cycles after its change.
