@@ -30,19 +30,19 @@ palila_lpm,timed_endpoints,31621
 palila_lpm,wire_length_um,610866
 palila_lpm_bumps,bench_cycles_per_lookup,1.751
 palila_lpm_bumps,bench_cycles_per_lookup_banks_off,2.19
-palila_lpm_bumps,cell_area_um2,4321.18
+palila_lpm_bumps,cell_area_um2,4192.58
 palila_lpm_bumps,core_area_um2,141668
 palila_lpm_bumps,die_area_um2,262155
-palila_lpm_bumps,excepted_endpoints,1494
-palila_lpm_bumps,exceptions,14
-palila_lpm_bumps,hold_slack_ns,0.020392
-palila_lpm_bumps,max_delays_ns,2.943
+palila_lpm_bumps,excepted_endpoints,1527
+palila_lpm_bumps,exceptions,15
+palila_lpm_bumps,hold_slack_ns,0.011109
+palila_lpm_bumps,max_delays_ns,3.443
 palila_lpm_bumps,period_ns,0.943
-palila_lpm_bumps,power_mw,227.093
-palila_lpm_bumps,setup_slack_ns,0.077988
-palila_lpm_bumps,synth_cells,16462
-palila_lpm_bumps,timed_endpoints,31813
-palila_lpm_bumps,wire_length_um,612164
+palila_lpm_bumps,power_mw,226.93
+palila_lpm_bumps,setup_slack_ns,0.06244
+palila_lpm_bumps,synth_cells,16754
+palila_lpm_bumps,timed_endpoints,32065
+palila_lpm_bumps,wire_length_um,596551
 palila_lpm_eco,bench_cycles_per_lookup,1.751
 palila_lpm_eco,bench_cycles_per_lookup_banks_off,2.19
 palila_lpm_eco,cell_area_um2,4321.18
