@@ -396,7 +396,8 @@ the partition returns the longer hit of the two (sub-bank 0 on a tie). A correct
 uncorrectable word in either probed sub-bank sets the flag, and an unprobed sub-bank adds
 nothing. For a read-modify-write the S7 registers on e+3 hold the decisions and one fill
 word, the write is built on e+4 from them and from the corrected row still held in S6, the
-macros latch it on edge e+5, and ``rsp_done`` rises on that edge.
+macros latch it on edge e+5, and ``rsp_done`` rises on that edge. READ, FLIP and code 7
+answer on e+5 as well.
 
 The partition holds one set of update arguments for both sub-banks and rebuilds the row from
 S6 a cycle after S7, so the top must keep to two rules.
@@ -404,7 +405,8 @@ S6 a cycle after S7, so the top must keep to two rules.
 * At most one update request is in flight in a partition, from its capture until its
   ``rsp_done``.
 * No other request reaches the updated sub-bank in that time. Lookups to the other sub-bank
-  may go on.
+  may go on. A request may be captured on the edge at which ``rsp_done`` rises, and it sees
+  the new row.
 
 After ``bank_reset`` falls, both sub-banks write zero to rows 0 to 255, one row a cycle, and
 then ``rsp_init_done`` rises. ``bank_reset`` clears every valid and pipeline flop and
@@ -444,7 +446,8 @@ an OKAY response. Idle and busy transfers, and cycles without ``hsel``, do nothi
      - STATUS
      - RO
      - 0
-     - [0] busy, [7:4] result of the last command, [8] core in reset, [9] core ready
+     - [0] busy, [7:4] result of the last command, [8] core in reset, [9] core ready (banks 0
+       to 3 have swept since ``rst_n`` ended, the condition that lets ``lkup_ready`` rise)
    * - 0x010
      - PREFIX
      - RW
@@ -474,12 +477,12 @@ an OKAY response. Idle and busy transfers, and cycles without ``hsel``, do nothi
      - RDATA_LO
      - RO
      - 0
-     - read result [31:0]
+     - read result [31:0], 0 after other commands
    * - 0x028
      - RDATA_HI
      - RO
      - 0
-     - read result [63:32]
+     - read result [63:32], 0 after other commands
    * - 0x02C
      - POWER
      - RO
@@ -493,7 +496,8 @@ an OKAY response. Idle and busy transfers, and cycles without ``hsel``, do nothi
      - [11:0] victim owner and [16] victim valid (VICTIM_READ), [31:24] count of
        unrequested losses of the switched rail (COUNTERS), each 0 after other commands
 
-The reset column is the value after ``hresetn``. STATUS[8] is the core's reset as the AHB side
+Bits that a row does not list read 0, and writes to them are ignored. The reset column is the
+value after ``hresetn``. STATUS[8] is the core's reset as the AHB side
 sees it. It rises as soon as ``rst_n`` is asserted and falls on the second ``hclk`` edge after
 the core's reset ends (on the second ``clk`` edge after ``rst_n`` rises), and a CMD write gets
 ERROR while it is high. STATUS[9] and POWER are levels from the core that cross into ``hclk``
@@ -605,6 +609,8 @@ Commands
      -
      - BAD_COMMAND
 
+A command ignores the flags that it does not take.
+
 .. list-table:: Result codes in STATUS[7:4]
    :header-rows: 1
    :widths: 8 20 72
@@ -641,7 +647,8 @@ Commands
      - a row held an uncorrectable word, so it was not written and the command stopped
    * - 9
      - BANK_OFF
-     - a target bank is off, and nothing was written
+     - a target bank is off, or banks 4 to 7 were lost during the command. No row of banks 0
+       to 3 was written.
    * - 10
      - REFUSED
      - a power or map command not allowed in the present state
@@ -651,7 +658,7 @@ Commands
    * - 12
      - BAD_COMMAND
      - unknown opcode, length outside 8 to 32, prefix bits below the length,
-       copy_removal without four_bank, or a slot at or above ``ENTRIES``
+       copy_removal without four_bank on a DELETE, or a slot at or above ``ENTRIES``
 
 Command details
 ~~~~~~~~~~~~~~~
@@ -668,7 +675,7 @@ Command details
 * DELETE with four_bank and copy_removal removes only the four-bank copies that the
   eight-bank map no longer uses, as described in the specification.
 * An INSERT with four_bank that ends FULL blocks POWER_DOWN until the next MAP_EIGHT or
-  MAP_FOUR. POWER[4] shows the block.
+  MAP_FOUR that is accepted. POWER[4] shows the block.
 * ENTRY_WRITE and FLIP act on one word. ENTRY_WRITE may replace an uncorrectable word, but
   stops with UNCORRECTABLE when another word of the row is uncorrectable.
 * COUNTERS takes all five counts in one ``clk`` cycle. The corrected and uncorrectable
@@ -703,6 +710,8 @@ Command details
      - DATA_LO[16]
      - RDATA_EXT[16]
 
+RDATA_HI[15:6] reads 0. An entry that is not valid reads 0 in every field.
+
 VICTIM_WRITE changes no spill count. An entry written with an owner whose bank reset is
 asserted is stored invalid, and an entry is cleared whenever its owner bank's reset is
 asserted. The reset of banks 4 to 7 is asserted in OFF, UP_WAIT_GOOD, UP_RESET and
@@ -735,6 +744,8 @@ Requests that meet
        later cycle. A lookup compared in the cycle of the write sees the old entry. A spilled
        route is absent until its victim entry is written, and a moved route is briefly in both
        the row and the table. Both give the route's own next hop.
+   * - spill while a bank reset clears victim entries
+     - The spill takes one of the free entries, not always the lowest.
    * - two updates in a row
      - Commands run one at a time in the order their CMD writes were accepted. The second CMD
        write must wait until STATUS.busy is low.

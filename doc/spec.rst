@@ -741,7 +741,7 @@ also the eight-bank target of a copy of the same route. Without that rule a rout
 eight-bank target is in banks 0 to 3 would lose its live copy, because its four-bank and
 eight-bank targets are the same bucket. A four-bank copy left behind matches again once the
 map returns to four banks, even after its route was deleted in the eight-bank map.
-``copy_removal`` without ``four_bank`` is BAD_COMMAND.
+A DELETE with ``copy_removal`` and without ``four_bank`` is BAD_COMMAND.
 
 While a ``banks_off`` table is held, from its first insert with ``four_bank`` until copy
 removal after power-up, software applies every INSERT and DELETE twice, first with
@@ -755,7 +755,7 @@ eight-bank map has changed or deleted, because the lower victim entry wins a loo
 
 An insert with ``four_bank`` that ends FULL sets the power-down block flag. POWER_DOWN is
 refused while the flag is set, so the block is never switched to a ``banks_off`` table that
-lacks a route. MAP_EIGHT and MAP_FOUR clear the flag.
+lacks a route. An accepted MAP_EIGHT or MAP_FOUR clears the flag.
 
 
 Victim table
