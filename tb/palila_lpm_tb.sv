@@ -75,6 +75,7 @@ module palila_lpm_tb;
   lpm_random   rng;
   lpm_random   traffic;                // destinations of offered lookups
   lpm_random   noise;                  // idle bus and port values
+  lpm_random   ties;                   // destinations and next hops of the tie cases
   lpm_routes   routes;
   lpm_places   places;                 // destinations found for wanted targets
   int          cycle = 0;
@@ -2535,12 +2536,90 @@ module palila_lpm_tb;
     end
   endtask
 
+  // TIES ACROSS ISSUE CYCLES
+  // One route written twice with different next hops, in the buckets of two probes of one destination that
+  // land in different banks and are granted in different issue cycles. The lower bank must win whether its
+  // probe is granted first or last.
+  task automatic tie_across_cycles(int lower_bank, bit lower_later, int length);
+    logic [31:0] dest;
+    logic [11:0] target [6];
+    int granted [6];
+    int copies;
+    int lower;
+    int higher;
+    logic [31:0] prefix;
+    logic [15:0] lower_hop;
+    logic [15:0] higher_hop;
+
+    // destination search under the grant rule
+    lower = -1;
+    for (int tries = 0; tries < 20000 && lower < 0; tries++) begin
+      dest = ties.next();
+      for (int p = 0; p < 6; p++) begin
+        target[p] = place(p, dest, 1'b0);
+        granted[p] = 1;
+        for (int q = 0; q < p; q++)
+          if (target[q][11:8] == target[p][11:8])
+            granted[p]++;
+      end
+      for (int p = 0; p < 6 && lower < 0; p++)
+        for (int q = 0; q < 6 && lower < 0; q++) begin
+          if (int'(target[p][11:9]) != lower_bank || target[q][11:9] <= target[p][11:9])
+            continue;
+          if ((granted[p] > granted[q]) != lower_later || granted[p] == granted[q])
+            continue;
+          copies = 0;
+          foreach (target[r])
+            if (target[r] == target[p] || target[r] == target[q])
+              copies++;
+          if (copies == 2) begin
+            lower = p;
+            higher = q;
+          end
+        end
+    end
+    if (lower < 0)
+      fail($sformatf("no destination with bank %0d's probe granted %s another bank's", lower_bank,
+                     lower_later ? "after" : "before"));
+    $display("tie of /%0d for %08h: bank %0d in issue cycle %0d, bank %0d in issue cycle %0d", length, dest,
+             target[lower][11:9], granted[lower], target[higher][11:9], granted[higher]);
+
+    prefix = dest & length_mask(length);
+    lower_hop = 16'(ties.next());
+    higher_hop = ~lower_hop;
+    command_expect(OP_ENTRY_WRITE, R_OK, 3'b000, 32'h0, 32'h0, location(target[lower], 2),
+                   {8'h00, word_data(1, length, prefix, lower_hop, 0)});
+    command_expect(OP_ENTRY_WRITE, R_OK, 3'b000, 32'h0, 32'h0, location(target[higher], 5),
+                   {8'h00, word_data(1, length, prefix, higher_hop, 0)});
+    routes.add(prefix, length, lower_hop);
+    look_up(dest);
+    lookups_drain();
+    routes.remove(prefix, length);
+    command_expect(OP_ENTRY_WRITE, R_OK, 3'b000, 32'h0, 32'h0, location(target[lower], 2), 64'h0);
+    command_expect(OP_ENTRY_WRITE, R_OK, 3'b000, 32'h0, 32'h0, location(target[higher], 5), 64'h0);
+  endtask
+
+  // Every bank but the last is tried as the later winner. Bank 1 is given lengths with bit 1 clear, so that a
+  // fault that forces that bit in its compare shows.
+  task automatic ties_across_cycles();
+    int later_lengths [7] = '{0, 13, 22, 9, 17, 28, 32};
+    for (int b = 0; b < 7; b++)
+      tie_across_cycles(b, 1'b1, later_lengths[b]);
+    tie_across_cycles(1, 1'b1, 0);
+    tie_across_cycles(1, 1'b1, 24);
+    tie_across_cycles(0, 1'b0, 7);
+    tie_across_cycles(1, 1'b0, 4);
+    tie_across_cycles(3, 1'b0, 0);
+    tie_across_cycles(6, 1'b0, 12);
+  endtask
+
   task automatic test_buckets();
     int rising [8];
     int falling [8];
     logic [15:0] offset;
     start_up(1'b1);
     zero_length_entries(4);
+    ties_across_cycles();
     for (int u = 0; u < 4096; u++)
       group_zero[u] = place(0, {12'(u), 20'h0}, 1'b0);
     for (int u = 0; u < 65536; u++)
@@ -4048,6 +4127,7 @@ module palila_lpm_tb;
     rng = new(seed);
     traffic = new(seed + 500);
     noise = new(seed + 1000);
+    ties = new(seed + 1500);
     routes = new();
     places = new(seed);
     started = 1;
