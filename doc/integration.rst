@@ -14,11 +14,11 @@ Hand-off
 --------
 
 ``make handoff`` puts every view for chip integration in ``build/handoff``. All of them come
-from the databases that the two sign-off runs judged, that of the top that ships (release 1.3's
-supply-layer ECO on release 1.2's top, ``build/signoff/palila_lpm_bumps``) and the partition's
+from the databases that the two sign-off runs judged, that of the top that ships (the routed top
+with its supply layers, ``build/signoff/palila_lpm_bumps``) and the partition's
 (``build/signoff/lpm_bank``), and each is read back by the kind of tool that uses it. The manifest
-names the top's configuration and the changes that built it (release 1.2's RTL patch, the
-supply-layer script and the bump map) in every row of the top that comes from its sign-off run.
+names the top's configuration, the supply-layer script and the bump map in every row of the top
+that comes from its sign-off run.
 ``build/handoff/MANIFEST.csv`` lists every file with its level, corner or mode, source, sign-off
 run, notes, the commit of the checkout and whether that checkout was clean. The target fails if a
 source differs from the content that its sign-off run judged, or if any check below fails.
@@ -96,9 +96,9 @@ holds the switched clamps closed and stops the clocks of banks 4 to 7, which rem
 adds none, so the ``func`` views bound it. No view is written for ``shift``: a test flow reads
 ``sdc/palila_lpm_shift.sdc`` on the netlist.
 
-In run H5, at every port and corner, the top's views (of the ECO's top) were within 12.4 ps of
-the routed top's own timing and at most 5.3 ps optimistic, and the partition's within 1.2 ps of
-its own and at most 1.1 ps optimistic (``checks/liberty_vs_layout.txt``). Figures that rest on the macro are
+In run H7, at every port and corner, the top's views were within 15.1 ps of the routed top's own
+timing and at most 4.6 ps optimistic, and the partition's within 1.2 ps of its own and at most
+1.1 ps optimistic (``checks/liberty_vs_layout.txt``). Figures that rest on the macro are
 estimates.
 
 Constraints
@@ -115,7 +115,7 @@ clocks. ``sdc/source`` keeps the files that sign-off read, for reference.
 ``checks/sdc.txt`` holds the read-back: the timer read each level's netlist with the source files
 and with the resolved one, and the clocks, port delays and all other constraints it held were the
 same in every mode. Only the reference register of ``clk`` at the top differs, since each tool
-finds its own nearest register, and in run H5 the two lay within 0.22 ps of each other.
+finds its own nearest register, and in run H7 the two lay within 0.33 ps of each other.
 
 In ``shift`` the scan enable holds the test pin of every clock gate high. The kit's sequential
 Liberty makes the gates' clock arcs conditional on that pin, and OpenSTA then stops the clock at
@@ -130,7 +130,7 @@ reader on the build machine reads all of it against the netlist. OpenROAD's ``re
 ``upf_version`` and, taken command by command, accepts only ``use_interface_cell`` and
 ``set_level_shifter``. The router's reader accepts every command but resolves none of the 25
 isolation signals. Both readers also read the netlist UPF below, and there the router's reader
-finds all 25 isolation signals as nets of the routed netlist (runs H4 and H5). ``checks/upf_readers.txt``
+finds all 25 isolation signals as nets of the routed netlist (run H7). ``checks/upf_readers.txt``
 lists what each accepted and refused.
 
 ``scripts/upf_check.tcl`` unrolls the strategies and checks them in the routed top's netlist:
@@ -196,8 +196,8 @@ partition's abstract (148.122 x 180.360 um), and with it the die is 635.850 x 41
      - south, within 90 um of the centre
      - M5
 
-The top routes signals on M2 to M7, and over a partition only on M7. M8 and M9 carry the grid. From
-release 1.3 each rail has a 2 um strap every 6.25 um on both layers, the rails alternating on
+The top routes signals on M2 to M7, and over a partition only on M7. M8 and M9 carry the grid.
+Each rail has a 2 um strap every 6.25 um on both layers, the rails alternating on
 tracks 3.125 um apart (``VDD`` below the north row's floor, ``VDD_SW`` above it), with V8 arrays
 at every crossing of one rail's straps. ``VDD_SW`` bumps and straps cover only the north row,
 ``VDD`` the south row and the strip, and ``VSS`` the whole die.
@@ -247,9 +247,8 @@ Clocks and resets
        Bounded to 2.0 ns with no hold check.
 
 The mean clock arrival at the top's own flops, which is the reference of every port budget, was
-585.9 ps for ``clk`` and 154.6 ps for ``hclk`` at the slow corner, 427.2 and 113.0 ps at
-typical and 337.1 and 89.1 ps at fast, in every mode (run R10 on the ECO's top, sign-off's
-figures; release 1.1's top read 0.1 to 0.25 ps less). A chip clock
+557.3 ps for ``clk`` and 168.3 ps for ``hclk`` at the slow corner, 407.3 and 118.7 ps at
+typical and 321.4 and 90.9 ps at fast, in every mode (run R13, sign-off's figures). A chip clock
 tree that clocks the block's neighbours that much after the block's clock port keeps the
 budgets as given.
 
@@ -402,8 +401,8 @@ The power manager must guarantee the following.
   during a power-down asks for ``VDD_SW`` to come back, and the banks then come up empty.
 * When the rail is lost without a request, ``pm_sw_power_good`` falls early enough that the
   clamps close before the rail leaves its range. The enables of the return clamps fall after the
-  third ``clk`` edge that follows the fall, at most 3.34 ns after it at the slow corner (runs
-  H4 and H5, see below), and the ``scan_out`` clamps close one edge sooner.
+  third ``clk`` edge that follows the fall, at most 3.27 ns after it at the slow corner (run
+  H7, see below), and the ``scan_out`` clamps close one edge sooner.
 * ``pm_sw_off_req`` means nothing in ``scan_mode``, where it is held low.
 
 Power-step timing
@@ -504,8 +503,8 @@ A requested power-down waits for every probe to banks 4 to 7 to return before th
 A loss without a request does not, so lookups to those banks that are in flight while the clamps
 close can return unknown data, which is the three-cycle window of the specification.
 
-The cycle counts above come from the RTL. On the routed top, ``make handoff`` (runs H4 and H5, whose return clamp
-figures are equal) times the path from the ``clk`` edge at the port that loads the 24 clamp-enable flops
+The cycle counts above come from the RTL. On the routed top, ``make handoff`` (run H7) times the
+path from the ``clk`` edge at the port that loads the 24 clamp-enable flops
 (``g_return[b].g_switched.clamp_enable_q[k]``) to the enable inputs (B pins) of the 376 return
 clamps, with sign-off's parasitics and derates, and writes it to
 ``reports/clamp_enable_timing.tsv`` (ns):
@@ -520,34 +519,34 @@ clamps, with sign-off's parasitics and derates, and writes it to
      - inverter, buffers and wire
      - first synchronizer stage latency
    * - slow
-     - 1.020
-     - 0.620
+     - 0.912
+     - 0.589
      - 0.060
-     - 0.341
-     - 0.548 to 0.626
-   * - typical
-     - 0.757
-     - 0.451
-     - 0.042
      - 0.264
-     - 0.401 to 0.457
+     - 0.517 to 0.589
+   * - typical
+     - 0.688
+     - 0.433
+     - 0.042
+     - 0.213
+     - 0.380 to 0.432
    * - fast
-     - 0.606
-     - 0.355
+     - 0.558
+     - 0.343
      - 0.032
-     - 0.220
-     - 0.318 to 0.361
+     - 0.183
+     - 0.301 to 0.341
 
-A fall of ``pm_sw_power_good`` reaches the first stage of ``u_power_good_sync`` within 0.036 ns
+A fall of ``pm_sw_power_good`` reaches the first stage of ``u_power_good_sync`` within 0.041 ns
 of the port. If it just misses one edge there, the next edge takes it, and the enable flops load
 two edges later. The last return clamp's enable therefore falls at most
-3 x 0.943 ns + 1.020 ns - 0.548 ns + 0.036 ns = 3.34 ns after the port's fall at the slow
+3 x 0.943 ns + 0.912 ns - 0.517 ns + 0.041 ns = 3.27 ns after the port's fall at the slow
 corner (three periods, plus the latest enable, less the earliest first-stage latency, plus the
-port's wire), 3.21 ns at typical and 3.13 ns at fast. ``pm_sw_power_good`` must fall at least
+port's wire), 3.16 ns at typical and 3.10 ns at fast. ``pm_sw_power_good`` must fall at least
 that long, plus the first stage's setup time and the clamp's own delay, before ``VDD_SW`` leaves
 its range. The eight ``scan_out`` clamps matter only in ``scan_mode``. They follow the
-synchronizer's second stage, and their enable falls 1.108 ns after the ``clk`` edge at the slow
-corner (run H5; 1.105 ns in H4).
+synchronizer's second stage, and their enable falls 1.124 ns after the ``clk`` edge at the slow
+corner (run H7).
 
 
 Line-card software and the loss count
@@ -597,10 +596,9 @@ gate, releases the bank resets and holds ``pm_sw_off_req`` low. The ``scan_out``
 enable flops, the power-good synchronizer and the reset synchronizers stay off the chains.
 
 The partitions' chains are swapped and stitched by ``flow/lpm_bank/scan.tcl``, and the top's
-own by ``flow/palila_lpm/scan.tcl``, after the first placement. The release 1.2 ECO splices its
-32 flops into the top's chains of their own clock, which then hold 1,348, 1,364, 1,354 and 411
-flops (``clk``, ``clk``, ``clk``, ``hclk``; run ECO3), and each ends in an AND with ``scan_mode``, so ``scan_out[19:16]``
-read 0 outside test. The partitions' chains hold 1,564 and 1,563 flops. Chains 8 to 15 read 0
+own by ``flow/palila_lpm/scan.tcl``, after the first placement. The top's chains hold 1,363,
+1,363, 1,361 and 428 flops (``clk``, ``clk``, ``clk``, ``hclk``; run R13), and each ends in an
+AND with ``scan_mode``, so ``scan_out[19:16]`` read 0 outside test. The partitions' chains hold 1,564 and 1,563 flops. Chains 8 to 15 read 0
 while power good is low. ``make palila_lpm-scan-sim`` shifts through all 20 chains of the routed
 netlists.
 
@@ -608,12 +606,11 @@ netlists.
 What is signed off and what is not
 ----------------------------------
 
-Run R12, one ``make signoff RELEASE=1`` from a clean checkout of commit 695aa1c, rebuilt release
-1.1's two levels, built release 1.2's ECO on its top and release 1.3's supply-layer ECO on that.
-It gave SIGNOFF PASS on the partition and on release 1.3's top under the sign-off command's
-release bars, in every mode, and every one of the project's own checks passed on release 1.3's
-layout. Releases 1.1 and 1.2 were signed off by runs R9 and R10. Hand-off run H6 built the views
-in R12's checkout. Points for chip integration, each with what was not checked:
+Run R13, one ``make signoff RELEASE=1`` from a clean checkout of commit 6144eda, built both
+levels from the RTL to GDS and the top's supply layers on its routed database. It gave SIGNOFF
+PASS on the partition and on the top that ships under the sign-off command's release bars, in
+every mode, and every one of the project's own checks passed on its layout. Hand-off run H7 built
+the views in R13's checkout. Points for chip integration, each with what was not checked:
 
 * The SRAM is the platform's placeholder macro. It has a typical timing view only (figures that
   rest on it carry a 10% derate and are estimates), no layout (an empty cell in both GDS) and only
@@ -621,18 +618,19 @@ in R12's checkout. Points for chip integration, each with what was not checked:
   figures must then be taken again.
 * The kit has no DRC sign-off deck beyond the flow's. Sign-off ran that deck on 538 of the top's
   2,688 windows and 57 of the partition's 285, and judged no rule beyond those that stock blocks
-  break (run R12). Whether the top's windows cover each kind of release 1.3's M9 pad and V8 array
-  was not traced. It has no LVS deck either: sign-off traced the GDS's metal and vias to the
+  break (run R13). Whether the top's windows cover each kind of M9 pad and V8 array of the supply
+  layers was not traced. It has no LVS deck either: sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device, and at the top it did not look inside the partitions.
 * Sign-off proved each level equal to its RTL with ``scan_en`` and ``scan_mode`` low and the scan
   outputs left out, and 20 of the partition's 10,587 compare points rest on 20,000 random cycles
   rather than a proof. Its crossing check covers the structure only, and its power leaves glitch
-  power out (run R12). The top was also proved equal to the patched RTL's synthesized netlist.
-* Hold at the fast corner is +20.4 ps at the top's sign-off and +16.8 ps in flat timing of the
-  whole hierarchy (``make flat-timing``, inside the partitions), both in run R12. Timed flat, the
+  power out (run R13). The top was also proved equal to its synthesized netlist.
+* Hold at the fast corner is +11.1 ps at the top's sign-off and +11.1 ps in flat timing of the
+  whole hierarchy (``make flat-timing``, the top's own paths; +16.8 ps inside the partitions),
+  both in run R13. Timed flat, the
   budgets' reference is the mean clock arrival over every flop, the partitions' included, so a
   chip flow that times the block flat should expect the port figures to shift.
-* The worst slew after the slew ECO is 294 ps against 320 ps, at ``rebuffer6913/A`` (run R12).
+* The worst slew after the slew ECO is 312.2 ps against 320 ps, at ``load_slew14569/A`` (run R13).
   Wires that cross the south row on M7 cannot take a repeater over the partitions.
 * The 384 clamps (``g_return[b].g_switched.u_clamp.g_bit[i].u_and`` and
   ``u_scan_clamp.g_bit[i].u_and``, b = 4 to 7) and their 24 enable flops keep their RTL names
@@ -640,20 +638,20 @@ in R12's checkout. Points for chip integration, each with what was not checked:
   They are marked don't-touch in the layout database, and ``sdc/palila_lpm_dont_touch.tcl``
   carries the mark for a chip flow that reads the netlist: one ``set_dont_touch`` for each of
   the 408 cells, written only when every clamp and flop is found by name, and read back in
-  OpenROAD on the netlist, where every line marked one instance (runs H4 and H5). Some enable flops have
+  OpenROAD on the netlist, where every line marked one instance (run H7). Some enable flops have
   another threshold voltage than after synthesis, because placement repair runs before they are
   kept.
 * No UPF reader on the build machine reads ``upf/palila_lpm.upf`` and resolves its RTL names.
   The router's reader reads the netlist UPF whole and finds all 25 isolation signals as nets of
-  the routed netlist (runs H4 and H5). No power-aware simulation has used either file. The four-state
+  the routed netlist (run H7). No power-aware simulation has used either file. The four-state
   power-down run (``make netlist-power-x``) models the rail in the testbench.
 * The partition's timing views, on which the top was built and signed off, are written on
   sign-off's parasitics and lie within 1.2 ps of the partition's own port timing. The top's views
-  are within 12.4 ps of the top's own timing at every port and corner, and at most 5.3 ps
-  optimistic, at ``pm_sw_off_req`` (run H5). No chip-level flow has read them.
+  are within 15.1 ps of the top's own timing at every port and corner, and at most 4.6 ps
+  optimistic, at ``pm_sw_off_req`` (run H7). No chip-level flow has read them.
 * The resolved constraints name the top's reference flop of ``clk`` as the router picked it,
-  which lies within 0.22 ps of the one that sign-off's own procedure picks (run H5).
+  which lies within 0.33 ps of the one that sign-off's own procedure picks (run H7).
 * Every bump stands on one array of 50 um pitch (Floorplan and pins), so the nearest pair is
   50 um apart, centre to centre, with 16 um pads. The top's static drop from these bumps is
-  0.869% ``VDD``, 0.888% ``VDD_SW`` and 1.135% ``VSS`` (run R12); it is static only, with ideal
+  0.869% ``VDD``, 0.888% ``VDD_SW`` and 1.135% ``VSS`` (run R13); it is static only, with ideal
   supplies at the 25 feed points of each bump, and the package's own resistance is not in it.

@@ -526,6 +526,72 @@ the run was made from, or the working tree before the named commit.
      - -
      - -
      - palila_lpm-bumps.rst, palila_lpm-handoff.rst
+   * - L1
+     - b63c840
+     - the top from the first repair's RTL to its supply layers, on a partition rebuilt from the same files
+     - +91.2
+     - 0
+     - +19.2
+     - 0
+     - 0
+     - 16,686
+     - -
+     - palila_lpm-repairs.rst
+   * - S1
+     - c66bf23
+     - sign-off of L2's top with --record, stopped in drc: crossings failed (the off request into the pm_sw_off_req synchronizer unlisted), the RTL changed meanwhile
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - palila_lpm-repairs.rst
+   * - L2
+     - e9f2119
+     - the top from the revised repair's RTL to its supply layers
+     - +38.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 16,637
+     - -
+     - palila_lpm-repairs.rst
+   * - L3
+     - cef2e95
+     - the top from the second revision's RTL to its supply layers; its record renewed with --only runs
+     - +62.4
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 16,762
+     - 4,193
+     - palila_lpm-repairs.rst
+   * - R13
+     - 6144eda
+     - clean make signoff RELEASE=1: both levels from the RTL, the supply layers, SIGNOFF PASS on both, 23 own checks: the release 1.4 run
+     - +62.4
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 16,754
+     - 4,193
+     - palila_lpm-repairs.rst
+   * - H7
+     - 6144eda
+     - make handoff and make handoff-fault on R13
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - palila_lpm-repairs.rst, palila_lpm-handoff.rst
 
 P3 has two rows, because the same routed partition was first timed by sign-off and later judged by the whole sign-off run. Cell area is the standard-cell area in um2 from sign-off's report (the top's own cells in T and R rows), given for the runs whose report it was taken from, and a dash elsewhere. Cells are the synthesized netlist's, buffers and ties included (a dash where the run's netlist was not kept). For runs stopped in drc, DRC counts
 the raw markers of rules beyond a stock block's in the windows checked so far; the finished check of
