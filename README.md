@@ -74,7 +74,9 @@ otherwise. "bench" is the testbench as the sign-off command ran it in R13. The r
 
 ## Release 1.4
 
-Release 1.4 is the design at commit 6144eda, the commit of runs R13 and H7.
+Release 1.4 is the design at commit 6144eda, the commit of runs R13 and H7. Later commits change
+only the documents, the run records, the tool notes and the bench (commit 9ab45eb adds the tie test
+named under Weaknesses); none changes the RTL, the constraints or the flow.
 
 The three repairs, each with a test that fails on release 1.3's RTL and passes now:
 
