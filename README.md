@@ -94,7 +94,8 @@ The three repairs, each with a test that fails on release 1.3's RTL and passes n
 The change was reviewed twice against failing cases (design review, R1 to R9). The reviews found
 a two-cycle DOWN_MAP that could still pass a mixed value, a stale STATUS[9] after a short `rst_n`
 pulse (in release 1.3's RTL too), a refused CMD write that could be dropped with OKAY, and an
-unknown POWER after a cold start; each is mended and has its test. The interface states what a
+unknown POWER after a cold start; each is mended and has its test, but for two windows of
+picoseconds around the reset's asynchronous assertion (R6, R8), which are reasoned from the RTL. The interface states what a
 read of STATUS and POWER returns during and after each reset.
 
 The top is laid out in one run from the RTL, as release 1.1's was, and its supply layers are then
@@ -116,7 +117,9 @@ Closed in release 1.4:
   and 1.497%, and in `banks_off` 1.275% `VDD` and 1.637% `VSS` (R13, `make ir-total`, limit 3%).
 - SIGNOFF PASS on both levels under the release bars and all 23 own checks (R13), and `make
   handoff` from R13's databases (H7).
-- CI runs 17 steps in three lanes, the two levels' mutants each in a lane of its own: it passed all 17 in 14 min on a clean clone of commit 8fd13ff with no HOME, beside run R13's layout on the 15-core build machine.
+- CI runs 17 steps in three lanes, the two levels' mutants each in a lane of its own. It passed
+  all 17 in 11 min 41 s on a clean clone of commit 4b8b1ae with no HOME, on the 15-core build
+  machine with nothing else running (and in 14 min on commit 8fd13ff beside run R13's layout).
 
 Each rail's drop map from run R13's sign-off (worst terminal: white cross; this rail's bumps:
 white squares; the other rails': grey; scale from 0 at dark blue to 1.8% at red along the foot;
